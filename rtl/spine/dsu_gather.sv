@@ -1,0 +1,116 @@
+module dsu_gather (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic [7:0]       rec_announce,
+  output logic [7:0]       rec_take,
+  input  logic [7:0][281:0] bank_record,
+  input  logic             head_valid,
+  input  logic [7:0]       head_select,
+  output logic             order_pop,
+  output logic             busy,
+  output logic             rec_valid,
+  input  logic             rec_ready,
+  output logic [281:0]     rec_data
+);
+
+  localparam logic [2:0] EAST_ENTRIES = 3'd3;
+
+  logic [2:0]   announced [8];
+  logic [2:0]   announced_next [8];
+  logic [7:0]   pending;
+  logic         room;
+  logic [7:0]   took;
+  logic         took_any;
+  logic [281:0] merged;
+  logic [281:0] east [3];
+  logic [1:0]   east_count;
+  logic [1:0]   east_count_next;
+  logic [2:0]   east_write;
+  logic [2:0]   east_read;
+  logic         east_pop;
+
+  // take from the head bank, with this cycle's announcement counted
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    assign rec_take[bank] = room & head_valid & head_select[bank] & (pending[bank] | rec_announce[bank]);
+
+    always_comb begin
+      announced_next[bank] = announced[bank];
+      if (rec_announce[bank] && !rec_take[bank]) begin
+        announced_next[bank] = announced[bank] + 3'd1;
+      end else if (rec_take[bank] && !rec_announce[bank]) begin
+        announced_next[bank] = announced[bank] - 3'd1;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        announced[bank] <= 3'd0;
+        pending[bank] <= 1'b0;
+      end else begin
+        announced[bank] <= announced_next[bank];
+        pending[bank] <= announced_next[bank] != 3'd0;
+      end
+    end
+  end
+
+  assign order_pop = rec_take != 8'd0;
+
+  // merge of the bank output registers
+  always_comb begin
+    merged = 282'd0;
+    for (int bank = 0; bank < 8; bank++) begin
+      merged = merged | ({282{took[bank]}} & bank_record[bank]);
+    end
+  end
+
+  assign took_any = took != 8'd0;
+  assign east_pop = rec_valid & rec_ready;
+
+  always_comb begin
+    east_count_next = east_count;
+    if (took_any && !east_pop) begin
+      east_count_next = east_count + 2'd1;
+    end else if (east_pop && !took_any) begin
+      east_count_next = east_count - 2'd1;
+    end
+  end
+
+  // a take is decided two edges before its record lands, and rec_ready is not
+  // used in that decision, so the buffer holds a full round trip of three.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      took <= 8'd0;
+      east_count <= 2'd0;
+      east_write <= 3'b001;
+      east_read <= 3'b001;
+      rec_valid <= 1'b0;
+      room <= 1'b1;
+    end else begin
+      took <= rec_take;
+      east_count <= east_count_next;
+      rec_valid <= east_count_next != 2'd0;
+      if (took_any) begin
+        east_write <= {east_write[1:0], east_write[2]};
+      end
+      if (east_pop) begin
+        east_read <= {east_read[1:0], east_read[2]};
+      end
+      room <= {1'b0, east_count_next} + {2'd0, order_pop} < EAST_ENTRIES;
+    end
+  end
+
+  // east buffer with one-hot pointers. rec_ready moves only the read pointer,
+  // because its late arrival can't reach the 282 enables of a shifting buffer.
+  for (genvar index = 0; index < 3; index++) begin : g_east
+    always_ff @(posedge clk) begin
+      if (took_any && east_write[index]) begin
+        east[index] <= merged;
+      end
+    end
+  end
+
+  assign rec_data = ({282{east_read[0]}} & east[0]) | ({282{east_read[1]}} & east[1]) | ({282{east_read[2]}} & east[2]);
+
+  assign busy = pending != 8'd0 || took_any || east_count != 2'd0;
+
+endmodule
