@@ -1,0 +1,57 @@
+module mem_rf_32x46 (
+  input  logic        clk,
+  input  logic        test_mode,
+  input  logic        ren,
+  input  logic [4:0]  raddr,
+  output logic [45:0] rdata,
+  input  logic        wen,
+  input  logic [4:0]  waddr,
+  input  logic [45:0] wdata,
+  input  logic [45:0] wmask,
+  input  logic        bist_active,
+  input  logic        bist_read,
+  input  logic        bist_write,
+  input  logic [4:0]  bist_addr,
+  input  logic        bist_wbit
+);
+
+  // bist multiplexer
+  logic        macro_ren;
+  logic [4:0]  macro_raddr;
+  logic        macro_wen;
+  logic [4:0]  macro_waddr;
+  logic [45:0] macro_wdata;
+  logic [45:0] macro_wmask;
+  logic [45:0] macro_rdata;
+
+  assign macro_ren = bist_active ? bist_read : ren;
+  assign macro_raddr = bist_active ? bist_addr : raddr;
+  assign macro_wen = bist_active ? bist_write : wen;
+  assign macro_waddr = bist_active ? bist_addr : waddr;
+  assign macro_wdata = bist_active ? {46{bist_wbit}} : wdata;
+  assign macro_wmask = bist_active ? {46{1'b1}} : wmask;
+
+  fakeregfile_32x46 u_macro (
+    .wclk      (clk),
+    .rclk      (clk),
+    .wen_in    (macro_wen),
+    .waddr_in  (macro_waddr),
+    .wdata_in  (macro_wdata),
+    .wmask_in  (macro_wmask),
+    .ren_in    (macro_ren),
+    .raddr_in  (macro_raddr),
+    .rdata_out (macro_rdata)
+  );
+
+  // test-mode observation
+  // Each bit captures wdata ^ wmask of its own position, and bits [11:0] also take
+  // {ren, raddr, wen, waddr}, so every macro input reaches one flip-flop.
+  logic [45:0] observation;
+
+  always_ff @(posedge clk) begin
+    observation <= macro_wdata ^ macro_wmask ^ {34'd0, macro_ren, macro_raddr, macro_wen, macro_waddr};
+  end
+
+  assign rdata = test_mode ? observation : macro_rdata;
+
+endmodule

@@ -1,0 +1,2 @@
+../../../rtl/bank/bank_decoder.sv
+tb_bank_decoder.sv
