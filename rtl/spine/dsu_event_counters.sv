@@ -1,0 +1,58 @@
+module dsu_event_counters (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         clear_toggle,
+  input  logic [7:0]   events,
+  output logic [255:0] counts
+);
+
+  logic             clear_seen;
+  logic             clear;
+  logic [7:0][15:0] low;
+  logic [7:0][15:0] high;
+  logic [7:0]       low_full;
+
+  // clear request from the register interface, one core cycle per toggle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      clear_seen <= 1'b0;
+    end else begin
+      clear_seen <= clear_toggle;
+    end
+  end
+
+  assign clear = clear_toggle ^ clear_seen;
+
+  // counters
+  // each counter is split in halves so that no carry runs through 32 bits in one core
+  // cycle. low_full is kept equal to (low == 16'hFFFF), so the count is exact in every
+  // cycle
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      low <= '0;
+      high <= '0;
+      low_full <= '0;
+    end else if (clear) begin
+      low <= '0;
+      high <= '0;
+      low_full <= '0;
+    end else begin
+      for (int index = 0; index < 8; index++) begin
+        if (events[index]) begin
+          low[index] <= low[index] + 16'd1;
+          low_full[index] <= low[index] == 16'hFFFE;
+          if (low_full[index]) begin
+            high[index] <= high[index] + 16'd1;
+          end
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      counts[32 * index +: 32] = {high[index], low[index]};
+    end
+  end
+
+endmodule
