@@ -1,0 +1,264 @@
+Floorplan and power grid
+========================
+
+The block is a square of eight hardened banks in two rows of four, north and south of a spine that runs west to east. The bank is a 1:2 rectangle standing upright with all of its pins on the short edge that faces the spine. North banks are placed R0 and south banks MX, so that a bank looks the same from the spine in both rows. The bank routes on M1 to M6, the spine on M1 to M7, and M8 and M9 carry only power from a bump array over the whole block.
+
+Every size below follows from the bank's cell area and from a few grid steps of the PDK. The scripts compute the outline, the macro places, the pins and the straps from the netlist and from the placed objects, so the figures in this document are those of the planned outline. Figures marked *estimate* rest on the planned cell count, on a stand-in netlist or on the single typical view of the memories, and must be taken again from the first synthesis of the real netlist.
+
+Bank outline
+------------
+
+The bank core is sized for 53% utilisation with macros counted, at an aspect ratio of 1:2:
+
+.. math::
+
+   W = \sqrt{\frac{A_\mathrm{cells} + A_\mathrm{macros}}{2 \times 0.53}}, \qquad H = 2W
+
+The width is rounded up to a multiple of 2.16 um, which is 40 placement sites, 8 rows, 60 M3 tracks and 45 M5 tracks. A bank placed on the top's 0.432 um grid then keeps its pins on the top's tracks, and the height of 2W stays a whole number of row pairs. Die and core coincide. The cell area is read from the synthesized netlist, or fixed by ``BANK_CELL_AREA`` once the first synthesis has been measured, so that later netlists with scan and repair buffers do not move the outline under the top.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - quantity
+     - value
+     - source
+   * - standard cells (21,000 at 0.16 um2)
+     - 3,360 um2
+     - *estimate*
+   * - macros (one 64x256, two 64x64, two 32x46)
+     - 2,228.5 um2
+     - LEF
+   * - core at 53%
+     - 10,544 um2
+     - *estimate*
+   * - outline
+     - 73.44 x 146.88 um
+     - *estimate*
+   * - utilisation after rounding
+     - 51.8%
+     - *estimate*
+
+Macros
+------
+
+The five memories stand in two columns along the long edges, flush with the core edge, with their pins (all on the macro's west edge, on M4) facing the logic between the columns. The west column is mirrored (MY) and holds the descriptor macro nearest the spine edge, then the low sampler-state half and the resource tags. The east column is R0 and holds the high sampler-state half and the sampler tags, each level with its partner. None is rotated. A single column of all five is 136.4 um tall before halos, which leaves too little room for rows between them.
+
+The macros are found by master name and by the wrapper instance (``u_desc``, ``u_smp_lo``, ``u_smp_hi``, ``u_res_tag``, ``u_smp_tag``, each holding ``u_macro``). The height left over in the west column is split into three equal bands: below the descriptor macro, between it and the sampler-state macro, and between that and the tags. The tags sit against the top edge. Every macro row is on a multiple of 2.16 um, where the 0.27 um rows meet the 0.048 um M4 tracks, so every macro pin lies on an M4 track.
+
+Each macro has a hard placement halo of 1.08 um (four rows, twenty sites) on every side. It keeps cells off the pin edge and leaves room for the pin access, while the hold buffers that the memory inputs need stand just beyond it. Rows are cut at the same distance. A row that ends at a macro is never shorter than 14 um, because the macros touch the core edge.
+
+.. list-table:: Macro places in the planned outline (*estimate*)
+   :header-rows: 1
+   :widths: 28 22 12 19 19
+
+   * - instance
+     - master
+     - orient
+     - x (um)
+     - y (um)
+   * - ``u_desc/u_macro``
+     - ``fakeram7_64x256``
+     - MY
+     - 0.000
+     - 19.440
+   * - ``u_smp_lo/u_macro``
+     - ``fakeregfile_64x64``
+     - MY
+     - 0.000
+     - 83.520
+   * - ``u_res_tag/u_macro``
+     - ``fakeregfile_32x46``
+     - MY
+     - 0.000
+     - 129.600
+   * - ``u_smp_hi/u_macro``
+     - ``fakeregfile_64x64``
+     - R0
+     - 65.080
+     - 83.520
+   * - ``u_smp_tag/u_macro``
+     - ``fakeregfile_32x46``
+     - R0
+     - 67.360
+     - 129.600
+
+The bands are then 19.44 um below the descriptor macro, 17.28 um and 18.08 um between the macros, and 0.48 um above the tags. The logic beside the descriptor macro is 40.2 um wide, between the sampler-state halves 56.7 um and between the tags 61.3 um. The macro script stops when a band is narrower than four halos (4.32 um) or the logic between the columns is narrower than that, which is the case for any outline below about 105 um of height.
+
+Bank pins
+---------
+
+The 644 signal pins stand on the south edge, 1.08 um clear of each corner, 0.111 um apart, and alternate between M3 and M5 on each layer's own track grid. M5 pins are then at least 0.221 um apart and M3 pins at least 0.111 um, which leaves free tracks between them. The edge holds the pins only while that spacing is at least two M5 tracks, that is for any bank wider than 33.1 um. An M5 pin within 0.30 um of an M5 supply strap moves to M3 at the same place, because the strap would otherwise stop short of the edge and leave the bottom rows without a via to it. In the planned outline 178 pins move. Pins are 0.216 um deep.
+
+The pin order follows the data flow from west to east. Pins whose port matches no group stop the script.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - group (west to east)
+     - pins
+     - x in the planned outline (um)
+   * - ``fill_data``, ``fill_index``, ``fill_valid``, ``fill_dropped``
+     - 260
+     - 1.1 to 29.8, under the descriptor macro, whose write data enters on its east face
+   * - ``miss_*``, ``req_*``
+     - 83
+     - 29.9 to 39.0
+   * - ``clk``
+     - 1
+     - 39.1, near the middle of the edge
+   * - ``rst_n``, ``test_mode``, ``scan_*``, ``inv_*``, ``bist_*``
+     - 16
+     - 39.2 to 40.9
+   * - ``rec_take``, ``rec_announce``, ``rec_data``
+     - 284
+     - 41.0 to 72.3, beside the free lower part of the east column, where the decoder and output queue sit
+
+Block outline
+-------------
+
+The spine must carry the record gather (282 bits), the fill broadcast (about 262), the dispatch bus (about 61) and the miss collection (about 100) west to east on M4 and M6, with room for its own logic and the 537 west pins. M4 has 20.8 tracks and M6 15.6 tracks per micron of spine height. At 70% of those tracks, 50 um gives 1,276 usable tracks, of which the buses take 705. The spine is the smallest multiple of 2.16 um at or above that, 51.84 um, so that the side stays on the row grid and on the 0.432 um placement grid of the banks.
+
+The side of the square is twice the bank height plus the spine. Because the bank height is twice its width, the side is also four bank widths plus the spine, so the three channels and the two end columns always share the spine height between them. The channel is the widest multiple of 0.432 um up to 10 um that leaves both end columns on the same grid.
+
+.. list-table:: Block outline (*estimate*, from the planned bank)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - quantity
+     - value
+   * - side
+     - 345.60 um
+   * - spine, y from 146.88 to 198.72 um
+     - 51.84 um
+   * - channels between banks
+     - 9.504 um
+   * - end columns (input stage west, output stage east)
+     - 11.664 um
+   * - bank x (west to east)
+     - 11.664, 94.608, 177.552, 260.496 um
+   * - north row (``u_bank0`` to ``u_bank3``), R0
+     - y = 198.72 um
+   * - south row (``u_bank4`` to ``u_bank7``), MX
+     - y = 0
+   * - middle channel centre
+     - x = 172.80 um
+
+The banks are found by master and by the instance names ``u_bank0`` to ``u_bank7``. Each has a 1.08 um halo, which keeps cells off its pin edge. The channels and end columns hold rows of 7.3 um and 10.6 um beside the banks. The row ends in them are tap cells, so they can take cells, such as the clock and repeater buffers.
+
+Block pins
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 12 18 50
+
+   * - ports
+     - edge
+     - layers
+     - place
+   * - ``hw_*`` (537)
+     - west
+     - M4, M6
+     - over the spine, 1.08 um clear of the banks, 0.093 um apart. The control pins come first from the south, then lane by lane the mask bit, the 20 resource bits and the 12 sampler bits, so that each lane's pair arrives together.
+   * - ``rec_*`` (284)
+     - east
+     - M4, M6
+     - over the spine, 0.175 um apart, in bit order from the south
+   * - north ports (466)
+     - north
+     - M7
+     - every third M7 track (0.192 um) over the middle of the north row, from 125.5 to 234.8 um. ``clk`` stands on the track nearest the middle channel centre, ``fill_*`` east of it, and ``miss_*``, ``axi_*``, the test access port, ``scan_*``, ``test_mode`` and ``rst_n`` west of it.
+
+The north pins must run over the north banks on M7 to reach the spine, since the banks use every layer up to M6. Each north pin keeps 0.47 um from the centre of every M7 supply strap. The clock pin lies between the two straps of the middle channel, so the clock can run straight down the channel to the spine centre, 172.8 um below.
+
+Power grid
+----------
+
+Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating in a checkerboard. In the 345.6 um square that is 7 by 7 bumps from 22.8 um, 25 for VDD and 24 for VSS. The drop analysis feeds each bump at the M9 straps of its own net under its 16 um pad, three straps with three points each (at the pad centre and 4 um either side). ``flow/scripts/top_bumps.tcl`` prints this list for the sign-off configuration from the side of the block (``tclsh flow/scripts/top_bumps.tcl 345.6``).
+
+.. list-table:: Straps
+   :header-rows: 1
+   :widths: 12 14 18 56
+
+   * - layer
+     - width (um)
+     - one net every
+     - use
+   * - M1, M2
+     - 0.018
+     - rows
+     - cell rails, in the bank and in the spine, columns and channels
+   * - M5 (bank)
+     - 0.12
+     - 2.16 um
+     - VDD and VSS alternate every 1.08 um, over the macros too, where they take the macros' M4 supply pins
+   * - M6 (bank)
+     - 0.288
+     - 4.32 um
+     - VDD and VSS alternate every 2.16 um. These are the bank's supply pins.
+   * - M7 (block)
+     - 0.544
+     - 10.368 um
+     - VDD and VSS alternate every 5.184 um, 2.592 um either side of each channel centre, so that the pattern repeats with the 82.944 um bank pitch and every channel and end column holds both nets. Via stacks join them to the M2 rails, and vias to the banks' M6 pins.
+   * - M8, M9 (block)
+     - 1.44
+     - 5.0 um
+     - VDD and VSS alternate every 2.5 um, 1.25 um either side of each bump row and column
+
+The spine has no straps below M7, because its M4 and M6 tracks carry the buses. Its rails reach M7 through a via stack at every crossing, which blocks about one M4 or M6 track in ten where a bus crosses a strap. The M7 straps take about 12% of the M7 tracks and the bank's M5 and M6 straps about 15% and 16% of theirs. The M8 and M9 straps are 1.06 um apart, above the 1.0 um that their spacing table asks for wide wires. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, where the default arrays break the cut spacing rules. The platform gives M8 and M9 no resistance, so ``flow/scripts/top_layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um from the extraction rules before any drop analysis.
+
+The static drop limit of 3% at 1.25 times peak is split into 1.0% in the bank and 2.0% in the block grid above it. The drop was analysed on the stand-in layouts with set instance powers, which are estimates: each memory at 1.25 times its budget (3.0, 1.25 and 0.625 mW), 8 mW of bank logic, 14.75 mW per bank and 10 mW for the spine, 128 mW in all at 0.7 V.
+
+.. list-table:: Static drop on the stand-in layouts (*estimate*)
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - grid
+     - VDD
+     - VSS
+     - share
+   * - bank, fed over its M6 pins
+     - 0.14%
+     - 0.96%
+     - 1.0%
+   * - block, fed at the bump points
+     - 0.75%
+     - 0.77%
+     - 2.0%
+
+The worst bank drop lies in the rows just below the descriptor macro's halo, where the stand-in crowds its fill registers. That figure depends on where the real netlist places its logic, and it must be taken again on the first real placement. If it then exceeds the share, the M6 straps can be doubled, at the cost of another 16% of the M6 tracks.
+
+Flow steps
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - script
+     - flow variable
+     - step
+   * - ``bank_floorplan.tcl``, ``top_floorplan.tcl`` (top also places the banks)
+     - ``FOOTPRINT_TCL``
+     - floorplan, after the first outline
+   * - ``bank_pins.tcl``, ``top_pins.tcl``
+     - ``IO_CONSTRAINTS``
+     - end of floorplan
+   * - ``bank_macros.tcl``
+     - ``MACRO_PLACEMENT_TCL``
+     - macro placement
+   * - ``bank_pdn.tcl``, ``top_pdn.tcl``
+     - ``PDN_TCL``
+     - power grid
+   * - ``top_layer_rc.tcl``
+     - ``PRE_FINAL_REPORT_TCL``
+     - before the final drop analysis
+
+The flow needs a first outline before the floorplan script replaces it, so ``CORE_UTILIZATION`` (53 in the bank), ``CORE_ASPECT_RATIO`` and a ``CORE_MARGIN`` of 0 stay set. ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y`` are 1.08 at both levels, so that the rows are cut at the halo. Pins are fixed by their scripts, and the pin placer leaves them alone.
+
+Status
+------
+
+The scripts were run in the stock flow on stand-in netlists of both levels (a bank shell with the five memories and about 9,500 cells, and a top with eight copies of that bank's abstract), through floorplan, power grid and global and detailed placement, with the bank outline set to the planned cell area. Both grids passed the connectivity check, and the pictures show the macros, pins and straps where this document puts them. Nothing has been routed, so the M4 and M6 overflow of the spine, the cut pitches above M6 and the pin access of the bank edge are not yet checked. The outline, the macro places and the drop figures must be taken again from the first synthesis of the real bank.

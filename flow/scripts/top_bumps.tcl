@@ -1,0 +1,27 @@
+# Prints the supply bumps as feed points for the static drop analysis, in the form of the
+# sign-off configuration: tclsh top_bumps.tcl SIDE_UM. Each bump feeds the M9 straps of its own
+# net under its pad, at the pad centre and half way to each pad edge.
+source [file join [file dirname [info script]] top_grid.tcl]
+
+set side [lindex $argv 0]
+set first [upper_first $side]
+set reach [expr {$::top_pad / 2.0}]
+foreach net {VDD VSS} {
+  set points {}
+  foreach bump [bump_sites $side] {
+    lassign $bump bump_net x y
+    if {$bump_net ne $net} {
+      continue
+    }
+    foreach strap [strap_centres $first $::top_upper_period [expr {$x - $reach}] [expr {$x + $reach}]] {
+      lassign $strap strap_x strap_net
+      if {$strap_net ne $net} {
+        continue
+      }
+      foreach dy [list [expr {-$reach / 2.0}] 0.0 [expr {$reach / 2.0}]] {
+        lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
+      }
+    }
+  }
+  puts "sources.$net = \[[join $points {, }]\]"
+}

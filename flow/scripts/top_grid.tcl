@@ -1,0 +1,39 @@
+# supply straps above the banks and the bump array, for the pin, grid and bump scripts
+set ::top_m7_width 0.544
+set ::top_m7_straps_per_bank 8
+set ::top_upper_width 1.44
+set ::top_upper_period 5.0
+set ::top_bump_pitch 50.0
+set ::top_pad 16.0
+
+proc strap_centres {first period low high} {
+  set half [expr {$period / 2.0}]
+  set k [expr {int(ceil(($low - $first) / $half))}]
+  set straps {}
+  for {set x [expr {$first + $k * $half}]} {$x <= $high} {set x [expr {$x + $half}]} {
+    lappend straps [list $x [expr {$k % 2 == 0 ? "VDD" : "VSS"}]]
+    incr k
+  }
+  return $straps
+}
+
+proc bump_sites {side} {
+  set pitch $::top_bump_pitch
+  set count [expr {int(floor($side / $pitch)) + 1}]
+  set margin [expr {($side - ($count - 1) * $pitch) / 2.0}]
+  set bumps {}
+  for {set i 0} {$i < $count} {incr i} {
+    for {set j 0} {$j < $count} {incr j} {
+      set net [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}]
+      lappend bumps [list $net [expr {$margin + $i * $pitch}] [expr {$margin + $j * $pitch}]]
+    }
+  }
+  return $bumps
+}
+
+# M8 and M9 straps alternate every half period, a quarter period either side of each bump
+# centre, so that every bump has the same straps of its own net under its pad.
+proc upper_first {side} {
+  set bump [lindex [bump_sites $side] 0]
+  return [expr {[lindex $bump 1] - $::top_upper_period / 4.0}]
+}

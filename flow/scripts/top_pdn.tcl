@@ -1,0 +1,56 @@
+source [file join [file dirname [info script]] top_grid.tcl]
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set side [expr {double([[$block getDieArea] xMax]) / $dbu}]
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# M7 straps repeat with the banks, centred on the channels
+set north {}
+set banks {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] && [regexp {(^|[./])u_bank[0-9]+$} [$inst getName]]} {
+    lappend banks [$master getName]
+    set bank_width [expr {double([$master getWidth]) / $dbu}]
+    if {[$inst getOrient] eq "R0"} {
+      lappend north [expr {double([[$inst getBBox] xMin]) / $dbu}]
+    }
+  }
+}
+set north [lsort -real $north]
+set m7_period [expr {([lindex $north 1] - [lindex $north 0]) / $::top_m7_straps_per_bank}]
+set middle [expr {([lindex $north 1] + $bank_width + [lindex $north 2]) / 2.0}]
+set m7_first [expr {$middle - $m7_period / 4.0}]
+
+# offsets count from the die edge to the first strap's centre
+proc strap_offset {first period} {
+  return [expr {$first - $period * floor($first / $period)}]
+}
+
+# spine and columns: rails on M1 and M2 reach M7 through via stacks, and nothing below M7
+# runs along the spine, whose M4 and M6 tracks carry the buses.
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M7 -width $::top_m7_width \
+  -spacing [expr {$m7_period / 2.0 - $::top_m7_width}] -pitch $m7_period \
+  -offset [strap_offset $m7_first $m7_period] -starts_with POWER -snap_to_grid
+set upper_offset [strap_offset [upper_first $side] $::top_upper_period]
+foreach layer {M8 M9} {
+  add_pdn_stripe -grid top -layer $layer -width $::top_upper_width \
+    -spacing [expr {$::top_upper_period / 2.0 - $::top_upper_width}] -pitch $::top_upper_period \
+    -offset $upper_offset -starts_with POWER
+}
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M7}
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# banks: their M6 pins meet the M7 straps
+define_pdn_grid -macro -name banks -cells [lsort -unique $banks] -voltage_domains CORE
+add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
