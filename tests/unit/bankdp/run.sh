@@ -104,8 +104,9 @@ simulate wrappers pass $simulator -F "$here/wrappers.f" --top tb_mem_wrappers
 # each bench must fail on a bad input
 python3 - "$work/decoder_vectors.hex" "$work/decoder_vectors_bad.hex" <<'PYTHON'
 import sys
-lines = open(sys.argv[1]).read().split()
-lines[1500] = f"{int(lines[1500], 16) ^ (1 << 600):0173x}"
+lines = open(sys.argv[1]).read().splitlines()
+assert lines[0].startswith("//")
+lines[1501] = f"{int(lines[1501], 16) ^ (1 << 600):0173x}"
 open(sys.argv[2], "w").write("\n".join(lines) + "\n")
 PYTHON
 simulate decoder_bad_vector fail $simulator -F "$here/decoder.f" --top tb_bank_decoder +vectors="$work/decoder_vectors_bad.hex"
