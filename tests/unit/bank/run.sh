@@ -1,0 +1,147 @@
+#!/usr/bin/env bash
+# usage: run.sh
+
+set -u
+
+here=$(cd "$(dirname "$0")" && pwd)
+root=$(cd "$here/../../.." && pwd)
+work=${BANK_WORK:-/var/cache/dsu/bank}
+mkdir -p "$work"
+cd "$root" || exit 1
+
+# The simulator command comes from the tool settings: it takes file lists (-F),
+# --top NAME and plusargs, and runs four-state.
+simulator=${SIM_RUN:-}
+if [ -z "$simulator" ]; then
+  simulator=$(printf 'show:\n\t@echo $(SIM_RUN)\n' | make --no-print-directory -s ROOT="$root" -f tools/tools.mk -f - show 2>/dev/null)
+fi
+if [ -z "$simulator" ]; then
+  echo "FAIL no simulator command: SIM_RUN is set neither in the environment nor in tools/tools.mk"
+  echo "bank: 0 passed, 1 failed"
+  exit 1
+fi
+
+if [ -z "${FLOW_HOME:-}" ]; then
+  echo "FAIL FLOW_HOME is not set, so the kit's cell models cannot be found"
+  echo "bank: 0 passed, 1 failed"
+  exit 1
+fi
+
+passed=0
+failed=0
+
+record() {
+  if [ "$2" = ok ]; then
+    passed=$((passed + 1))
+    echo "PASS $1"
+  else
+    failed=$((failed + 1))
+    echo "FAIL $1 ($2, log in $work/$1.log)"
+  fi
+}
+
+check() {
+  local name=$1
+  shift
+  if "$@" > "$work/$name.log" 2>&1; then
+    record "$name" ok
+  else
+    record "$name" "exit $?"
+  fi
+}
+
+# simulate NAME EXPECT FILELIST ARGS...: pass needs exit 0 and no failure in
+# the summary, fail needs a non-zero exit and a failure in the summary
+simulate() {
+  local name=$1
+  local expect=$2
+  local list=$3
+  shift 3
+  $simulator -F "$list" --top tb_bank "$@" > "$work/$name.log" 2>&1
+  local status=$?
+  local summary
+  summary=$(grep -E "^tb_bank: [0-9]+ passed, [0-9]+ failed" "$work/$name.log" | tail -1)
+  if [ -z "$summary" ]; then
+    record "$name" "no summary, exit $status"
+  elif [ "$expect" = pass ] && [ "$status" = 0 ] && echo "$summary" | grep -q " 0 failed"; then
+    record "$name" ok
+  elif [ "$expect" = fail ] && [ "$status" != 0 ] && ! echo "$summary" | grep -q " 0 failed"; then
+    record "$name" ok
+  else
+    record "$name" "expected to $expect, exit $status: $summary"
+  fi
+}
+
+# variant NAME FILE SED...: a file list with FILE replaced by an edited copy,
+# kept under the same relative path so that the lint waivers still apply
+variant() {
+  local name=$1
+  local file=$2
+  shift 2
+  mkdir -p "$work/$name/$(dirname "$file")"
+  sed "$@" "$file" > "$work/$name/$file"
+  if cmp -s "$file" "$work/$name/$file"; then
+    echo "the edit for $name matched nothing" > "$work/$name.log"
+    return 1
+  fi
+  sed -e "s#^\.\./\.\./\.\./$file\$#$work/$name/$file#" \
+      -e "s#^\.\./\.\./\.\./#$root/#" \
+      -e "s#^tb_bank.sv\$#$here/tb_bank.sv#" "$here/files.f" > "$work/$name/files.f"
+}
+
+bank_files="rtl/bank/dsu_bank.sv rtl/bank/bank_req_fifo.sv rtl/bank/bank_tag_pipe.sv rtl/bank/bank_tag_compare.sv rtl/bank/bank_out_queue.sv"
+others="rtl/bank/bank_decoder.sv rtl/bank/bank_bist_seq.sv rtl/bank/mem_rf_32x46.sv rtl/bank/mem_rf_64x64.sv rtl/bank/mem_ram_64x256.sv rtl/common/cell_clock_gate.sv sim/macros/fakeregfile_32x46.sv sim/macros/fakeregfile_64x64.sv sim/macros/fakeram7_64x256.sv"
+cells="$FLOW_HOME/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v"
+
+# lint; the kit's cell models are read as a library and their own warnings are not counted
+lint() {
+  local log=$1
+  shift
+  verilator --lint-only -Wall --top-module dsu_bank "$here/lint.vlt" "$@" $others -v "$cells" > "$log.full" 2>&1
+  grep -v "asap7sc7p5t" "$log.full" | grep -E "^%(Warning|Error)" | grep -v "^%Error: Exiting due to" > "$log"
+  [ ! -s "$log" ]
+}
+
+check lint lint "$work/lint.warnings" $bank_files
+
+# every planned queue depth lints
+for depth in 2 3 5 6; do
+  if variant "depth$depth" rtl/bank/dsu_bank.sv -e "s/OUTPUT_QUEUE_DEPTH = 4;/OUTPUT_QUEUE_DEPTH = $depth;/"; then
+    check "lint_depth$depth" lint "$work/lint_depth$depth.warnings" "$work/depth$depth/rtl/bank/dsu_bank.sv" ${bank_files#rtl/bank/dsu_bank.sv }
+  else
+    record "lint_depth$depth" "edit matched nothing"
+  fi
+done
+
+# every case, at three seeds
+for seed in 1 2 3; do
+  simulate "cases_seed$seed" pass "$here/files.f" +seed=$seed
+done
+
+# hits at one record per cycle at the smallest and largest queue
+for depth in 2 6; do
+  simulate "hits_depth$depth" pass "$work/depth$depth/files.f" +case=hits
+done
+
+# the bench must fail on a wrong fill and on each broken protocol rule
+simulate corrupt_fill fail "$here/files.f" +corrupt
+if variant no_wait_gate rtl/bank/bank_tag_pipe.sv -e 's/ \&\& !any_waiting//'; then
+  simulate no_wait_gate fail "$work/no_wait_gate/files.f" +case=review_r1
+  simulate no_wait_gate_joins fail "$work/no_wait_gate/files.f" +case=review_r1_joins
+else
+  record no_wait_gate "edit matched nothing"
+  record no_wait_gate_joins "edit matched nothing"
+fi
+if variant no_forwarding rtl/bank/bank_tag_pipe.sv -e "s/forward_here\[resource_forward_way\] = 1'b1/forward_here[resource_forward_way] = 1'b0/"; then
+  simulate no_forwarding fail "$work/no_forwarding/files.f" +case=same_line
+else
+  record no_forwarding "edit matched nothing"
+fi
+if variant no_fresh_read rtl/bank/bank_tag_pipe.sv -e 's/data_valid \&\& data_fresh \&\& !hold/data_valid \&\& !hold/'; then
+  simulate no_fresh_read fail "$work/no_fresh_read/files.f"
+else
+  record no_fresh_read "edit matched nothing"
+fi
+
+echo "bank: $passed passed, $failed failed"
+[ "$failed" = 0 ]
