@@ -39,7 +39,9 @@ Spine (``rtl/spine``):
    * - ``dsu_bist_ctrl``
      - BIST start and result collection
    * - ``dsu_clock_reset``
-     - register-interface clock divider with ``axi_phase`` and test bypass, reset synchronizers
+     - register-interface clock gate with ``axi_phase`` and test bypass, reset synchronizers
+   * - ``dsu_event_counters``
+     - the eight event counters
 
 Bank (``rtl/bank``):
 
@@ -55,6 +57,8 @@ Bank (``rtl/bank``):
      - four-entry request FIFO, credit return
    * - ``bank_tag_pipe``
      - tag lookup, valid, pending and LRU bits, miss queue, replay, line requests, fill handling
+   * - ``bank_tag_compare``
+     - compare and victim choice of one tag array, used for resources and samplers
    * - ``bank_decoder``
      - two-stage decoder of descriptor and sampler state
    * - ``bank_out_queue``
@@ -155,3 +159,124 @@ Every bank port is registered inside the bank, except ``clk``, ``rst_n``, the te
      - out
      - 1, 5
      - sequencer running; sticky fail bit per memory, cleared at the start
+
+Pipeline and latency
+--------------------
+
+A hit passes the following registers. Edge 0 is the edge at which the half-wave is accepted. The figure ``hit_latency_cycles`` counts edges from there to the edge at which the record is accepted at the east port.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 82
+
+   * - edge
+     - level
+     - register written
+   * - 0
+     - spine
+     - input skid buffer
+   * - 1
+     - spine
+     - compare stage: the half-wave and its equality matrix
+   * - 2
+     - spine
+     - dispatch register (first partition) and ordering entry
+   * - 3
+     - bank
+     - request FIFO
+   * - 4
+     - bank
+     - tag memories capture the set index
+   * - 5
+     - bank
+     - tag compare done; descriptor and sampler-state memories capture ``{set, way}``
+   * - 6
+     - bank
+     - RAM data register
+   * - 7
+     - bank
+     - decode stage 1
+   * - 8
+     - bank
+     - decode stage 2, which is the output queue's input stage; ``rec_announce`` follows
+   * - 9
+     - bank
+     - bank output register, loaded by the spine's take
+   * - 10
+     - spine
+     - east buffer; ``rec_valid`` rises
+   * - 11
+     - spine
+     - record accepted with ``rec_ready`` high
+
+The uncontended latency is 11 edges against the specification's 12. The take is decided in the cycle after edge 8 from the spine's registered counts and the bank's announcement of that cycle, and it loads the bank output register at edge 9.
+
+Throughput
+----------
+
+Every channel between spine and bank is sized for its round trip, so that one bank alone takes a partition and returns a record every cycle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - channel
+     - size
+     - round trip
+   * - request credits per bank
+     - 4
+     - dispatch at edge 2, FIFO at 3, leaves for the tag stage at 4, ``req_credit`` at 5, usable at 6
+   * - east buffer
+     - 3 entries
+     - take decided in cycle t, bank output register at t+1, east buffer at t+2, credit back when it leaves at t+3
+   * - miss credit per bank
+     - 1
+     - misses are not on the throughput path; the spine buffers one request per bank
+   * - fill credits (held by the L1)
+     - 4
+     - fill register at the spine centre, broadcast, credit pulse one cycle after the fill is taken in
+
+The plan's two-entry east skid buffer cannot sustain one record per cycle, because the take is decided two edges before its record reaches the buffer and ``rec_ready`` (625 ps into the cycle) is too late to enter the take. Three entries, counted by credits, remove the gap (design review, E1).
+
+Clocking
+--------
+
+``clk`` enters on the north edge above the middle channel, runs down the channel to the spine centre, and is spread along the spine to the eight bank clock pins and to the spine's own registers. ``axi_clk`` is ``clk`` gated by ``axi_phase`` in an integrated clock gate, so it rises at every other ``clk`` edge in the phase of the master's clock (see the constraints manual). ``tck`` is a separate tree from its north pin to the test access port.
+
+.. list-table:: Clock insertion budget
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - segment
+     - budget (ps)
+     - note
+   * - block pin to a bank clock pin
+     - 245
+     - about 175 um down the channel and up to 170 um along the spine
+   * - bank clock pin to a bank register
+     - 350
+     - the specification's limit inside a bank
+   * - block pin to any register
+     - 595
+     - the specification's limit, so the spine's own registers are balanced to the banks' leaves
+   * - block pin to an ``axi_clk`` register
+     - 420
+     - the specification's limit, so the register interface sits near the clock entry
+   * - skew inside a bank
+     - 80
+     - 
+   * - skew across the block
+     - 100
+     - 
+
+Power
+-----
+
+The static drop limit of 3% at 1.25 times peak is shared as 1.0% in the bank grid and 2.0% in the block grid, because the two drops add. Peak is every bank in memory BIST at once, with each memory at its budget (2.4 mW for a 64x256, 1.0 for a 64x64, 0.5 for a 32x46), so 5.4 mW of memory per bank and 43.2 mW in the block before the 1.25 factor. The grid and the drop figures are in the floorplan manual.
+
+Test
+----
+
+Scan uses 16 chains. Each bank has two chains of equal length. The spine's scan flip-flops are ordered west to east by placement and cut into 16 runs of equal count, and run k is joined to chain k mod 2 of bank k div 2, with a lockup latch wherever a chain crosses into a bank or onto another clock branch. The longest chain is within 2% of the shortest. TAP registers are not scanned. In ``test_mode`` the register-interface clock is taken from ``clk``, the reset synchronizers are bypassed, and each memory wrapper returns an observation register in place of the memory's read data.
+
+March C- runs at 800 MHz on all 40 memories at once, one operation a cycle, with solid backgrounds: 10 operations per word, 641 cycles for the 64-word memories. The 32-word memories take part only while the address is below 32. ``BIST_RESULT`` reads the 40 fail bits and the done flag through the TAP.

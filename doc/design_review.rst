@@ -1,0 +1,104 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan added S1 to S5, and the first RTL added E1. The last column names the bench run, model or flow run that covers the case. Bench runs are named by their ``+test`` plusarg (see the testbench manual).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 7 30 28
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Both ways of a set pinned by queued partitions, a third partition waiting for a way, and younger hits pinning both ways again behind it: the bank and then the block stop.
+     - high
+     - While a queued partition waits for a way, the bank takes no new lookup.
+     - bench ``miss_replay`` (fill Y held back); tag-pipeline model, deadlock check
+   * - R2
+     - The tag of an evicted line stays readable until the fill, so a lookup of the old line hits a way that now holds another line.
+     - high
+     - The new tag is written at allocation and marked pending.
+     - bench ``miss_replay`` (lookup of A between miss C and fill C); tag-pipeline model, data invariant
+   * - R3
+     - One request credit and a registered take give a partition every three cycles and a record every two from one bank; a lone bank's miss can be granted twice.
+     - high
+     - Four request credits and FIFO entries per bank, the take loads the bank output register in its own cycle, a miss request is one pulse against one credit.
+     - bench ``workload_uniform`` (every half-wave on one handle), ``divergent`` (four pairs in one bank), the bench's L1 model (no ID reused while outstanding)
+   * - R4
+     - The input stage takes the next half-wave only after the current one is dispatched, so the peel idles every other cycle.
+     - high
+     - Two-entry input skid with ``hw_ready`` from a flip-flop; the compare stage loads the next half-wave in the cycle its last partition leaves.
+     - figures ``hit_stream_cycles`` and ``peel_stream_cycles`` against their limits
+   * - R5
+     - A half-wave accepted in the cycle an invalidate is written looks up in the middle of the clear.
+     - medium
+     - The drain closes the input first and waits for every stage and bank to empty.
+     - bench ``invalidate`` (write in the acceptance cycle and the cycle after)
+   * - R6
+     - An ID reused after a reset of the DSU alone receives the old request's fill; a fill at the reset edge loses its credit.
+     - high
+     - The L1 end is reset by ``rst_n``; ``fill_valid`` is ignored in reset; credits are held by the L1 from reset (see S1).
+     - bench ``reset`` (four misses outstanding per bank, fills due across the reset); message model
+   * - R7
+     - Valid bits in the tag memories survive a reset during BIST, so a lookup after reset hits the March pattern.
+     - high
+     - Valid, pending and LRU bits are flip-flops with synchronous reset, cleared by reset, invalidate and the end of BIST.
+     - bench ``reset`` (reset mid-BIST, then a matching handle must miss); four-state reset check
+   * - R8
+     - A divider without a phase reference can run in the opposite phase to the master's clock after reset or scan, leaving 85 ps for every transfer.
+     - high
+     - ``axi_phase`` aligns the divider every cycle; the divider runs through reset; AXI ready outputs are low from the moment reset asserts.
+     - bench ``reset`` (release at both phases, write in the first AXI cycle); ``axi_phase`` timed in every mode
+   * - R9
+     - RUN_BIST during an invalidate's clear starts the March while clear writes reach the memories, and the invalidate reopens the input during the March.
+     - medium
+     - Traffic control serializes invalidate and BIST and owns the input gate.
+     - bench ``tap_bist`` (RUN_BIST inside an invalidate, invalidate in mid-March)
+   * - R10
+     - One column of five macros does not fit the bank's height with halos.
+     - high
+     - Macros along both long edges, descriptor memory nearest the spine edge.
+     - CI floorplan check; early sign-off on the placed bank
+   * - R11
+     - A 30 um spine cannot carry the west-to-east buses on M4 and M6.
+     - high
+     - Spine of about 50 um, block side of about 340 um.
+     - first global route of the top (not yet run)
+   * - R12
+     - Spine flops cut by area near each bank give chains 11% apart.
+     - medium
+     - Spine scan flops ordered west to east and cut into 16 runs of equal count.
+     - CI scan check on the placed top and the shift simulation (not yet run)
+   * - S1
+     - Credits pulsed after reset are lost when the L1 leaves reset later than the DSU, and the first miss then never gets its fill.
+     - high
+     - The L1 holds ``FILL_CREDITS`` = 4 from reset; the DSU pulses a credit only for a fill taken in.
+     - message model (its self-test shows the pulsed scheme losing credits); the bench's L1 model counts credits and fails on a pulse with no fill
+   * - S2
+     - The place of a 16-byte sampler state within a 32-byte fill was not fixed, so odd handles could get the wrong half.
+     - high
+     - Fills return the aligned 32 bytes; bases are 32-byte aligned; the bank takes the half by handle bit 0.
+     - every bench run with misses uses odd and even sampler handles against an L1 model that returns aligned lines
+   * - S3
+     - A half-wave with no active lane stops the peel, or is dropped without a defined outcome.
+     - medium
+     - It takes one peel cycle and gives no record.
+     - bench ``divergent`` (empty half-waves between others)
+   * - S4
+     - Scan cannot control the tag comparators, whose inputs come from memories, and BIST bypasses them, so a stuck comparator bit escapes test.
+     - medium
+     - In test mode each memory wrapper returns an observation register that captures the memory's inputs.
+     - unit bench of the wrappers' test path; scan shift simulation (not yet run)
+   * - S5
+     - A base written in two halves around a running invalidate becomes active half old and half new, or a second invalidate is merged and lost.
+     - medium
+     - Base and invalidate writes return SLVERR while an invalidate is requested or running; busy is set before the write response.
+     - bench ``invalidate`` (SLVERR rules, busy on the response)
+   * - E1
+     - The take decides two cycles before its record reaches the east buffer, so a two-entry buffer without ``rec_ready`` in the take gives two records every three cycles.
+     - medium
+     - The east buffer has three entries, counted by credits.
+     - figure ``hit_stream_cycles``
