@@ -1,0 +1,212 @@
+ROOT := $(CURDIR)
+BUILD := $(ROOT)/build
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+PYTHON ?= python3
+
+include $(ROOT)/tools/tools.mk
+
+.PHONY: all synth-bank synth-top bank top views equivalence model sim ci-flow check-floorplan early signoff handoff clean
+.DELETE_ON_ERROR:
+
+all: handoff
+
+# sources
+COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
+BANK_RTL := $(sort $(wildcard rtl/bank/*.sv))
+SPINE_RTL := $(sort $(wildcard rtl/spine/*.sv))
+BANK_SDC := constraints/dsu_bank/flow.sdc
+TOP_SDC := constraints/dsu_top/flow.sdc
+BANK_SDC_FILES := $(wildcard constraints/dsu_bank/*.sdc) constraints/variation.sdc
+TOP_SDC_FILES := $(wildcard constraints/dsu_top/*.sdc) constraints/variation.sdc
+MACRO_LIBS := $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
+
+# work folders of the stock flow
+bank_dir := $(BUILD)/dsu_bank
+top_dir := $(BUILD)/dsu_top
+bank_results := $(bank_dir)/results/asap7/dsu_bank/base
+top_results := $(top_dir)/results/asap7/dsu_top/base
+bank_views := $(bank_dir)/views
+
+flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+  WORK_HOME=$(BUILD)/dsu_$(1) FLOW_VARIANT=base \
+  -o $(BUILD)/dsu_$(1)/results/asap7/dsu_$(1)/base/1_2_yosys.v \
+  -o $(BUILD)/dsu_$(1)/results/asap7/dsu_$(1)/base/1_2_yosys.sdc
+
+# synthesis
+synth-bank: $(bank_dir)/synth/dsu_bank.v
+synth-top: $(top_dir)/synth/dsu_top.v
+
+$(bank_dir)/synth/dsu_bank.v: $(BANK_RTL) $(COMMON_RTL) $(BANK_SDC_FILES) tools/synth.tcl tools/tools.mk
+	mkdir -p $(@D)
+	SYNTH_TOP=dsu_bank SYNTH_OUT=$(@D) SYNTH_SDC=$(BANK_SDC) SYNTH_FILES="$(COMMON_RTL) $(BANK_RTL)" \
+	  SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_HIERARCHY=1 \
+	  SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	@cat $(@D)/summary.txt
+
+# the bank is a black box at the top, timed by its slow view
+$(top_dir)/synth/dsu_top.v: $(SPINE_RTL) $(COMMON_RTL) rtl/bank/dsu_bank.sv $(TOP_SDC_FILES) $(bank_views)/dsu_bank_slow.lib \
+    tools/synth.tcl tools/tools.mk
+	mkdir -p $(@D)
+	SYNTH_TOP=dsu_top SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) SYNTH_FILES="$(COMMON_RTL) $(SPINE_RTL) rtl/bank/dsu_bank.sv" \
+	  SYNTH_BLACKBOX=dsu_bank SYNTH_MACRO_LIBS="$(bank_views)/dsu_bank_slow.lib" \
+	  SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_HIERARCHY=0 \
+	  SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
+	@cat $(@D)/summary.txt
+
+# The stock flow would rebuild its own netlist, so ours is copied in and the
+# first database removed; every later stage then follows from the timestamps.
+$(bank_results)/1_2_yosys.v: $(bank_dir)/synth/dsu_bank.v
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(bank_results)/1_synth.odb $(bank_results)/1_synth.sdc
+
+$(bank_results)/1_2_yosys.sdc: $(BANK_SDC_FILES)
+	mkdir -p $(@D)
+	cp $(BANK_SDC) $@
+	rm -f $(bank_results)/1_synth.odb $(bank_results)/1_synth.sdc
+
+$(top_results)/1_2_yosys.v: $(top_dir)/synth/dsu_top.v
+	mkdir -p $(@D)
+	cp $< $@
+	rm -f $(top_results)/1_synth.odb $(top_results)/1_synth.sdc
+
+$(top_results)/1_2_yosys.sdc: $(TOP_SDC_FILES)
+	mkdir -p $(@D)
+	cp $(TOP_SDC) $@
+	rm -f $(top_results)/1_synth.odb $(top_results)/1_synth.sdc
+
+# Flow stages. Each stamp stands for one stage's database; a changed script
+# removes that stage's results, and the stages after it follow.
+define stages
+$(1)-floorplan: $$($(1)_dir)/floorplan.stamp
+$(1)-place: $$($(1)_dir)/place.stamp
+$(1)-cts: $$($(1)_dir)/cts.stamp
+$(1)-route: $$($(1)_dir)/route.stamp
+$(1)-final: $$($(1)_dir)/final.stamp
+.PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
+
+$$($(1)_dir)/floorplan.stamp: $$($(1)_results)/1_2_yosys.v $$($(1)_results)/1_2_yosys.sdc flow/$(1)/config.mk \
+    flow/scripts/scan_insert.tcl $(wildcard flow/scripts/$(1)_*.tcl) $(2)
+	rm -f $$($(1)_results)/2_*
+	$$(call flow,$(1)) floorplan
+	touch $$@
+
+$$($(1)_dir)/place.stamp: $$($(1)_dir)/floorplan.stamp flow/scripts/scan_stitch.tcl $(3)
+	rm -f $$($(1)_results)/3_*
+	$$(call flow,$(1)) place
+	$$(call write_layout,$$($(1)_results)/3_place.odb,$$($(1)_dir)/placed)
+	$$(PYTHON) flow/scripts/write_chains.py --def $$($(1)_dir)/placed.def $(4) -o $$($(1)_dir)/placed_chains.json
+	touch $$@
+
+$$($(1)_dir)/cts.stamp: $$($(1)_dir)/place.stamp flow/scripts/post_cts.tcl
+	rm -f $$($(1)_results)/4_*
+	$$(call flow,$(1)) cts
+	touch $$@
+
+$$($(1)_dir)/route.stamp: $$($(1)_dir)/cts.stamp
+	rm -f $$($(1)_results)/5_*
+	$$(call flow,$(1)) route
+	touch $$@
+
+$$($(1)_dir)/final.stamp: $$($(1)_dir)/route.stamp
+	rm -f $$($(1)_results)/6_*
+	$$(call flow,$(1)) finish
+	$$(call write_layout,$$($(1)_results)/6_final.odb,$$($(1)_dir)/final)
+	$$(PYTHON) flow/scripts/write_chains.py --def $$($(1)_dir)/final.def $(4) -o $$($(1)_dir)/chains.json
+	touch $$@
+endef
+
+# DEF and netlist of a saved database, for the checks and sign-off
+write_layout = mkdir -p $(dir $(2)) && printf 'read_db %s\nwrite_def %s.def\nwrite_verilog %s.v\n' $(1) $(2) $(2) > $(2).tcl \
+  && $(PNR_CMD) $(2).tcl > $(2).log 2>&1
+
+bank_view_files := $(bank_views)/dsu_bank.lef $(foreach corner,slow fast typical,$(bank_views)/dsu_bank_$(corner).lib)
+$(eval $(call stages,bank,,,))
+$(eval $(call stages,top,$(bank_view_files),$(bank_dir)/chains.json,--block $(bank_dir)/chains.json))
+
+bank: bank-final
+top: top-final
+
+# Views, one session for each corner, from constraints without driving cells,
+# so that the clock port's driver is not counted into every arc.
+define views
+$$($(1)_dir)/views/dsu_$(1)_%.lib: $$($(1)_dir)/final.stamp
+	rm -rf $$($(1)_dir)/views/$$*
+	mkdir -p $$($(1)_dir)/views/$$*
+	ln -s $$($(1)_results)/6_final.odb $$($(1)_dir)/views/$$*/6_final.odb
+	ln -s $$($(1)_results)/6_final.spef $$($(1)_dir)/views/$$*/6_final.spef
+	grep -v '^ *set_driving_cell' $$($(1)_results)/6_final.sdc > $$($(1)_dir)/views/$$*/6_final.sdc
+	$$(call flow,$(1)) do-generate_abstract CORNERS=$$* RESULTS_DIR=$$($(1)_dir)/views/$$* \
+	  LOG_DIR=$$($(1)_dir)/views/$$* REPORTS_DIR=$$($(1)_dir)/views/$$* > $$($(1)_dir)/views/$$*.log 2>&1
+	cp $$($(1)_dir)/views/$$*/dsu_$(1)_$$*.lib $$@
+
+# The stock abstract blocks every used layer over the whole block, pins
+# included, so the router at the level above finds no access to them. This
+# one keeps the exact shapes within a micron of the edge.
+$$($(1)_dir)/views/dsu_$(1).lef: $$($(1)_dir)/final.stamp
+	mkdir -p $$(@D)
+	printf 'read_db %s\nwrite_abstract_lef -bloat_factor 0 -edge_detail 1 %s\n' $$($(1)_results)/6_final.odb $$@ > $$(@D)/lef.tcl
+	$$(PNR_CMD) $$(@D)/lef.tcl > $$(@D)/lef.log 2>&1
+endef
+$(eval $(call views,bank))
+$(eval $(call views,top))
+
+top_view_files := $(top_dir)/views/dsu_top.lef $(foreach corner,slow fast typical,$(top_dir)/views/dsu_top_$(corner).lib)
+views: $(bank_view_files)
+
+# equivalence of a layout netlist against the RTL
+equivalence: $(bank_dir)/final.stamp $(top_dir)/final.stamp
+	EQ_MACRO_LIBS="$(MACRO_LIBS)" $(EQ_CMD) dsu_bank $(bank_dir)/final.v $(bank_dir)/synth $(bank_dir)/equivalence/final
+	EQ_MACRO_LIBS="$(bank_views)/dsu_bank_slow.lib" EQ_BLACKBOX=dsu_bank EQ_CLOCKS="clk tck" \
+	  $(EQ_CMD) dsu_top $(top_dir)/final.v $(top_dir)/synth $(top_dir)/equivalence/final
+
+# CI: the bank through placement (global, then legal, so that keep-outs can be
+# judged), its floorplan and scan checks, and equivalence of that netlist
+ci-flow: $(bank_dir)/place.stamp
+	$(PYTHON) flow/scripts/check_floorplan.py --level bank --def $(bank_dir)/placed.def \
+	  --config flow/bank/config.mk --chains $(bank_dir)/placed_chains.json
+	EQ_MACRO_LIBS="$(MACRO_LIBS)" $(EQ_CMD) dsu_bank $(bank_dir)/placed.v $(bank_dir)/synth $(bank_dir)/equivalence/placed
+
+# floorplan and scan rules on the placed layouts of both levels
+check-floorplan: $(bank_dir)/place.stamp $(top_dir)/place.stamp
+	$(PYTHON) flow/scripts/check_floorplan.py --level bank --def $(bank_dir)/placed.def \
+	  --config flow/bank/config.mk --chains $(bank_dir)/placed_chains.json
+	$(PYTHON) flow/scripts/check_floorplan.py --level top --def $(top_dir)/placed.def \
+	  --config flow/top/config.mk --chains $(top_dir)/placed_chains.json --lef $(bank_views)/dsu_bank.lef
+
+# constraints and taps before routing
+early: $(bank_dir)/place.stamp $(top_dir)/synth/dsu_top.v
+	signoff run -j 4 signoff/dsu_bank.toml --early $(bank_dir)/placed.def
+	signoff run -j 4 signoff/dsu_top.toml --early $(top_dir)/synth/dsu_top.v
+
+model:
+	@set -e; for script in formal/run_*.sh; do echo "== $$script"; bash $$script; done
+
+sim:
+	bash tb/run.sh
+
+# everything to GDS at both levels, then sign-off
+signoff: $(bank_dir)/final.stamp views $(top_dir)/final.stamp
+	signoff run -j 4 signoff/dsu_bank.toml
+	signoff run -j 4 signoff/dsu_top.toml
+
+# hand-off views of both levels, the constraints with the files they source
+handoff: $(bank_view_files) $(top_view_files)
+	rm -rf $(BUILD)/handoff
+	set -e; for level in bank top; do \
+	  out=$(BUILD)/handoff/dsu_$$level; \
+	  results=$(BUILD)/dsu_$$level/results/asap7/dsu_$$level/base; \
+	  mkdir -p $$out/constraints; \
+	  cp $$results/6_final.gds $$out/dsu_$$level.gds; \
+	  cp $$results/6_final.v $$out/dsu_$$level.v; \
+	  cp $$results/6_final.spef $$out/dsu_$$level.spef; \
+	  cp $(BUILD)/dsu_$$level/views/dsu_$$level.lef $(BUILD)/dsu_$$level/views/dsu_$${level}_*.lib $$out/; \
+	  cp -r constraints/dsu_$$level constraints/variation.sdc $$out/constraints/; \
+	  cp $(BUILD)/dsu_$$level/chains.json $$out/dsu_$${level}_chains.json; \
+	done
+
+clean:
+	rm -rf $(bank_dir) $(top_dir) $(BUILD)/handoff

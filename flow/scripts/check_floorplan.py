@@ -1,0 +1,326 @@
+#!/usr/bin/env python3
+"""Hold a placed design and the flow's settings to the floorplan and scan plan."""
+
+import argparse
+import glob
+import json
+import os
+import re
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from write_chains import Def  # noqa: E402
+
+PLAN = {
+    "bank": {
+        # the outline is sized at 53% on the synthesized netlist; scan, taps,
+        # port buffers and repair then add up to 7 points
+        "utilization": (0.53, -0.03, 0.07),
+        "aspect": (2.0, 0.02),
+        "max_layer": "M6",
+        "macro_orients": {"N", "FN"},
+        "pin_edges": {"*": "south"},
+        "chains": 2,
+    },
+    "top": {
+        "aspect": (1.0, 0.02),
+        "max_layer": "M7",
+        "power_layers": {"M8", "M9"},
+        "block_orients": {"N", "FS"},
+        "channel_um": 10.0,
+        "pin_edges": {"hw_": "west", "rec_": "east", "*": "north"},
+        "chains": 16,
+    },
+}
+CHAIN_SPREAD = 0.02
+SLVT_SHARE = 0.28
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+UNPLACED_CELLS = ("FILLER", "DECAP")
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = kind = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if not words:
+                    continue
+                if words[0] in ("MACRO", "SITE") and len(words) > 1:
+                    name = ("site:" if words[0] == "SITE" else "") + words[1]
+                    kind = "SITE" if words[0] == "SITE" else "CORE"
+                elif words[0] == "CLASS" and name and len(words) > 1 and kind != "SITE":
+                    kind = words[1]
+                elif words[0] == "SIZE" and name and len(words) >= 4:
+                    sizes[name] = (float(words[1]), float(words[3]), kind)
+                elif words[0] == "END" and name and len(words) > 1 and name.endswith(words[1]):
+                    if name in sizes:
+                        sizes[name] = sizes[name][:2] + (kind,)
+                    name = None
+    return sizes
+
+
+def read_settings(path):
+    settings = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*(?:override\s+)?(?:export\s+)?([A-Z][A-Z0-9_]*)\s*[:?]?=\s*(.*?)\s*$", line)
+            if match:
+                settings[match.group(1)] = match.group(2)
+    return settings
+
+
+def layer_index(name):
+    return LAYER_ORDER.index(name) if name in LAYER_ORDER else -1
+
+
+class Check:
+    def __init__(self):
+        self.failures = []
+        self.passes = 0
+
+    def expect(self, condition, message):
+        if condition:
+            self.passes += 1
+        else:
+            self.failures.append(message)
+
+
+def rectangle(component, sizes):
+    width, height, _ = sizes[component["master"]]
+    if component["orient"] in ("W", "E", "FW", "FE"):
+        width, height = height, width
+    x, y = component["location"]
+    return (x, y, x + width, y + height)
+
+
+def overlaps(a, b):
+    return a[0] < b[2] and b[0] < a[2] and a[1] < b[3] and b[1] < a[3]
+
+
+def core_box(design, sizes):
+    if not design.rows:
+        return design.die
+    x_min = min(row[1] for row in design.rows)
+    y_min = min(row[2] for row in design.rows)
+    x_max = max(row[1] + row[3] * max(row[5], sizes["site:" + row[0]][0]) for row in design.rows)
+    y_max = max(row[2] + row[4] * max(row[6], sizes["site:" + row[0]][1]) for row in design.rows)
+    return (x_min, y_min, x_max, y_max)
+
+
+def pin_edge(shape, die):
+    _, x1, y1, x2, y2 = shape
+    distances = {
+        "west": x1 - die[0],
+        "east": die[2] - x2,
+        "south": y1 - die[1],
+        "north": die[3] - y2,
+    }
+    return min(distances, key=distances.get)
+
+
+def expected_edge(name, edges):
+    for prefix, edge in edges.items():
+        if prefix != "*" and name.startswith(prefix):
+            return edge
+    return edges["*"]
+
+
+def check_outline(check, plan, design, settings, sizes, level):
+    die = design.die
+    width, height = die[2] - die[0], die[3] - die[1]
+    target, tolerance = plan["aspect"]
+    aspect = height / width
+    check.expect(abs(aspect / target - 1) <= tolerance,
+                 "outline height to width is %.3f, the plan asks %.1f within %.0f%%" % (aspect, target, 100 * tolerance))
+    if "utilization" in plan:
+        core = core_box(design, sizes)
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        used = 0.0
+        for name, component in design.components.items():
+            if component["master"].startswith(UNPLACED_CELLS):
+                continue
+            if component["master"] not in sizes:
+                check.expect(False, "no LEF size for %s (%s)" % (name, component["master"]))
+                continue
+            cell_width, cell_height, _ = sizes[component["master"]]
+            used += cell_width * cell_height
+        utilization = used / core_area
+        target, below, above = plan["utilization"]
+        check.expect(target + below <= utilization <= target + above,
+                     "utilization is %.1f%%, the plan allows %.0f%% to %.0f%%" % (
+                         100 * utilization, 100 * (target + below), 100 * (target + above)))
+    print("%s: outline %.2f x %.2f um" % (level, width, height))
+
+
+def check_macros(check, plan, design, settings, sizes):
+    core = core_box(design, sizes)
+    halo_default = float(settings.get("MACRO_ROWS_HALO_X", "2").split()[0]), float(settings.get("MACRO_ROWS_HALO_Y", "2").split()[0])
+    macros = {name: component for name, component in design.components.items()
+              if sizes.get(component["master"], (0, 0, ""))[2].startswith("BLOCK")}
+    boxes = {}
+    orients = plan.get("macro_orients") or plan.get("block_orients")
+    for name, component in macros.items():
+        if component["location"] is None:
+            check.expect(False, "macro %s is not placed" % name)
+            continue
+        check.expect(component["orient"] in orients,
+                     "macro %s is placed %s, the plan allows %s" % (name, component["orient"], " or ".join(sorted(orients))))
+        box = rectangle(component, sizes)
+        boxes[name] = box
+        check.expect(box[0] >= core[0] - 1e-3 and box[1] >= core[1] - 1e-3 and box[2] <= core[2] + 1e-3 and box[3] <= core[3] + 1e-3,
+                     "macro %s lies outside the core" % name)
+    names = sorted(boxes)
+    for i, first in enumerate(names):
+        for second in names[i + 1:]:
+            check.expect(not overlaps(boxes[first], boxes[second]), "macros %s and %s overlap" % (first, second))
+
+    # keep-outs: no standard cell inside a macro's halo
+    keepouts = {}
+    for name, box in boxes.items():
+        halo = macros[name]["halo"]
+        if halo is None:
+            halo = (halo_default[0], halo_default[1], halo_default[0], halo_default[1])
+        keepouts[name] = (box[0] - halo[0], box[1] - halo[1], box[2] + halo[2], box[3] + halo[3])
+    intruders = {}
+    for name, component in design.components.items():
+        if name in boxes or component["location"] is None or component["master"] not in sizes:
+            continue
+        if component["master"].startswith(UNPLACED_CELLS) or component["master"].startswith("TAPCELL"):
+            continue
+        cell = rectangle(component, sizes)
+        for macro, keepout in keepouts.items():
+            if overlaps(cell, keepout):
+                intruders.setdefault(macro, []).append(name)
+    for macro, cells in sorted(intruders.items()):
+        check.expect(False, "%d cells inside the keep-out of %s, such as %s" % (len(cells), macro, cells[0]))
+    return boxes
+
+
+def check_channels(check, plan, design, sizes, boxes):
+    banks = sorted((box for name, box in boxes.items() if design.components[name]["master"] == "dsu_bank"), key=lambda box: box[0])
+    check.expect(len(banks) == 8, "the top holds %d banks, the plan 8" % len(banks))
+    rows = {}
+    for box in banks:
+        rows.setdefault(round(box[1], 1), []).append(box)
+    check.expect(len(rows) == 2, "banks stand in %d rows, the plan 2" % len(rows))
+    for row in rows.values():
+        for west, east in zip(row, row[1:]):
+            gap = east[0] - west[2]
+            check.expect(0 <= gap <= plan["channel_um"],
+                         "channel of %.2f um between banks at x %.1f, the plan allows %.0f" % (gap, west[2], plan["channel_um"]))
+
+
+def check_pins(check, plan, design, level):
+    wrong = []
+    for name, pin in design.pins.items():
+        if pin["use"] in ("POWER", "GROUND"):
+            continue
+        if not pin["shapes"]:
+            wrong.append("%s unplaced" % name)
+            continue
+        want = expected_edge(name, plan["pin_edges"])
+        for shape in pin["shapes"]:
+            edge = pin_edge(shape, design.die)
+            if edge != want:
+                wrong.append("%s on the %s edge" % (name, edge))
+                break
+    check.expect(not wrong, "%d pins off their edge, such as %s" % (len(wrong), ", ".join(wrong[:3])))
+
+
+def check_layers(check, plan, design, settings):
+    top = plan["max_layer"]
+    check.expect(settings.get("MAX_ROUTING_LAYER") == top,
+                 "MAX_ROUTING_LAYER is %s, the plan %s" % (settings.get("MAX_ROUTING_LAYER"), top))
+    limit = layer_index(top)
+    high = sorted(layer for layer in design.wire_layers if layer_index(layer) > limit)
+    check.expect(not high, "signal wires on %s, above %s" % (", ".join(high), top))
+    power = plan.get("power_layers", set())
+    high = sorted(layer for layer in design.special_layers if layer_index(layer) > limit and layer not in power)
+    check.expect(not high, "power wires on %s, above %s" % (", ".join(high), top))
+    pin_layers = {shape[0] for pin in design.pins.values() if pin["use"] not in ("POWER", "GROUND") for shape in pin["shapes"]}
+    high = sorted(layer for layer in pin_layers if layer_index(layer) > limit)
+    check.expect(not high, "pins on %s, above %s" % (", ".join(high), top))
+
+
+def check_supplies(check, design):
+    for supply in ("VDD", "VSS"):
+        connections = design.special_nets.get(supply)
+        if connections is None:
+            check.expect(False, "no %s net" % supply)
+            continue
+        if ("*", supply) in connections:
+            check.passes += 1
+            continue
+        joined = {inst for inst, pin in connections}
+        open_cells = sorted(name for name in design.components if name not in joined)
+        check.expect(not open_cells, "%d cells without %s, such as %s" % (
+            len(open_cells), supply, ", ".join(open_cells[:3])))
+
+
+def check_thresholds(check, design):
+    counts = {}
+    for component in design.components.values():
+        flavour = re.search(r"_ASAP7_75t_(SL|L|R)$", component["master"])
+        if flavour and not component["master"].startswith(UNPLACED_CELLS):
+            counts[flavour.group(1)] = counts.get(flavour.group(1), 0) + 1
+    total = sum(counts.values())
+    share = counts.get("SL", 0) / total if total else 0.0
+    check.expect(share <= SLVT_SHARE, "SLVT is %.1f%% of %d cells, the limit %.0f%%" % (100 * share, total, 100 * SLVT_SHARE))
+
+
+def check_chains(check, plan, path):
+    if path is None:
+        check.expect(False, "no chain description was given")
+        return
+    with open(path) as handle:
+        chains = json.load(handle)["chains"]
+    check.expect(len(chains) == plan["chains"], "%d scan chains, the plan %d" % (len(chains), plan["chains"]))
+    lengths = [chain["flops"] for chain in chains]
+    if not lengths or min(lengths) == 0:
+        check.expect(False, "an empty scan chain")
+        return
+    spread = max(lengths) / min(lengths) - 1
+    check.expect(spread <= CHAIN_SPREAD, "scan chains of %d to %d flops, %.1f%% apart, the plan allows %.0f%%" % (
+        min(lengths), max(lengths), 100 * spread, 100 * CHAIN_SPREAD))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", choices=sorted(PLAN), required=True)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--config", required=True, help="the level's flow settings")
+    parser.add_argument("--chains", help="chain description of the same layout")
+    parser.add_argument("--lef", action="append", default=[], help="LEF files beside the platform's")
+    parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
+    args = parser.parse_args()
+
+    plan = PLAN[args.level]
+    lefs = sorted(glob.glob(os.path.join(args.platform, "lef", "*.lef"))) + args.lef
+    sizes = read_lef_sizes(lefs)
+    if not sizes:
+        print("check_floorplan: no LEF was read from %s" % args.platform, file=sys.stderr)
+        return 1
+    design = Def(args.def_file)
+    settings = read_settings(args.config)
+
+    check = Check()
+    check_outline(check, plan, design, settings, sizes, args.level)
+    boxes = check_macros(check, plan, design, settings, sizes)
+    if args.level == "top":
+        check_channels(check, plan, design, sizes, boxes)
+    check_pins(check, plan, design, args.level)
+    check_layers(check, plan, design, settings)
+    check_supplies(check, design)
+    check_thresholds(check, design)
+    check_chains(check, plan, args.chains)
+
+    for failure in check.failures:
+        print("FAIL %s" % failure)
+    print("%s: %d checks passed, %d failed" % (args.level, check.passes, len(check.failures)))
+    return 1 if check.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

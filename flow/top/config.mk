@@ -1,0 +1,49 @@
+root := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+scripts := $(root)/flow/scripts
+bank := $(root)/build/dsu_bank
+
+# design
+export PLATFORM = asap7
+export DESIGN_NAME = dsu_top
+export DESIGN_NICKNAME = dsu_top
+export SYNTH_NETLIST_FILES = $(root)/build/dsu_top/synth/dsu_top.v
+export SDC_FILE = $(root)/constraints/dsu_top/flow.sdc
+
+# libraries and the bank's views
+export ASAP7_USE_VT = RVT LVT SLVT
+export CORNER = WC
+export CORNERS = slow fast
+export ADDITIONAL_LEFS = $(bank)/views/dsu_bank.lef
+export ADDITIONAL_LIBS = $(bank)/views/dsu_bank_slow.lib
+export ADDITIONAL_GDS = $(bank)/results/asap7/dsu_bank/base/6_final.gds
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(bank)/views/dsu_bank_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(bank)/views/dsu_bank_fast.lib
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(bank)/views/dsu_bank_typical.lib
+export GDS_ALLOW_EMPTY = fake.*
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* ICG*
+
+# floorplan
+export DIE_AREA = 0 0 340.2 340.2
+export CORE_AREA = 0 0 340.2 340.2
+export FOOTPRINT_TCL = $(scripts)/top_floorplan.tcl
+export POST_FLOORPLAN_TCL = $(scripts)/scan_insert.tcl
+export IO_CONSTRAINTS = $(scripts)/top_pins.tcl
+export PDN_TCL = $(scripts)/top_pdn.tcl
+export PRE_FINAL_REPORT_TCL = $(scripts)/top_layer_rc.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(scripts)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 10
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# run
+export NUM_CORES = 4
+export SKIP_REPORT_METRICS = 1

@@ -1,0 +1,55 @@
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+CASES = os.path.join(ROOT, "tests", "cases")
+CHECK = os.path.join(ROOT, "flow", "scripts", "check_floorplan.py")
+
+
+def run_check(level, def_name, chains):
+    command = [
+        sys.executable, CHECK, "--level", level,
+        "--def", os.path.join(CASES, def_name),
+        "--config", os.path.join(ROOT, "flow", level, "config.mk"),
+        "--chains", os.path.join(CASES, chains),
+        "--lef", os.path.join(CASES, "floorplan_cells.lef"),
+    ]
+    return subprocess.run(command, capture_output=True, text=True)
+
+
+@pytest.mark.parametrize("level, def_name, chains", [
+    ("bank", "bank_good.def", "bank_chains.json"),
+    ("top", "top_good.def", "top_chains.json"),
+])
+def test_plan_passes(level, def_name, chains):
+    result = run_check(level, def_name, chains)
+    assert result.returncode == 0, result.stdout + result.stderr
+
+
+@pytest.mark.parametrize("level, def_name, chains, failure", [
+    ("bank", "bank_macro_rotated.def", "bank_chains.json", "macro u_smp_hi is placed S"),
+    ("bank", "bank_pin_north.def", "bank_chains.json", "rec_announce on the north edge"),
+    ("bank", "bank_keepout.def", "bank_chains.json", "inside the keep-out of u_desc"),
+    ("bank", "bank_sparse.def", "bank_chains.json", "utilization is 36.5%"),
+    ("bank", "bank_supply_open.def", "bank_chains.json", "1 cells without VSS, such as u_smp_tag"),
+    ("bank", "bank_good.def", "bank_chains_uneven.json", "scan chains of 1380 to 1420 flops"),
+    ("top", "top_wide_channel.def", "top_chains.json", "channel of 12.00 um"),
+])
+def test_break_fails(level, def_name, chains, failure):
+    result = run_check(level, def_name, chains)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert failure in result.stdout
+
+
+def test_missing_chains_fail():
+    result = subprocess.run([
+        sys.executable, CHECK, "--level", "bank",
+        "--def", os.path.join(CASES, "bank_good.def"),
+        "--config", os.path.join(ROOT, "flow", "bank", "config.mk"),
+        "--lef", os.path.join(CASES, "floorplan_cells.lef"),
+    ], capture_output=True, text=True)
+    assert result.returncode == 1
+    assert "no chain description" in result.stdout
