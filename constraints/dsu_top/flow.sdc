@@ -1,0 +1,25 @@
+set core_period 1250
+create_clock -name clk -period $core_period [get_ports clk]
+
+# axi_clk is left out, so the register interface is timed on every clk edge.
+# That covers the functional mode, where it runs on one edge in two, and capture, where test_mode opens its gate.
+set register_clock clk
+set register_period $core_period
+
+create_clock -name tck -period 40000 [get_ports tck]
+
+# The flow also reads a copy of this file from its results folder, and then finds the shared parts through SDC_FILE.
+# After the clock tree SDC_FILE is gone, so the flow must read this file where it stands.
+set here [file dirname [info script]]
+if {![file exists $here/ports.sdc] && [info exists ::env(SDC_FILE)]} {
+  set here [file dirname $::env(SDC_FILE)]
+}
+source $here/../variation.sdc
+source $here/ports.sdc
+source $here/async.sdc
+
+# test_mode is static and changes only between test sessions with the clock stopped, and every mode holds it by case analysis.
+# Here it is left free, so that the flow sees both sides of every test multiplexer, and bounded like an asynchronous input.
+set_input_delay 0 -clock clk [get_ports test_mode]
+set_max_delay 1250 -ignore_clock_latency -from [get_ports test_mode]
+set_false_path -hold -from [get_ports test_mode]

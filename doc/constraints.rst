@@ -1,0 +1,259 @@
+Clocks, resets and constraints
+==============================
+
+The DSU has one core clock, ``clk``, from which the register-interface clock ``axi_clk`` is made inside the block, and one asynchronous clock, ``tck``, for the test access port. Constraints are written for each level (``dsu_top`` and ``dsu_bank``) and each mode, in picoseconds and femtofarads, under ``constraints/``.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 38 16 34
+
+   * - clock
+     - source
+     - period (ps)
+     - modes
+   * - ``clk``
+     - port ``clk``
+     - 1250; 10000 in ``shift``
+     - every mode
+   * - ``axi_clk``
+     - output ``GCLK`` of the clock gate ``u_axi_clk_gate`` in ``dsu_clock_reset``
+     - 2500
+     - ``func``, ``mbist``, ``tap``
+   * - ``tck``
+     - port ``tck``
+     - 40000
+     - every mode (the bank has none)
+
+The register-interface clock is ``clk`` through an integrated clock gate whose enable is ``axi_phase`` and whose test enable is ``test_mode``. The gate passes the rising edge of ``clk`` that follows each cycle with ``axi_phase`` high, so ``axi_clk`` rises on every other core edge, in the phase of the master's clock, and is high for half a core cycle. It has no reset and runs through ``rst_n``. The generated clock is defined on the gate's output with edges 1, 2 and 5 of ``clk``.
+
+A divide-by-two register would give the same edges in the layout, but in a zero-delay simulation its output changes one step after ``clk``. Registers on ``axi_clk`` would then read values that registers on ``clk`` had written at the same edge, which the cells never do. The clock gate switches in the same step as ``clk``, so the RTL, both netlists and the layout agree.
+
+In ``shift`` and ``capture``, ``test_mode`` opens the gate, and the register interface runs on ``clk``. ``axi_clk`` is then not defined, and the register-interface ports are timed against ``clk``.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 22 62
+
+   * - reset
+     - domain
+     - source
+   * - ``core_rst_n``
+     - ``clk``
+     - ``rst_n`` through the two-stage synchronizer ``u_core_reset_sync`` and the release register ``u_core_reset_release``
+   * - ``axi_rst_n``
+     - ``axi_clk``
+     - the same release register, on a net of its own
+   * - ``tap_rst_n``
+     - ``tck``
+     - ``trst_n`` through the single retiming flop ``u_tap_reset_retime``
+
+``core_rst_n`` and ``axi_rst_n`` rise after the third rising edge of ``clk`` that samples ``rst_n`` high. The core is held in reset through that edge, which is the edge at which the interface specification (section Resets) has it leave reset, and runs from the next. Assertion takes the same three edges, while the port gates hold the ports closed. Every register takes these resets synchronously, because no scan flop of the kit has an asynchronous reset. In ``test_mode`` both follow ``rst_n`` directly, so the tester controls reset during scan.
+
+The port gates take the raw ``rst_n``, so that ``hw_ready``, the AXI ready outputs and ``fill_credit`` fall at once. The acceptance logic behind those ports, and the registers that it feeds in the same cycle (a few thousand across the spine and the banks), see the raw reset too. Such a register can go metastable only in the cycle in which ``rst_n`` falls, while the gates hold the ports closed, and the synchronized reset clears it three edges later. The crossing check lists these paths with that reason.
+
+``tap_rst_n`` follows ``trst_n`` at each rising edge of ``tck``, so the test access port is in Test-Logic-Reset at the second rising edge after ``trst_n`` falls, and it takes ``tms`` again at the second rising edge after ``trst_n`` rises. ``trst_n`` must be low across at least one rising edge of ``tck``. A second synchronizer stage would hold the port in reset through one more edge after release, where a controller expects it to move on. The one flop has a whole ``tck`` period to settle before the port samples it, and every register of the port sees the same edge.
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 36 16 16 20
+
+   * - mode
+     - constraints
+     - ``test_mode``
+     - ``scan_en``
+     - ``clk`` (ps)
+   * - ``func``
+     - ``dsu_top/func.sdc``, ``dsu_bank/func.sdc``
+     - 0
+     - 0
+     - 1250
+   * - ``shift``
+     - ``dsu_top/shift.sdc``, ``dsu_bank/shift.sdc``
+     - 1
+     - 1
+     - 10000
+   * - ``capture``
+     - ``dsu_top/capture.sdc``, ``dsu_bank/capture.sdc``
+     - 1
+     - 0
+     - 1250
+   * - ``mbist``
+     - ``dsu_top/mbist.sdc``, ``dsu_bank/mbist.sdc``
+     - 0
+     - 0
+     - 1250
+   * - ``tap``
+     - ``dsu_top/tap.sdc``
+     - 0
+     - 0
+     - 1250
+
+The BIST multiplexers and the test access port's data registers are selected by registers, not by ports, so ``mbist`` and ``tap`` hold the same case analysis as ``func`` and time the same paths. They are kept as modes of their own so that each mode of the specification is reported.
+
+Every mode sources the shared parts: ``variation.sdc`` (uncertainty and derates, both levels), ``ports.sdc`` of its level (drivers, loads and budgets), and at the top ``async.sdc`` (asynchronous inputs and the ``tck`` crossings).
+
+The flow reads ``dsu_top/flow.sdc`` and ``dsu_bank/flow.sdc``. They leave ``test_mode`` and ``scan_en`` free, so that placement and timing repair see the shift paths, and they leave out ``axi_clk``. The register interface is then timed on every edge of ``clk``, with its ports at 45% of the core period. That covers ``func``, where it runs on one edge in two, and ``capture``, where it runs on every edge. ``test_mode`` is static, so there it is bounded like an asynchronous input (one core period, no hold check) rather than given a budget. The flow reads a copy of these files from its results folder, and they then find their shared parts through ``SDC_FILE``. After the clock tree is built, the flow must source the flow constraints again, from ``constraints/``, so that the port budgets count from the built tree.
+
+Variation
+---------
+
+Setup uncertainty is 40 ps and hold uncertainty 10 ps on every clock. Cells and nets are derated by 5% early and late. The three memories (``fakeram7_64x256``, ``fakeregfile_64x64`` and ``fakeregfile_32x46``) have a typical view only, so their cell delays are derated by 10% early and late at every corner, and figures that rest on them are estimates. The derate is applied to their library cells only where those libraries are loaded.
+
+Top port budgets
+----------------
+
+Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF. Budgets are the delays outside the block, counted from the mean clock arrival at the registers (before the tree, from the ideal clock edge). Minimum delays are 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 18 44
+
+   * - ports
+     - clock
+     - input and output delay (ps)
+   * - ``hw_*`` (west)
+     - ``clk``
+     - 500
+   * - ``rec_*`` (east)
+     - ``clk``
+     - 625
+   * - ``miss_*``, ``fill_*`` (north)
+     - ``clk``
+     - 680
+   * - ``axi_phase``
+     - ``clk``
+     - 45% of the ``clk`` period (563)
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - ``axi_clk``; ``clk`` in ``shift`` and ``capture``
+     - 45% of that clock's period (1125 in ``func``)
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 45% of 40000 (18000); ``tdo`` is launched on the falling edge
+   * - ``scan_in*``, ``scan_out*``, ``scan_en``
+     - ``clk``
+     - 45% of the mode's ``clk`` period
+   * - ``rst_n``, ``trst_n``
+     - none
+     - asynchronous, see Exceptions
+   * - ``test_mode``
+     - none
+     - static, held by case analysis in every mode
+
+Bank port budgets
+-----------------
+
+The bank's budgets follow the implementation. The top distributes ``clk`` so that spine and bank registers are balanced, and its tree takes 245 ps of the 595 ps insertion limit to reach a bank pin, which leaves 350 ps inside the bank. A bank input is registered just inside the bank, so most of the period goes to the spine, which drives up to 170 um from the spine centre to the far bank and fans the fill out to eight banks. A bank output comes from a register, so most of the period again goes to the spine. ``rec_take`` is the exception on the input side: the spine decides it from the ordering head in the same cycle, and inside the bank it loads the 282-bit output register and pops the queue. ``rec_data`` is the exception on the output side: it crosses the spine's AND-OR merge and runs up to 340 um to the east buffer.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 14 12 12 26
+
+   * - ports
+     - direction
+     - share
+     - ps at 1250
+     - left inside the bank (ps)
+   * - ``req_*``, ``miss_credit``, ``fill_*``, ``inv_clear``, ``bist_start``
+     - in
+     - 64%
+     - 800
+     - 410, port to register
+   * - ``rec_take``
+     - in
+     - 56%
+     - 700
+     - 510, enable fan-out and queue pop
+   * - ``rst_n``, ``scan_en``
+     - in
+     - 56%
+     - 700
+     - 510, the bank's own buffer tree
+   * - ``rec_data``
+     - out
+     - 76%
+     - 950
+     - 260, clock to output and pin drive
+   * - ``req_credit``, ``rec_announce``, ``miss_*``, ``fill_dropped``, ``inv_idle``, ``bist_*``
+     - out
+     - 64%
+     - 800
+     - 410, register to port
+   * - ``scan_in*``, ``scan_out*``
+     - in, out
+     - 45%
+     - 563
+     - as at the top
+
+The shares scale with the period, so ``shift`` keeps the same split at 10 ns. The bank's sign-off configuration holds the same shares as its port limits. Minimum delays are 0, and the top's timing of the bank's views checks hold across the edge. The budgets divide the work between the levels, and the top is signed off against the bank's timing views, so the spine must deliver each bank input within the budget above, less the skew between the spine's and the bank's registers.
+
+Exceptions
+----------
+
+No path inside one clock is excepted. The only exceptions are for asynchronous inputs and for crossings between ``tck`` and ``clk``. Each is a maximum delay of one core period (1250 ps) that ignores clock latency, together with a false path for hold, since no edge of the capturing clock launches them. ``rst_n`` and ``trst_n`` also carry an input delay of 0 on ``clk`` and ``tck``, so that their endpoints count as constrained in any timing report. The maximum delay takes the place of the period on their paths.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 30 46
+
+   * - from
+     - to
+     - structure
+   * - ``rst_n``
+     - reset synchronizer, port gates; every reset in ``shift`` and ``capture``
+     - two-stage synchronizer and release register on ``clk``; unsynchronized at the port gates; ``test_mode`` bypass
+   * - ``trst_n``
+     - ``u_tap_reset_retime``
+     - one retiming flop on ``tck``
+   * - ``tck`` (``bist_request_n``)
+     - ``clk``
+     - two-stage synchronizer in ``dsu_bist_ctrl``
+   * - ``clk`` (``bist_done``)
+     - ``tck``
+     - two-stage synchronizer in ``dsu_tap``
+   * - ``clk`` (``bist_result``)
+     - ``tck``
+     - held from the end of a run to the next request, and captured only while the synchronized done flag is high
+
+``axi_clk`` is generated from ``clk``, so paths between them are timed as synchronous paths and need no exception.
+
+Build files
+-----------
+
+The sign-off configurations read these files, which the flow writes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 54
+
+   * - file
+     - contents
+   * - ``build/dsu_bank/synth/dsu_bank.v``
+     - synthesized bank
+   * - ``build/dsu_bank/final.def``
+     - routed bank
+   * - ``build/dsu_bank/results/asap7/dsu_bank/base/6_final.gds``
+     - bank layout
+   * - ``build/dsu_bank/views/dsu_bank.lef``
+     - bank abstract for the top
+   * - ``build/dsu_bank/views/dsu_bank_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - bank timing views, each written in a session with one corner and from constraints without the port drivers
+   * - ``build/dsu_top/synth/dsu_top.v``
+     - synthesized top, with the banks as instances
+   * - ``build/dsu_top/final.def``
+     - routed top
+   * - ``build/dsu_top/results/asap7/dsu_top/base/6_final.gds``
+     - top layout
+
+Power bumps
+-----------
+
+Bumps stand at 50 um pitch over the whole block, centred in the outline (20.1 um from each edge of the 340.2 um die), with VDD where i + j is even and VSS where it is odd. The static drop analysis feeds each bump into the M9 straps of its own net under its 16 um pad, at the pad centre and half way to each pad edge. The sign-off configuration lists these points as ``flow/scripts/top_bumps.tcl`` prints them for the outline, and they must be printed again if the outline changes.
