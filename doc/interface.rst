@@ -568,7 +568,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` low, o
 Resets
 ------
 
-``rst_n`` is asynchronous in its assertion. From the moment it is low, ``hw_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready`` and ``fill_credit`` are low, ``rec_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` fall within two ``clk`` cycles, and ``fill_valid`` is ignored. The DSU leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises. It then has no half-wave, partition, record or line request in flight, nothing cached, bases and counters at zero, no BIST result, and the traffic state idle. The register-interface clock keeps running through reset, and its phase follows ``axi_phase`` at all times. A half-wave offered in the first cycle after reset is accepted, looked up as a miss, and served normally. A RUN_BIST request made before or during an ``rst_n`` reset is discarded: the TAP must pass through Run-Test/Idle again.
+``rst_n`` is asynchronous in its assertion. From the moment it is low, ``hw_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``fill_credit``, ``rec_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are low, and ``fill_valid`` is ignored. The DSU leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises. It then has no half-wave, partition, record or line request in flight, nothing cached, bases and counters at zero, no BIST result, and the traffic state idle. The register-interface clock keeps running through reset, and its phase follows ``axi_phase`` at all times. A half-wave offered in the first cycle after reset is accepted, looked up as a miss, and served normally. A RUN_BIST request made before or during an ``rst_n`` reset is discarded: the TAP must pass through Run-Test/Idle again.
 
 ``trst_n`` resets the TAP alone. A BIST that is running goes on, and its results stay readable. Traffic, registers and the cache are not affected.
 

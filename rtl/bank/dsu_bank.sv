@@ -31,7 +31,7 @@ module dsu_bank (
   output logic [4:0]   bist_fail
 );
 
-  localparam int OUTPUT_QUEUE_DEPTH = 4;
+  localparam int OUTPUT_QUEUE_DEPTH = 6;
 
   // chains are stitched in the layout
   assign scan_out = 2'b00;

@@ -33,6 +33,8 @@ module dsu_axi_regs (
   input  logic [255:0] counts
 );
 
+  logic         response_hold;
+
   localparam logic [31:0] ID_VALUE = 32'h0D5B_0100;
 
   // word addresses
@@ -99,8 +101,8 @@ module dsu_axi_regs (
   assign enable = port_rst_n & released;
 
   // handshakes
-  assign axi_awready = enable & ~write_address_full & ~response_valid;
-  assign axi_wready = enable & ~write_data_full & ~response_valid;
+  assign axi_awready = enable & ~write_address_full & ~response_valid & ~response_hold;
+  assign axi_wready = enable & ~write_data_full & ~response_valid & ~response_hold;
   assign axi_bvalid = enable & response_valid;
   assign axi_bresp = {response_error, 1'b0};
   assign axi_arready = enable & ~read_valid;
@@ -196,13 +198,20 @@ module dsu_axi_regs (
   end
 
   // write response
+  // an invalidate's response waits one more cycle, so that traffic control has
+  // closed the input before the master can see the response
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_valid <= 1'b0;
       response_error <= 1'b0;
+      response_hold <= 1'b0;
     end else if (write_go) begin
-      response_valid <= 1'b1;
+      response_valid <= write_error | ~write_invalidate;
+      response_hold <= ~write_error & write_invalidate;
       response_error <= write_error;
+    end else if (response_hold) begin
+      response_valid <= 1'b1;
+      response_hold <= 1'b0;
     end else if (axi_bready) begin
       response_valid <= 1'b0;
     end

@@ -1,6 +1,7 @@
 module dsu_gather (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             ports_enable,
   input  logic [7:0]       rec_announce,
   output logic [7:0]       rec_take,
   input  logic [7:0][281:0] bank_record,
@@ -28,6 +29,7 @@ module dsu_gather (
   logic [2:0]   east_write;
   logic [2:0]   east_read;
   logic         east_pop;
+  logic         east_valid;
 
   // take from the head bank, with this cycle's announcement counted
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
@@ -64,6 +66,8 @@ module dsu_gather (
   end
 
   assign took_any = took != 8'd0;
+  // no record is offered from the moment rst_n asserts
+  assign rec_valid = east_valid & ports_enable;
   assign east_pop = rec_valid & rec_ready;
 
   always_comb begin
@@ -83,12 +87,12 @@ module dsu_gather (
       east_count <= 2'd0;
       east_write <= 3'b001;
       east_read <= 3'b001;
-      rec_valid <= 1'b0;
+      east_valid <= 1'b0;
       room <= 1'b1;
     end else begin
       took <= rec_take;
       east_count <= east_count_next;
-      rec_valid <= east_count_next != 2'd0;
+      east_valid <= east_count_next != 2'd0;
       if (took_any) begin
         east_write <= {east_write[1:0], east_write[2]};
       end

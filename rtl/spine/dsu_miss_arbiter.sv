@@ -1,6 +1,7 @@
 module dsu_miss_arbiter (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            ports_enable,
   input  logic [7:0]      bank_miss_valid,
   input  logic [7:0]      bank_miss_sampler,
   input  logic [7:0][19:0] bank_miss_handle,
@@ -16,6 +17,8 @@ module dsu_miss_arbiter (
   output logic            event_resource_miss,
   output logic            event_sampler_miss
 );
+
+  logic            out_valid;
 
   // one buffered request per bank
   logic [7:0]       held;
@@ -78,6 +81,8 @@ module dsu_miss_arbiter (
 
   assign advance = granted && out_room;
   assign load = held != 8'd0 && (!granted || advance);
+  // no request is offered from the moment rst_n asserts
+  assign miss_valid = out_valid & ports_enable;
   assign sent = miss_valid && miss_ready;
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
@@ -109,7 +114,7 @@ module dsu_miss_arbiter (
       out_read <= 2'b01;
       out_count <= 2'd0;
       out_room <= 1'b1;
-      miss_valid <= 1'b0;
+      out_valid <= 1'b0;
       event_resource_miss <= 1'b0;
       event_sampler_miss <= 1'b0;
     end else begin
@@ -128,7 +133,7 @@ module dsu_miss_arbiter (
       end
       out_count <= out_count_next;
       out_room <= out_count_next != 2'd2;
-      miss_valid <= out_count_next != 2'd0;
+      out_valid <= out_count_next != 2'd0;
       event_resource_miss <= sent && (out_read & out_sampler) == 2'd0;
       event_sampler_miss <= sent && (out_read & out_sampler) != 2'd0;
     end

@@ -241,6 +241,7 @@ module dsu_top (
   dsu_gather u_gather (
     .clk          (clk),
     .rst_n        (core_rst_n),
+    .ports_enable (ports_enable),
     .rec_announce (bank_rec_announce),
     .rec_take     (bank_rec_take),
     .bank_record  (bank_rec_data),
@@ -256,6 +257,7 @@ module dsu_top (
   dsu_miss_arbiter u_miss_arbiter (
     .clk                 (clk),
     .rst_n               (core_rst_n),
+    .ports_enable        (ports_enable),
     .bank_miss_valid     (bank_miss_valid),
     .bank_miss_sampler   (bank_miss_sampler),
     .bank_miss_handle    (bank_miss_handle),
