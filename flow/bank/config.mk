@@ -26,6 +26,8 @@ export CORE_UTILIZATION = 53
 export CORE_ASPECT_RATIO = 2
 export CORE_MARGIN = 0
 export FOOTPRINT_TCL = $(scripts)/bank_floorplan.tcl
+# cell area of the synthesized bank with a six-entry output queue (runs: first synthesis)
+export BANK_CELL_AREA = 2216
 export POST_FLOORPLAN_TCL = $(scripts)/scan_insert.tcl
 export IO_CONSTRAINTS = $(scripts)/bank_pins.tcl
 export MACRO_PLACEMENT_TCL = $(scripts)/bank_macros.tcl
