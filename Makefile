@@ -6,7 +6,7 @@ PYTHON ?= python3
 
 include $(ROOT)/tools/tools.mk
 
-.PHONY: all synth-bank synth-top bank top views equivalence model sim ci-flow check-floorplan early signoff handoff clean
+.PHONY: all synth-bank synth-top bank top views equivalence model sim ci ci-flow check-floorplan early signoff handoff clean
 .DELETE_ON_ERROR:
 
 all: handoff
@@ -179,8 +179,19 @@ check-floorplan: $(bank_dir)/place.stamp $(top_dir)/place.stamp
 
 # constraints and taps before routing
 early: $(bank_dir)/place.stamp $(top_dir)/synth/dsu_top.v
-	signoff run -j 4 signoff/dsu_bank.toml --early $(bank_dir)/placed.def
-	signoff run -j 4 signoff/dsu_top.toml --early $(top_dir)/synth/dsu_top.v
+	signoff run -j 4 signoff/dsu_bank.toml --early $(bank_dir)/placed.def --out $(BUILD)/signoff/early-dsu_bank
+	signoff run -j 4 signoff/dsu_top.toml --early $(top_dir)/synth/dsu_top.v --out $(BUILD)/signoff/early-dsu_top
+
+# the landing test: the sign-off command's lock, design, bench and mutant
+# checks at both levels, the model and check tests, the bank through
+# placement with its floorplan, scan and equivalence checks, and the early
+# constraint checks of both levels
+ci:
+	signoff run -j 4 signoff/dsu_bank.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-dsu_bank
+	signoff run -j 4 signoff/dsu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-dsu_top
+	$(PYTHON) -m pytest -q tests
+	$(MAKE) ci-flow
+	$(MAKE) early
 
 model:
 	@set -e; for script in formal/run_*.sh; do echo "== $$script"; bash $$script; done

@@ -16,12 +16,12 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Both ways of a set pinned by queued partitions, a third partition waiting for a way, and younger hits pinning both ways again behind it: the bank and then the block stop.
      - high
      - While a queued partition waits for a way, the bank takes no new lookup.
-     - bench ``miss_replay`` (fill Y held back); tag-pipeline model, deadlock check
+     - bench ``misses`` (fill Y held back); tag-pipeline model, deadlock check
    * - R2
      - The tag of an evicted line stays readable until the fill, so a lookup of the old line hits a way that now holds another line.
      - high
      - The new tag is written at allocation and marked pending.
-     - bench ``miss_replay`` (lookup of A between miss C and fill C); tag-pipeline model, data invariant
+     - bench ``misses`` (lookup of A between miss C and fill C); tag-pipeline model, data invariant
    * - R3
      - One request credit and a registered take give a partition every three cycles and a record every two from one bank; a lone bank's miss can be granted twice.
      - high
@@ -46,7 +46,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Valid bits in the tag memories survive a reset during BIST, so a lookup after reset hits the March pattern.
      - high
      - Valid, pending and LRU bits are flip-flops with synchronous reset, cleared by reset, invalidate and the end of BIST.
-     - bench ``reset`` (reset mid-BIST, then a matching handle must miss); four-state reset check
+     - bench ``bist_reset`` (reset mid-BIST, then a matching handle must miss); four-state reset check
    * - R8
      - A divider without a phase reference can run in the opposite phase to the master's clock after reset or scan, leaving 85 ps for every transfer.
      - high
