@@ -400,7 +400,7 @@ Filter fields, record bits [281:206]:
      - s.compare_function when compare_enable is 1, else 0
    * - [240:228]
      - ``lod_bias``
-     - s.lod_bias clamped to the range -16.0 to +15.99609375 (-4096 to 4095)
+     - s.lod_bias, which already lies in -16.0 to +15.99609375
    * - [252:241]
      - ``min_lod``
      - min(s.min_lod, s.max_lod)
@@ -423,13 +423,15 @@ Filter fields, record bits [281:206]:
 Misses and fills
 ----------------
 
-Each bank caches 64 descriptors and 64 sampler states. A partition whose descriptor or sampler state is not cached makes one line request for each missing line, unless a request for that line is already outstanding in the bank, in which case it waits for that request's fill. A bank has at most four line requests outstanding.
+Each bank caches 64 descriptors and 64 sampler states, each in 32 sets of two ways. Descriptor h lies in set h[7:3] of bank h[2:0], and sampler state h in set h[4:0] of the bank that its partition goes to. A new line replaces an invalid way first, and otherwise the least recently used way that no waiting partition needs. A descriptor and a sampler state are each a line here, so the two sampler states in one 32-byte block are requested separately.
+
+A partition whose descriptor or sampler state is not cached makes one line request for each missing line, unless a request for that line is already outstanding in the bank, in which case it waits for that request's fill. A bank has at most four line requests outstanding.
 
 ``miss_addr`` is ``resource_base + 32*h`` for descriptor h, and ``sampler_base + 32*floor(h/2)`` for sampler state h, with the active bases. ``miss_id`` is ``{bank[2:0], index[1:0]}``, where index is the bank's line-request slot. An ID is not reused until its fill has arrived.
 
 A fill returns the aligned 32 bytes at ``miss_addr`` on ``fill_data``. For a sampler state, the bank takes ``fill_data[127:0]`` when h is even and ``fill_data[255:128]`` when h is odd.
 
-The L1 holds fill credits. Its counter starts at ``FILL_CREDITS`` = 4 when ``rst_n`` is released, it sends a fill only with a credit in hand, and each fill spends one. The DSU returns one credit, by a one-cycle pulse on ``fill_credit``, for each fill that it has taken in, including one that it drops. It sends no credits after reset. Fills are taken in order of arrival, one per cycle at most.
+The L1 holds fill credits. Its counter starts at ``FILL_CREDITS`` = 4 when ``rst_n`` is released, it sends a fill only with a credit in hand, and each fill spends one. The DSU returns one credit, by a one-cycle pulse on ``fill_credit`` in the cycle after the fill, for each fill that it has taken in, including one that it drops. It sends no credits after reset. Fills are taken in order of arrival, one per cycle at most.
 
 A fill whose ID names no outstanding request (an unused slot, or one whose fill has already arrived) is dropped and counted in ``FILL_DROP_COUNT``, and its credit is returned.
 
@@ -528,17 +530,17 @@ Invalidate
 
 Writing 1 to ``COMMAND[0]`` requests an invalidate, and ``STATUS[0]`` reads 1 from the cycle that the write response is valid. The DSU then drops ``hw_ready``, waits until every half-wave, partition and record inside it has left and no line request is outstanding, copies the shadow bases to the active bases, clears every cached descriptor and sampler state, and raises ``hw_ready`` again. ``STATUS[0]`` then reads 0. Every record of a half-wave accepted before the write response uses the old bases and cache; every half-wave accepted after ``STATUS[0]`` falls uses the new ones. No half-wave is accepted in between.
 
-While an invalidate is requested or running, a write to ``COMMAND[0]`` or to a base register changes nothing and returns SLVERR. A write to ``COMMAND[1]`` alone is still carried out. An invalidate requested while BIST runs waits until BIST ends.
+While an invalidate is requested or running, a write to ``COMMAND[0]`` or to a base register changes nothing and returns SLVERR, whatever its byte strobes. A write counts as one to ``COMMAND[0]`` when ``axi_wstrb[0]`` and ``axi_wdata[0]`` are both 1, and such a write is refused whole, so its ``COMMAND[1]`` is not carried out either. A write to ``COMMAND[1]`` alone is still carried out. An invalidate requested while BIST runs waits until BIST ends. When an invalidate and a BIST are both waiting, the invalidate runs first.
 
 Memory BIST
 -----------
 
-BIST is started through the test access port (instruction ``RUN_BIST``). The DSU drops ``hw_ready``, drains as for an invalidate, waits for a running invalidate to finish, and then runs March C- on all 40 memories at once: {any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)}, one operation per cycle, with all-zero and all-one words. At the end it clears every cached descriptor and sampler state and raises ``hw_ready``. An invalidate requested meanwhile then runs before the input opens. Result bit 5b+m is set when memory m of bank b read a wrong value: m is 0 for the resource tags, 1 the sampler tags, 2 the descriptors, 3 the low and 4 the high half of the sampler states. The results and the done flag hold until the next BIST or ``rst_n``.
+BIST is started through the test access port (instruction ``RUN_BIST``). ``STATUS[1]`` reads 1 from the request until the end, and the done flag and results clear at the request. The DSU drops ``hw_ready``, drains as for an invalidate, waits for a running invalidate to finish, and then runs March C- on all 40 memories at once: {any(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); any(r0)}, one operation per cycle, with all-zero and all-one words. At the end it clears every cached descriptor and sampler state and raises ``hw_ready``. An invalidate requested meanwhile then runs before the input opens. Result bit 5b+m is set when memory m of bank b read a wrong value: m is 0 for the resource tags, 1 the sampler tags, 2 the descriptors, 3 the low and 4 the high half of the sampler states. The results and the done flag hold until the next BIST or ``rst_n``.
 
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` low, or five ``tck`` edges with ``tms`` high, put it in Test-Logic-Reset, which selects ``IDCODE``. The instruction register captures 0b0001. Shifting is LSB first, and ``tdo`` changes on the falling edge of ``tck``.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` low, or five ``tck`` edges with ``tms`` high, put it in Test-Logic-Reset, which selects ``IDCODE``. The instruction register captures 0b0001. Shifting is LSB first, and ``tdo`` changes on the falling edge of ``tck``. Outside Shift-DR and Shift-IR ``tdo`` is driven low, because the block has no three-state port.
 
 .. list-table::
    :header-rows: 1
@@ -568,9 +570,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` low, o
 Resets
 ------
 
-``rst_n`` is asynchronous in its assertion. From the moment it is low, ``hw_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``fill_credit``, ``rec_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are low, and ``fill_valid`` is ignored. The DSU leaves reset on the third rising edge of ``clk`` after ``rst_n`` rises. It then has no half-wave, partition, record or line request in flight, nothing cached, bases and counters at zero, no BIST result, and the traffic state idle. The register-interface clock keeps running through reset, and its phase follows ``axi_phase`` at all times. A half-wave offered in the first cycle after reset is accepted, looked up as a miss, and served normally. A RUN_BIST request made before or during an ``rst_n`` reset is discarded: the TAP must pass through Run-Test/Idle again.
+``rst_n`` is asynchronous in its assertion. From the moment it is low, ``hw_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``fill_credit``, ``rec_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are low, and ``fill_valid`` is ignored. The DSU stays in reset through the third rising edge of ``clk`` after ``rst_n`` rises, and ``hw_ready`` can first be high in the cycle that ends at the fourth. The register interface takes its first transfer on the fifth or sixth edge, by the phase of ``axi_phase``. It then has no half-wave, partition, record or line request in flight, nothing cached, bases and counters at zero, no BIST result, and the traffic state idle. The register-interface clock keeps running through reset, and its phase follows ``axi_phase`` at all times. A half-wave offered in the first cycle after reset is accepted, looked up as a miss, and served normally. A RUN_BIST request made before or during an ``rst_n`` reset is discarded: the TAP must pass through Run-Test/Idle again.
 
-``trst_n`` resets the TAP alone. A BIST that is running goes on, and its results stay readable. Traffic, registers and the cache are not affected.
+``trst_n`` resets the TAP alone. It is sampled on ``tck``, so it must stay low across at least one rising edge of ``tck``; the TAP is then in Test-Logic-Reset from the second rising edge. This departs from the asynchronous TRST of IEEE 1149.1, which the embedded TAP does not need. A BIST that is running goes on, and its results stay readable. Traffic, registers and the cache are not affected.
 
 Test modes
 ----------
