@@ -50,7 +50,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R8
      - A divider without a phase reference can run in the opposite phase to the master's clock after reset or scan, leaving 85 ps for every transfer.
      - high
-     - ``axi_phase`` aligns the divider every cycle; the divider runs through reset; AXI ready outputs are low from the moment reset asserts.
+     - ``axi_phase`` enables the clock gate that makes the register-interface clock, every cycle and through reset; AXI ready outputs are low from the moment reset asserts.
      - bench ``reset`` (release at both phases, write in the first AXI cycle); ``axi_phase`` timed in every mode
    * - R9
      - RUN_BIST during an invalidate's clear starts the March while clear writes reach the memories, and the invalidate reopens the input during the March.

@@ -95,7 +95,7 @@ Ports
    * - ``test_mode``
      - in
      - 1
-     - scan test; bypasses the register-interface clock divider and the reset synchronizers
+     - scan test; runs the register interface on ``clk`` and bypasses the reset synchronizers
    * - ``scan_en``
      - in
      - 1

@@ -68,7 +68,7 @@ Bank (``rtl/bank``):
    * - ``mem_rf_32x46``, ``mem_rf_64x64``, ``mem_ram_64x256``
      - memory wrappers with the BIST multiplexer and the test-mode observation register
 
-Shared cells (``rtl/common``): ``cell_clock_gate`` (integrated clock gate with test enable), ``cell_sync`` (two-stage synchronizer), ``cell_clock_mux`` (test bypass of a clock), ``cell_lockup`` (scan lockup latch).
+Shared cells (``rtl/common``): ``cell_clock_gate`` (integrated clock gate with test enable), ``cell_sync`` (two-stage synchronizer), ``cell_retime`` (one retiming flip-flop), ``cell_lockup`` (scan lockup latch).
 
 Bank ports
 ----------
