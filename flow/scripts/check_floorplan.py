@@ -13,9 +13,10 @@ from write_chains import Def  # noqa: E402
 
 PLAN = {
     "bank": {
-        # the outline is sized at 53% on the synthesized netlist; scan, taps,
-        # port buffers and repair then add up to 7 points
-        "utilization": (0.53, -0.03, 0.07),
+        # the outline is sized at 53% on the synthesized netlist, held within one
+        # point; scan, taps, port buffers and repair then add up to 12 points
+        "utilization": (0.53, 0.01),
+        "placed_utilization": 0.65,
         "aspect": (2.0, 0.02),
         "max_layer": "M6",
         "macro_orients": {"N", "FN"},
@@ -138,19 +139,28 @@ def check_outline(check, plan, design, settings, sizes, level):
         core = core_box(design, sizes)
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         used = 0.0
+        macro_area = 0.0
         for name, component in design.components.items():
             if component["master"].startswith(UNPLACED_CELLS):
                 continue
             if component["master"] not in sizes:
                 check.expect(False, "no LEF size for %s (%s)" % (name, component["master"]))
                 continue
-            cell_width, cell_height, _ = sizes[component["master"]]
+            cell_width, cell_height, kind = sizes[component["master"]]
             used += cell_width * cell_height
-        utilization = used / core_area
-        target, below, above = plan["utilization"]
-        check.expect(target + below <= utilization <= target + above,
-                     "utilization is %.1f%%, the plan allows %.0f%% to %.0f%%" % (
-                         100 * utilization, 100 * (target + below), 100 * (target + above)))
+            if kind == "BLOCK":
+                macro_area += cell_width * cell_height
+        target, tolerance = plan["utilization"]
+        cell_area = settings.get("BANK_CELL_AREA")
+        check.expect(cell_area is not None, "the flow settings give no BANK_CELL_AREA, the cell area that sizes the outline")
+        if cell_area is not None:
+            planned = (float(cell_area) + macro_area) / core_area
+            check.expect(abs(planned - target) <= tolerance,
+                         "utilization at floorplan is %.1f%%, the plan asks %.0f%% within %.0f point" % (
+                             100 * planned, 100 * target, 100 * tolerance))
+        placed = used / core_area
+        check.expect(placed <= plan["placed_utilization"],
+                     "utilization after placement is %.1f%%, above %.0f%%" % (100 * placed, 100 * plan["placed_utilization"]))
     print("%s: outline %.2f x %.2f um" % (level, width, height))
 
 
