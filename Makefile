@@ -5,6 +5,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 PYTHON ?= python3
 
 include $(ROOT)/tools/tools.mk
+include $(ROOT)/checks/checks.mk
 
 .PHONY: all synth-bank synth-top bank top views equivalence model sim ci ci-flow check-floorplan early signoff handoff clean
 .DELETE_ON_ERROR:
@@ -203,6 +204,7 @@ sim:
 signoff: $(bank_dir)/final.stamp views $(top_dir)/final.stamp
 	signoff run -j 4 signoff/dsu_bank.toml
 	signoff run -j 4 signoff/dsu_top.toml
+	$(MAKE) -k checks
 
 # hand-off views of both levels, the constraints with the files they source
 handoff: $(bank_view_files) $(top_view_files)

@@ -1,0 +1,51 @@
+# the project's own checks of the final layouts; each writes build/checks/NAME.txt
+CHECKS_RESULTS := $(BUILD)/checks
+CHECKS_WORK ?= $(BUILD)/work/checks
+CHECKS_JOBS ?= 4
+
+.PHONY: checks check-scan-shift check-scan-shift-bank check-scan-shift-top check-reset-x check-reset-x-rtl \
+  check-reset-x-netlist check-flat-timing check-flat-timing-bank check-targets test-checks
+
+checks: check-scan-shift check-reset-x check-flat-timing check-targets
+
+# scan shift through every chain
+check-scan-shift: check-scan-shift-bank check-scan-shift-top
+
+check-scan-shift-bank:
+	$(PYTHON) checks/scan_shift/scan_shift.py --simulator "$(SIM_RUN)" --name bank \
+	  --netlist $(BUILD)/dsu_bank/final.v --chains $(BUILD)/dsu_bank/chains.json \
+	  --result $(CHECKS_RESULTS)/scan_shift_bank.txt --work $(CHECKS_WORK)/scan_shift_bank
+
+check-scan-shift-top:
+	$(PYTHON) checks/scan_shift/scan_shift.py --simulator "$(SIM_RUN)" --name top \
+	  --netlist $(BUILD)/dsu_top/final.v --netlist $(BUILD)/dsu_bank/final.v --chains $(BUILD)/dsu_top/chains.json \
+	  --result $(CHECKS_RESULTS)/scan_shift_top.txt --work $(CHECKS_WORK)/scan_shift_top
+
+# four-state reset
+check-reset-x: check-reset-x-rtl check-reset-x-netlist
+
+check-reset-x-rtl:
+	$(PYTHON) checks/reset_x/reset_x.py --simulator "$(SIM_RUN)" --name rtl \
+	  --result $(CHECKS_RESULTS)/reset_x_rtl.txt --work $(CHECKS_WORK)/reset_x_rtl
+
+check-reset-x-netlist:
+	$(PYTHON) checks/reset_x/reset_x.py --simulator "$(SIM_RUN)" --name netlist \
+	  --netlist $(BUILD)/dsu_top/final.v --netlist $(BUILD)/dsu_bank/final.v \
+	  --result $(CHECKS_RESULTS)/reset_x_netlist.txt --work $(CHECKS_WORK)/reset_x_netlist
+
+# flat timing of the block; the bank alone is a trial of the same script
+check-flat-timing:
+	$(PYTHON) checks/flat_timing/flat_timing.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level top \
+	  --result $(CHECKS_RESULTS)/flat_timing.txt --work $(CHECKS_WORK)/flat_timing_top
+
+check-flat-timing-bank:
+	$(PYTHON) checks/flat_timing/flat_timing.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level bank \
+	  --result $(CHECKS_RESULTS)/flat_timing_bank.txt --work $(CHECKS_WORK)/flat_timing_bank
+
+# insertion, skew, SLVT share, outline, utilisation, channels and chain balance
+check-targets:
+	$(PYTHON) checks/targets/targets.py --engine "$(OPENROAD_EXE)" \
+	  --result $(CHECKS_RESULTS)/targets.txt --work $(CHECKS_WORK)/targets
+
+test-checks:
+	$(PYTHON) -m pytest -q tests/checks

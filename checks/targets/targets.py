@@ -1,0 +1,359 @@
+#!/usr/bin/env python3
+"""The specification's targets that the sign-off command does not measure, on the final layouts."""
+
+import argparse
+import json
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+sys.path.insert(0, os.path.join(HERE, "..", "flat_timing"))
+import flat_timing  # noqa: E402
+
+# the specification's limits
+BANK_INSERTION_PS = 350
+BLOCK_INSERTION_PS = 595
+AXI_INSERTION_PS = 420
+BANK_SKEW_PS = 80
+BLOCK_SKEW_PS = 100
+SLVT_SHARE = 0.28
+CHANNEL_UM = 10.0
+CHAIN_SPREAD = 0.02
+
+# The outline is sized at 53% on the synthesized netlist, and scan, taps, port buffers
+# and repair then add cells, so the plan accepts 50% to 60% on a layout.
+UTILIZATION = (0.53, 0.50, 0.60)
+ASPECT = (2.0, 0.02)
+
+PHYSICAL_CELLS = ("FILLER", "DECAP", "TAPCELL")
+MACROS = ("fakeram", "fakeregfile", "dsu_bank")
+BANKS = 8
+
+
+class Missing(Exception):
+    pass
+
+
+class Table:
+    def __init__(self):
+        self.rows = []
+        self.unread = 0
+
+    def add(self, target, level, measured, limit, passed, note=""):
+        self.rows.append((target, level, measured, limit, "pass" if passed else "FAIL", note))
+
+    def missing(self, target, level, limit, reason):
+        self.rows.append((target, level, "-", limit, "FAIL", reason))
+        self.unread += 1
+
+    def failures(self):
+        return [row for row in self.rows if row[4] != "pass"]
+
+    def text(self):
+        header = ("target", "level", "measured", "limit", "verdict", "note")
+        rows = [header] + self.rows
+        widths = [max(len(str(row[column])) for row in rows) for column in range(5)]
+        return ["  ".join(str(value).ljust(widths[column]) if column < 5 else str(value)
+                          for column, value in enumerate(row)).rstrip() for row in rows]
+
+
+def level_file(build, level, name):
+    path = os.path.join(build, "dsu_" + level, name)
+    if not os.path.isfile(path):
+        raise Missing("%s is missing" % os.path.relpath(path, build))
+    return path
+
+
+# clock insertion and skew
+
+def clock_latencies(engine, work, build, level, constraints):
+    """{clock: (registers, lowest, highest)} at the slow corner, in ps from the clk port."""
+    netlists = []
+    blocks = []
+    if level == "top":
+        bank_netlist, bank_spef = flat_timing.level_inputs(build, "bank", "slow")
+        netlists.append(bank_netlist)
+        for index in range(BANKS):
+            blocks += ["u_bank%d" % index, bank_spef]
+    try:
+        netlist, spef = flat_timing.level_inputs(build, level, "slow")
+    except flat_timing.CheckError as error:
+        raise Missing(str(error))
+    netlists.append(netlist)
+
+    os.makedirs(work, exist_ok=True)
+    driver = os.path.join(work, "clock_%s.tcl" % level)
+    with open(driver, "w") as handle:
+        handle.write("set top dsu_%s\n" % level)
+        handle.write("set sdc {%s}\n" % os.path.join(constraints, "dsu_" + level, "func.sdc"))
+        handle.write("set lefs %s\n" % flat_timing.tcl_list(flat_timing.lefs()))
+        handle.write("set libraries %s\n" % flat_timing.tcl_list(flat_timing.libraries("slow")))
+        handle.write("set netlists %s\n" % flat_timing.tcl_list(netlists))
+        handle.write("set spef {%s}\n" % spef)
+        handle.write("set blocks %s\n" % flat_timing.tcl_list(blocks))
+        handle.write("source {%s}\n" % os.path.join(HERE, "clock_tree.tcl"))
+    log = os.path.join(work, "clock_%s.log" % level)
+    with open(log, "w") as handle:
+        result = subprocess.run(shlex.split(engine) + ["-exit", "-no_init", "-threads", "1", driver],
+                                stdout=handle, stderr=subprocess.STDOUT, cwd=work)
+    with open(log) as handle:
+        text = handle.read()
+    if result.returncode != 0 or "CLOCK_DONE" not in text:
+        raise RuntimeError("the clock tree run of dsu_%s failed (exit %d, log %s)" % (level, result.returncode, log))
+    found = {}
+    for clock, count, low, high in re.findall(r"^CLOCK (\S+) (\d+) (\S+) (\S+)", text, re.M):
+        found[clock] = (int(count), float(low), float(high))
+    return found
+
+
+def check_clocks(table, engine, work, build, levels, constraints):
+    if "bank" in levels:
+        try:
+            found = clock_latencies(engine, work, build, "bank", constraints)
+            count, low, high = found["clk"]
+            table.add("insertion, bank clk pin to flop (ps)", "bank", "%.1f" % high, BANK_INSERTION_PS,
+                      high <= BANK_INSERTION_PS, "%d flops" % count)
+            table.add("skew in a bank (ps)", "bank", "%.1f" % (high - low), BANK_SKEW_PS, high - low <= BANK_SKEW_PS)
+        except (Missing, KeyError, RuntimeError) as error:
+            table.missing("insertion, bank clk pin to flop (ps)", "bank", BANK_INSERTION_PS, str(error))
+            table.missing("skew in a bank (ps)", "bank", BANK_SKEW_PS, str(error))
+    if "top" in levels:
+        try:
+            found = clock_latencies(engine, work, build, "top", constraints)
+            count, low, high = found["clk"]
+            table.add("insertion, block clk pin to flop (ps)", "top", "%.1f" % high, BLOCK_INSERTION_PS,
+                      high <= BLOCK_INSERTION_PS, "%d flops, banks included" % count)
+            table.add("skew across the block (ps)", "top", "%.1f" % (high - low), BLOCK_SKEW_PS, high - low <= BLOCK_SKEW_PS)
+            count, low, high = found["axi_clk"]
+            table.add("insertion, clk pin to axi_clk flop (ps)", "top", "%.1f" % high, AXI_INSERTION_PS,
+                      high <= AXI_INSERTION_PS, "%d flops" % count)
+        except (Missing, KeyError, RuntimeError) as error:
+            table.missing("insertion, block clk pin to flop (ps)", "top", BLOCK_INSERTION_PS, str(error))
+            table.missing("skew across the block (ps)", "top", BLOCK_SKEW_PS, str(error))
+            table.missing("insertion, clk pin to axi_clk flop (ps)", "top", AXI_INSERTION_PS, str(error))
+
+
+# SLVT share
+
+def cell_counts(netlist):
+    """(cells, SLVT cells, blocks) of a netlist, without fill, decap and tap cells."""
+    cells = 0
+    slvt = 0
+    blocks = 0
+    statement = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\(")
+    with open(netlist) as handle:
+        for line in handle:
+            match = statement.match(line)
+            if not match or match.group(1) in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            master = match.group(1)
+            if master.startswith(PHYSICAL_CELLS):
+                continue
+            if master.startswith(MACROS):
+                blocks += master == "dsu_bank"
+                continue
+            cells += 1
+            slvt += master.endswith("_ASAP7_75t_SL")
+    if cells == 0:
+        raise ValueError("%s holds no standard cell" % netlist)
+    return cells, slvt, blocks
+
+
+def check_slvt(table, build, levels):
+    counts = {}
+    for level in ("bank", "top"):
+        if level not in levels:
+            continue
+        try:
+            counts[level] = cell_counts(level_file(build, level, "final.v"))
+            cells, slvt, _ = counts[level]
+            table.add("SLVT share of cells", level, "%.1f%%" % (100.0 * slvt / cells), "%.0f%%" % (100 * SLVT_SHARE),
+                      slvt <= SLVT_SHARE * cells, "%d of %d" % (slvt, cells))
+        except (Missing, ValueError, OSError) as error:
+            table.missing("SLVT share of cells", level, "%.0f%%" % (100 * SLVT_SHARE), str(error))
+    if "bank" in counts and "top" in counts:
+        blocks = counts["top"][2]
+        cells = counts["top"][0] + blocks * counts["bank"][0]
+        slvt = counts["top"][1] + blocks * counts["bank"][1]
+        table.add("SLVT share of cells", "block", "%.1f%%" % (100.0 * slvt / cells), "%.0f%%" % (100 * SLVT_SHARE),
+                  slvt <= SLVT_SHARE * cells and blocks == BANKS, "%d of %d, %d banks" % (slvt, cells, blocks))
+
+
+# outline, utilisation and channels
+
+def read_def(path):
+    """Die box (um) and components {name: (master, x, y, orient)} of a DEF."""
+    units = 1000
+    die = None
+    components = {}
+    inside = False
+    pending = ""
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                if line.startswith("UNITS DISTANCE MICRONS"):
+                    units = int(line.split()[3])
+                elif line.startswith("DIEAREA"):
+                    numbers = [int(value) for value in re.findall(r"-?\d+", line)]
+                    die = tuple(value / units for value in numbers[:4])
+                elif line.startswith("COMPONENTS"):
+                    inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            pending += line
+            if ";" not in line:
+                continue
+            match = re.match(r"\s*-\s+(\S+)\s+(\S+).*?\+\s*(?:PLACED|FIXED)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\S+)", pending, re.S)
+            if match:
+                components[match.group(1).replace("\\", "")] = (
+                    match.group(2), int(match.group(3)) / units, int(match.group(4)) / units, match.group(5))
+            pending = ""
+    if die is None or not components:
+        raise ValueError("%s has no DIEAREA or no placed component" % path)
+    return die, components
+
+
+def read_lef_sizes(paths):
+    sizes = {}
+    for path in paths:
+        name = None
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2 and words[0] == "MACRO":
+                    name = words[1]
+                elif name and len(words) >= 4 and words[0] == "SIZE":
+                    sizes[name] = (float(words[1]), float(words[3]))
+                elif name and len(words) >= 2 and words[0] == "END" and words[1] == name:
+                    name = None
+    return sizes
+
+
+def check_bank_outline(table, build):
+    try:
+        die, components = read_def(level_file(build, "bank", "final.def"))
+    except (Missing, ValueError, OSError) as error:
+        table.missing("bank outline, height to width", "bank", "%.0f:1" % ASPECT[0], str(error))
+        table.missing("bank utilisation", "bank", "53%", str(error))
+        return None
+    width, height = die[2] - die[0], die[3] - die[1]
+    aspect = height / width
+    table.add("bank outline, height to width", "bank", "%.3f" % aspect, "%.0f within %.0f%%" % (ASPECT[0], 100 * ASPECT[1]),
+              abs(aspect / ASPECT[0] - 1) <= ASPECT[1], "%.2f x %.2f um" % (width, height))
+
+    sizes = read_lef_sizes(flat_timing.lefs())
+    used = 0.0
+    unknown = set()
+    for master, _, _, _ in components.values():
+        if master.startswith(("FILLER", "DECAP")):
+            continue
+        if master not in sizes:
+            unknown.add(master)
+            continue
+        used += sizes[master][0] * sizes[master][1]
+    # die and core coincide in the bank
+    utilization = used / (width * height)
+    target, low, high = UTILIZATION
+    if unknown:
+        table.missing("bank utilisation", "bank", "%.0f%%" % (100 * target), "no size for %s" % ", ".join(sorted(unknown)[:3]))
+    else:
+        table.add("bank utilisation", "bank", "%.1f%%" % (100 * utilization),
+                  "%.0f%% (%.0f to %.0f)" % (100 * target, 100 * low, 100 * high), low <= utilization <= high)
+    return width, height
+
+
+def check_channels(table, build, bank_size):
+    try:
+        if bank_size is None:
+            raise Missing("the bank outline is unknown")
+        die, components = read_def(level_file(build, "top", "final.def"))
+    except (Missing, ValueError, OSError) as error:
+        table.missing("channel between banks (um)", "top", "%.0f" % CHANNEL_UM, str(error))
+        return
+    width, height = bank_size
+    banks = [(x, y) for master, x, y, _ in components.values() if master == "dsu_bank"]
+    rows = {}
+    for x, y in banks:
+        rows.setdefault(round(y, 2), []).append(x)
+    gaps = []
+    for xs in rows.values():
+        xs.sort()
+        gaps += [east - (west + width) for west, east in zip(xs, xs[1:])]
+    if len(banks) != BANKS or not gaps:
+        table.add("channel between banks (um)", "top", "-", "%.0f" % CHANNEL_UM, False, "%d banks placed" % len(banks))
+        return
+    table.add("channel between banks (um)", "top", "%.3f" % max(gaps), "%.0f" % CHANNEL_UM,
+              max(gaps) <= CHANNEL_UM and min(gaps) >= 0, "%d channels, narrowest %.3f" % (len(gaps), min(gaps)))
+
+
+# chain balance
+
+def check_chains(table, build, levels):
+    for level, count in (("bank", 2), ("top", 16)):
+        if level not in levels:
+            continue
+        try:
+            # the description is written from the final layout, so an older one belongs to an earlier run
+            layout = level_file(build, level, "final.def")
+            description = level_file(build, level, "chains.json")
+            if os.path.getmtime(description) < os.path.getmtime(layout):
+                raise ValueError("dsu_%s/chains.json is older than the final layout" % level)
+            with open(description) as handle:
+                chains = json.load(handle)["chains"]
+            lengths = [int(chain["flops"]) for chain in chains]
+            if not lengths:
+                raise ValueError("no chain")
+        except (Missing, ValueError, KeyError, TypeError, OSError) as error:
+            table.missing("longest chain over shortest", level, "+%.0f%%" % (100 * CHAIN_SPREAD), str(error))
+            continue
+        spread = max(lengths) / min(lengths) - 1 if min(lengths) else float("inf")
+        table.add("longest chain over shortest", level, "+%.2f%%" % (100 * spread), "+%.0f%%" % (100 * CHAIN_SPREAD),
+                  spread <= CHAIN_SPREAD and len(lengths) == count,
+                  "%d chains of %d to %d flops" % (len(lengths), min(lengths), max(lengths)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder")
+    parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"), help="constraints folder")
+    parser.add_argument("--level", action="append", choices=("bank", "top"), default=[], help="one level; both without it")
+    parser.add_argument("--engine", default=os.environ.get("OPENROAD_EXE", "openroad"), help="timing engine")
+    parser.add_argument("--result", required=True)
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    args.build = os.path.abspath(args.build)
+    args.work = os.path.abspath(args.work)
+
+    start = time.time()
+    levels = args.level or ["bank", "top"]
+    table = Table()
+    check_clocks(table, args.engine, os.path.abspath(args.work), args.build, levels, os.path.abspath(args.constraints))
+    check_slvt(table, args.build, levels)
+    bank_size = check_bank_outline(table, args.build) if "bank" in levels or "top" in levels else None
+    if "top" in levels:
+        check_channels(table, args.build, bank_size)
+    check_chains(table, args.build, levels)
+
+    failures = table.failures()
+    text = ["targets on the final layouts of %s, slow corner for the clocks, %.0f s" % (" and ".join(levels), time.time() - start)]
+    text += table.text()
+    verdict = "%s targets %s: %d of %d met" % ("FAIL" if failures else "PASS", "+".join(levels),
+                                              len(table.rows) - len(failures), len(table.rows))
+    text.append(verdict)
+    os.makedirs(os.path.dirname(os.path.abspath(args.result)), exist_ok=True)
+    with open(args.result, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    print("\n".join(text[1:]))
+    if table.unread:
+        return 2
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
