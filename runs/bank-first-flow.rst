@@ -3,7 +3,7 @@ Bank, first flow to GDS
 
 The bank with a four-entry output queue was taken from synthesis through floorplan, scan insertion, placement, clock tree, routing and GDS with the project's scripts, four threads.
 
-The first placement missed setup by 37 ps (TNS -6,109 ps). The worst paths started at ``test_mode``, which the flow's constraints leave free with a 700 ps input delay, and ran through the memory wrappers' observation multiplexer into the tag compare. In functional use ``test_mode`` is held at 0, and the sign-off modes hold it by case analysis, so the flow's constraints were given the port budget of a static test control instead. The next placement met setup by 71 ps.
+The first placement missed setup by 37 ps (TNS -6,109 ps). The worst paths started at ``test_mode``, which the flow's constraints leave free with a 700 ps input delay, and ran through the memory wrappers' observation multiplexer into the tag compare. In functional use ``test_mode`` is held at 0 and changes only between test sessions, and the sign-off modes hold it by case analysis, so the flow's constraints now give it no input delay and bound it by one period with ``set_max_delay -ignore_clock_latency``, as a static control. The next placement met setup by 71 ps.
 
 .. list-table::
    :header-rows: 1

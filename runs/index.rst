@@ -36,4 +36,4 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - +10.8
      - 0
      - 0
-     - 4,951
+     - 2,723
