@@ -118,34 +118,38 @@ The pin order follows the data flow from west to east. Pins whose port matches n
 Block outline
 -------------
 
-The spine must carry the record gather (282 bits), the fill broadcast (about 262), the dispatch bus (about 61) and the miss collection (about 100) west to east on M4 and M6, with room for its own logic and the 537 west pins. M4 has 20.8 tracks and M6 15.6 tracks per micron of spine height. At 70% of those tracks, 50 um gives 1,276 usable tracks, of which the buses take 705. The spine is the smallest multiple of 2.16 um at or above that, 51.84 um, so that the side stays on the row grid and on the 0.432 um placement grid of the banks.
+The spine must carry the record gather (282 bits), the fill broadcast (about 262), the dispatch bus (about 61) and the miss collection (about 100) west to east, with room for its own logic and the 537 west pins. M2, M4 and M6 are the only layers that run west to east in it, with 25.6, 20.8 and 15.6 tracks per micron of spine height. The plan counted about 750 nets across the middle of the spine, which 50 um carries on M4 and M6 alone at 70% of their tracks.
+
+The synthesized top carries more. Synthesis builds the record merge as one AND-OR tree per bit over all eight banks, in an order that does not follow the floorplan, so the records of the four west banks reach the middle of the spine before they are merged. At placement about 1,900 nets cross the middle (1,128 of them bank record bits), and a 51.84 um spine left 1,137 tracks of global-routing overflow there, most on M4 and M6. The spine is therefore the smallest multiple of 2.16 um at or above 55 um, 56.16 um, so that the side stays on the row grid and on the 0.432 um placement grid of the banks. A merge that combines each north and south pair of banks and passes a single 282-bit bus east, as the plan intends, would bring the crossing back to about 750 nets and the spine back to 51.84 um.
 
 The side of the square is twice the bank height plus the spine. Because the bank height is twice its width, the side is also four bank widths plus the spine, so the three channels and the two end columns always share the spine height between them. The channel is the widest multiple of 0.432 um up to 10 um that leaves both end columns on the same grid.
 
-.. list-table:: Block outline (*estimate*, from the planned bank)
+.. list-table:: Block outline with the synthesized bank (64.8 x 129.6 um)
    :header-rows: 1
    :widths: 50 50
 
    * - quantity
      - value
    * - side
-     - 345.60 um
-   * - spine, y from 146.88 to 198.72 um
-     - 51.84 um
+     - 315.36 um
+   * - spine, y from 129.60 to 185.76 um
+     - 56.16 um
    * - channels between banks
      - 9.504 um
    * - end columns (input stage west, output stage east)
-     - 11.664 um
+     - 13.824 um
    * - bank x (west to east)
-     - 11.664, 94.608, 177.552, 260.496 um
+     - 13.824, 88.128, 162.432, 236.736 um
    * - north row (``u_bank0`` to ``u_bank3``), R0
-     - y = 198.72 um
+     - y = 185.76 um
    * - south row (``u_bank4`` to ``u_bank7``), MX
      - y = 0
    * - middle channel centre
-     - x = 172.80 um
+     - x = 157.68 um
 
-The banks are found by master and by the instance names ``u_bank0`` to ``u_bank7``. Each has a 1.08 um halo, which keeps cells off its pin edge. The channels and end columns hold rows of 7.3 um and 10.6 um beside the banks. The row ends in them are tap cells, so they can take cells, such as the clock and repeater buffers.
+The banks are found by master and by the instance names ``u_bank0`` to ``u_bank7``. Each has a 1.08 um halo, which keeps cells off its pin edge. The south channels and end columns hold rows beside the banks, with tap cells at their ends, so they can take cells such as clock and repeater buffers.
+
+North of the spine there are no rows. The north ports cross the north banks on M7, and no layer that runs west to east is free over a bank. A port buffer in a north channel drew its port wire sideways along the bank edge, which in the first route of the top overflowed by up to 327% next to the north pins. The bank abstract shows its real shapes within a micron of its edge, so M2 to M6 look free there. They are closed by routing obstructions along the north edge of each north bank, so that every north port runs straight down on M7 to its buffer at the top of the spine.
 
 Block pins
 ----------
@@ -161,22 +165,22 @@ Block pins
    * - ``hw_*`` (537)
      - west
      - M4, M6
-     - over the spine, 1.08 um clear of the banks, 0.093 um apart. The control pins come first from the south, then lane by lane the mask bit, the 20 resource bits and the 12 sampler bits, so that each lane's pair arrives together.
+     - over the spine, 1.08 um clear of the banks, 0.101 um apart. The control pins come first from the south, then lane by lane the mask bit, the 20 resource bits and the 12 sampler bits, so that each lane's pair arrives together.
    * - ``rec_*`` (284)
      - east
      - M4, M6
-     - over the spine, 0.175 um apart, in bit order from the south
+     - over the spine, 0.190 um apart, in bit order from the south
    * - north ports (466)
      - north
      - M7
-     - every third M7 track (0.192 um) over the middle of the north row, from 125.5 to 234.8 um. ``clk`` stands on the track nearest the middle channel centre, ``fill_*`` east of it, and ``miss_*``, ``axi_*``, the test access port, ``scan_*``, ``test_mode`` and ``rst_n`` west of it.
+     - every third M7 track (0.192 um) over the middle of the north row, from 98.0 to 233.9 um. ``clk`` stands on the track nearest the middle channel centre, ``fill_*`` east of it, and ``miss_*``, ``axi_*``, the test access port, ``scan_*``, ``test_mode`` and ``rst_n`` west of it.
 
-The north pins must run over the north banks on M7 to reach the spine, since the banks use every layer up to M6. Each north pin keeps 0.47 um from the centre of every M7 supply strap. The clock pin lies between the two straps of the middle channel, so the clock can run straight down the channel to the spine centre, 172.8 um below.
+The north pins must run over the north banks on M7 to reach the spine, since the banks use every layer up to M6. Each north pin keeps 0.872 um from the centre of every M7 supply strap, that is a global-routing cell (0.6 um) beyond the strap's edge. With less, a pin shares a routing column with a strap, finds no M7 track there, and is routed sideways over the bank. The pin script computes the straps exactly as the grid places them (see Power grid). The clock pin lies between the two straps of the middle channel, so the clock can run straight down the channel to the spine.
 
 Power grid
 ----------
 
-Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating in a checkerboard. In the 345.6 um square that is 7 by 7 bumps from 22.8 um, 25 for VDD and 24 for VSS. The drop analysis feeds each bump at the M9 straps of its own net under its 16 um pad, three straps with three points each (at the pad centre and 4 um either side). ``flow/scripts/top_bumps.tcl`` prints this list for the sign-off configuration from the side of the block (``tclsh flow/scripts/top_bumps.tcl 345.6``).
+Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating in a checkerboard. In the 315.36 um square that is 7 by 7 bumps from 7.68 um, 25 for VDD and 24 for VSS. The drop analysis feeds each bump at the M9 straps of its own net under its 16 um pad, three straps with three points each (at the pad centre and 4 um either side). ``flow/scripts/top_bumps.tcl`` prints this list for the sign-off configuration from the side of the block (``tclsh flow/scripts/top_bumps.tcl 315.36``).
 
 .. list-table:: Straps
    :header-rows: 1
@@ -200,14 +204,16 @@ Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating in a chec
      - VDD and VSS alternate every 2.16 um. These are the bank's supply pins.
    * - M7 (block)
      - 0.544
-     - 10.368 um
-     - VDD and VSS alternate every 5.184 um, 2.592 um either side of each channel centre, so that the pattern repeats with the 82.944 um bank pitch and every channel and end column holds both nets. Via stacks join them to the M2 rails, and vias to the banks' M6 pins.
+     - 9.344 um
+     - VDD and VSS alternate every 4.672 um, 2.336 um either side of the middle channel centre. Eight pairs come close to the 74.304 um bank pitch, so every channel and end column holds both nets. Via stacks join them to the M2 rails, and vias to the banks' M6 pins.
    * - M8, M9 (block)
      - 1.44
      - 5.0 um
      - VDD and VSS alternate every 2.5 um, 1.25 um either side of each bump row and column
 
-The spine has no straps below M7, because its M4 and M6 tracks carry the buses. Its rails reach M7 through a via stack at every crossing, which blocks about one M4 or M6 track in ten where a bus crosses a strap. The M7 straps take about 12% of the M7 tracks and the bank's M5 and M6 straps about 15% and 16% of theirs. The M8 and M9 straps are 1.06 um apart, above the 1.0 um that their spacing table asks for wide wires. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, where the default arrays break the cut spacing rules. The platform gives M8 and M9 no resistance, so ``flow/scripts/top_layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um from the extraction rules before any drop analysis.
+The grid snaps M7 straps to the M7 tracks, so the M7 period is a whole number of track pairs (73 pairs of 0.128 um), and the pattern drifts by 0.45 um a bank pitch from the channel centres. The pin script uses the same period and offset, from a procedure that both scripts share.
+
+The spine has no straps below M7, because its M4 and M6 tracks carry the buses. Its rails reach M7 through a via stack at every crossing, which blocks about one M4 or M6 track in ten where a bus crosses a strap. The last global-routing overflow of the top (23 tracks, at most one on any edge) sits in such strap columns, next to the record pins of ``u_bank0``. A strap within a micron of the west or east edge would cover the M4 and M6 pins there with its via stacks and their landing pads, so ``top_pdn_edges.tcl`` removes those stacks after the grid is built. The rails under them are fed by the next strap inward. In the present outline no strap is that close. The M7 straps take about 12% of the M7 tracks and the bank's M5 and M6 straps about 15% and 16% of theirs. The M8 and M9 straps are 1.06 um apart, above the 1.0 um that their spacing table asks for wide wires. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, where the default arrays break the cut spacing rules. The platform gives M8 and M9 no resistance, so ``flow/scripts/top_layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um from the extraction rules before any drop analysis.
 
 The static drop limit of 3% at 1.25 times peak is split into 1.0% in the bank and 2.0% in the block grid above it. The drop was analysed on the stand-in layouts with set instance powers, which are estimates: each memory at 1.25 times its budget (3.0, 1.25 and 0.625 mW), 8 mW of bank logic, 14.75 mW per bank and 10 mW for the spine, 128 mW in all at 0.7 V.
 
@@ -252,13 +258,18 @@ Flow steps
    * - ``bank_pdn.tcl``, ``top_pdn.tcl``
      - ``PDN_TCL``
      - power grid
+   * - ``top_pdn_edges.tcl``
+     - ``POST_PDN_TCL``
+     - after the power grid
    * - ``top_layer_rc.tcl``
      - ``PRE_FINAL_REPORT_TCL``
      - before the final drop analysis
 
-The flow needs a first outline before the floorplan script replaces it, so ``CORE_UTILIZATION`` (53 in the bank), ``CORE_ASPECT_RATIO`` and a ``CORE_MARGIN`` of 0 stay set. ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y`` are 1.08 at both levels, so that the rows are cut at the halo. Pins are fixed by their scripts, and the pin placer leaves them alone.
+The flow needs a first outline before the floorplan script replaces it, so ``CORE_UTILIZATION`` (53 in the bank), ``CORE_ASPECT_RATIO`` and a ``CORE_MARGIN`` of 0 stay set. In the bank, ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y`` are 1.08, so that the rows are cut at the halo. At the top the halos are placement blockages set by the floorplan script, which also removes the rows north of the spine. Pins are fixed by their scripts, and the pin placer leaves them alone.
 
 Status
 ------
 
 The scripts were run in the stock flow on stand-in netlists of both levels (a bank shell with the five memories and about 9,500 cells, and a top with eight copies of that bank's abstract), through floorplan, power grid and global and detailed placement, with the bank outline set to the planned cell area. Both grids passed the connectivity check, and the pictures show the macros, pins and straps where this document puts them. Nothing has been routed, so the M4 and M6 overflow of the spine, the cut pitches above M6 and the pin access of the bank edge are not yet checked. The outline, the macro places and the drop figures must be taken again from the first synthesis of the real bank.
+
+Since then the top has been taken to GDS with the synthesized netlist and the abstract and timing views of the bank's first flow. Global routing finished with 23 tracks over the derated capacity and none over the physical tracks, detailed routing ended with no violation, and setup and hold were met at the final report with extracted parasitics. The figures are in the runs table. The flow's own drop analysis read 0.54% per rail, fed at every top strap and at the flow's power estimate, so the drop at the bumps and at the peak of the specification is not yet known. Sign-off has not been run on the top.

@@ -37,3 +37,63 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 0
      - 0
      - 2,723
+   * - `top-north-pins <top-north-pins.rst>`_ (first route of the top)
+     - 12-20
+     - top
+     - global route, failed
+     - -45.1
+     - -257
+     - +8.2
+     - 10,982
+     - 
+     - 4,858
+   * - `top-north-pins <top-north-pins.rst>`_ (no rows north of the spine)
+     - 12-20
+     - top
+     - global route, failed
+     - +64.5
+     - 0
+     - +13.6
+     - 1,150
+     - 
+     - 3,927
+   * - `top-strap-grid <top-strap-grid.rst>`_ (56.16 um spine)
+     - 12-20
+     - top
+     - global route, failed
+     - +77.4
+     - 0
+     - +11.7
+     - 267
+     - 
+     - 3,931
+   * - `top-spine-height <top-spine-height.rst>`_ (51.84 um spine)
+     - 12-20
+     - top
+     - global route, failed
+     - 
+     - 
+     - 
+     - 1,137
+     - 
+     - 
+   * - `top-spine-height <top-spine-height.rst>`_ (58.32 um spine)
+     - 12-20
+     - top
+     - global route
+     - 
+     - 
+     - 
+     - 26
+     - 
+     - 
+   * - `top-route <top-route.rst>`_
+     - 12-20
+     - top
+     - GDS
+     - +47.2
+     - 0
+     - +7.1
+     - 23
+     - 0
+     - 4,858

@@ -17,10 +17,11 @@ set bank_width [expr {double([$master getWidth]) / $dbu}]
 set bank_height [expr {double([$master getHeight]) / $dbu}]
 
 # square outline
-# The spine is the smallest multiple of 2.16 um above 50 um, so that the side stays on the
-# 0.27 um rows and the 0.432 um placement grid of the banks.
+# The spine is the smallest multiple of 2.16 um above 55 um, so that the side stays on the
+# 0.27 um rows and the 0.432 um placement grid of the banks. Across its middle about 1,900 nets
+# run west to east at placement, where the plan counted about 750 for the buses.
 set grid 0.432
-set spine [expr {2.16 * ceil(50.0 / 2.16)}]
+set spine [expr {2.16 * ceil(55.0 / 2.16)}]
 set side [expr {2 * $bank_height + $spine}]
 
 # widest channel up to 10 um that leaves both end columns on the grid
@@ -70,4 +71,27 @@ foreach entry $banks {
   create_blockage -region [list $x1 $y1 $x2 $y2]
   puts [format "%-10s %-3s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
     [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# no rows north of the spine
+# The north ports reach the spine on M7 over the north banks, where no layer runs east to west.
+# A cell in a north channel or column would pull its port wire sideways along the bank edge, so
+# the rows there are removed and every cell, port buffers included, stays in the spine or south.
+set north_edge [expr {round($north_y * $dbu)}]
+foreach row [$block getRows] {
+  if {[[$row getBBox] yMin] >= $north_edge} {
+    odb::dbRow_destroy $row
+  }
+}
+
+# north edge of the north banks
+# The bank abstract shows its real shapes within a micron of its edge, so M2 to M6 look free along
+# the die's north edge. They are closed there, so that the port wires run straight down on M7.
+set strip 1.0
+foreach entry [lrange $banks 0 3] {
+  set box [[lindex $entry 1] getBBox]
+  foreach name {M2 M3 M4 M5 M6} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
+      [$box xMin] [expr {[$box yMax] - round($strip * $dbu)}] [$box xMax] [$box yMax]
+  }
 }

@@ -37,3 +37,14 @@ proc upper_first {side} {
   set bump [lindex [bump_sites $side] 0]
   return [expr {[lindex $bump 1] - $::top_upper_period / 4.0}]
 }
+
+# The grid snaps M7 straps to the M7 tracks, so their period is a whole number of track pairs and
+# the pattern drifts slightly from the bank pitch. The pin script needs the same places.
+proc m7_strap_grid {bank_pitch middle} {
+  set pair 0.128
+  set period [expr {$pair * round($bank_pitch / $::top_m7_straps_per_bank / $pair)}]
+  set first [expr {$middle - $period / 4.0}]
+  set offset [expr {$first - $period * floor($first / $period)}]
+  set offset [expr {0.016 + 0.064 * round(($offset - 0.016) / 0.064)}]
+  return [list $period $offset]
+}

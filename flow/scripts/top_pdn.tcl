@@ -9,7 +9,7 @@ add_global_connection -net VSS -pin_pattern {^VSS$} -ground
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# M7 straps repeat with the banks, centred on the channels
+# M7 straps repeat with the banks, centred on the middle channel
 set north {}
 set banks {}
 foreach inst [$block getInsts] {
@@ -23,14 +23,8 @@ foreach inst [$block getInsts] {
   }
 }
 set north [lsort -real $north]
-set m7_period [expr {([lindex $north 1] - [lindex $north 0]) / $::top_m7_straps_per_bank}]
 set middle [expr {([lindex $north 1] + $bank_width + [lindex $north 2]) / 2.0}]
-set m7_first [expr {$middle - $m7_period / 4.0}]
-
-# offsets count from the die edge to the first strap's centre
-proc strap_offset {first period} {
-  return [expr {$first - $period * floor($first / $period)}]
-}
+lassign [m7_strap_grid [expr {[lindex $north 1] - [lindex $north 0]}] $middle] m7_period m7_offset
 
 # spine and columns: rails on M1 and M2 reach M7 through via stacks, and nothing below M7
 # runs along the spine, whose M4 and M6 tracks carry the buses.
@@ -39,7 +33,12 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M7 -width $::top_m7_width \
   -spacing [expr {$m7_period / 2.0 - $::top_m7_width}] -pitch $m7_period \
-  -offset [strap_offset $m7_first $m7_period] -starts_with POWER -snap_to_grid
+  -offset $m7_offset -starts_with POWER -snap_to_grid
+
+# offsets count from the die edge to the first strap's centre
+proc strap_offset {first period} {
+  return [expr {$first - $period * floor($first / $period)}]
+}
 set upper_offset [strap_offset [upper_first $side] $::top_upper_period]
 foreach layer {M8 M9} {
   add_pdn_stripe -grid top -layer $layer -width $::top_upper_width \

@@ -117,13 +117,14 @@ place_row $names {M4 M6} {0.048 0.064} {0.012 0.016} {0.024 0.032} \
 puts [format "east: %d pins, %.3f um apart over the spine" [llength $names] $slot]
 
 # north: on M7 over the middle of the north row, clk above the middle channel, the fill east of it
-# and the rest west of it. Pins keep clear of the M7 supply straps of the block grid.
+# and the rest west of it. Pins keep a global-routing cell (0.6 um) clear of the edges of the M7
+# supply straps, so that no pin shares a routing column with a strap.
 set m7_pitch 0.064
 set m7_offset 0.016
 set pin_step [expr {3 * $m7_pitch}]
-set keep_out [expr {$::top_m7_width / 2.0 + 0.2}]
-set period [expr {([lindex $north 1 0] - [lindex $north 0 0]) / $::top_m7_straps_per_bank}]
-set straps [strap_centres [expr {$middle - $period / 4.0}] $period 0 $side]
+set keep_out [expr {$::top_m7_width / 2.0 + 0.6}]
+lassign [m7_strap_grid [expr {[lindex $north 1 0] - [lindex $north 0 0]}] $middle] period offset
+set straps [strap_centres $offset $period 0 $side]
 
 proc free_track {x straps keep_out} {
   foreach strap $straps {

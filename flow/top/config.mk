@@ -29,6 +29,7 @@ export FOOTPRINT_TCL = $(scripts)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(scripts)/scan_insert.tcl
 export IO_CONSTRAINTS = $(scripts)/top_pins.tcl
 export PDN_TCL = $(scripts)/top_pdn.tcl
+export POST_PDN_TCL = $(scripts)/top_pdn_edges.tcl
 export PRE_FINAL_REPORT_TCL = $(scripts)/top_layer_rc.tcl
 
 # placement
