@@ -23,3 +23,9 @@ source $here/async.sdc
 set_input_delay 0 -clock clk [get_ports test_mode]
 set_max_delay 1250 -ignore_clock_latency -from [get_ports test_mode]
 set_false_path -hold -from [get_ports test_mode]
+
+# scan_en switches only in shift, where clk runs at 10 ns and the port has 45% of that period as input delay.
+# The flow times one 1.25 ns clock, so scan_en is bounded here by the 5.5 ns that shift leaves it.
+set_input_delay 0 -clock clk [get_ports scan_en]
+set_max_delay 5500 -ignore_clock_latency -from [get_ports scan_en]
+set_false_path -hold -from [get_ports scan_en]
