@@ -12,8 +12,8 @@ CHECK = os.path.join(ROOT, "flow", "scripts", "check_floorplan.py")
 
 
 # the small bank cases are 72.576 x 145.08 um, which the flow's settings size
-# at 53% from this cell area (with the case LEF's memory sizes)
-CASE_CELL_AREA = 3110
+# at 53% from this cell area
+CASE_CELL_AREA = 3352
 
 
 def case_config(level, cell_area, folder):
@@ -66,7 +66,7 @@ def test_break_fails(level, def_name, chains, failure):
 def test_outline_for_another_area_fails():
     result = run_check("bank", "bank_good.def", "bank_chains.json", cell_area=1500)
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "utilization at floorplan is 37.0%" in result.stdout
+    assert "utilization at floorplan is 35.4%" in result.stdout
 
 
 def test_missing_chains_fail():

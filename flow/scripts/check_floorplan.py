@@ -101,13 +101,9 @@ def overlaps(a, b):
 
 
 def core_box(design, sizes):
-    if not design.rows:
-        return design.die
-    x_min = min(row[1] for row in design.rows)
-    y_min = min(row[2] for row in design.rows)
-    x_max = max(row[1] + row[3] * max(row[5], sizes["site:" + row[0]][0]) for row in design.rows)
-    y_max = max(row[2] + row[4] * max(row[6], sizes["site:" + row[0]][1]) for row in design.rows)
-    return (x_min, y_min, x_max, y_max)
+    # both floorplan scripts make the core equal to the die; the rows do not
+    # show it, since the top has none north of the spine
+    return design.die
 
 
 def pin_edge(shape, die):
