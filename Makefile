@@ -158,6 +158,10 @@ $(eval $(call views,top))
 top_view_files := $(top_dir)/views/dsu_top.lef $(foreach corner,slow fast typical,$(top_dir)/views/dsu_top_$(corner).lib)
 views: $(bank_view_files)
 
+# memory BIST description from the final layouts of both levels
+$(top_dir)/bist.json: $(top_dir)/final.stamp $(bank_dir)/final.stamp flow/scripts/write_bist.py
+	$(PYTHON) flow/scripts/write_bist.py --bank-def $(bank_dir)/final.def --top-def $(top_dir)/final.def -o $@
+
 # equivalence of a layout netlist against the RTL
 equivalence: $(bank_dir)/final.stamp $(top_dir)/final.stamp
 	EQ_MACRO_LIBS="$(MACRO_LIBS)" $(EQ_CMD) dsu_bank $(bank_dir)/final.v $(bank_dir)/synth $(bank_dir)/equivalence/final
@@ -207,7 +211,7 @@ signoff: $(bank_dir)/final.stamp views $(top_dir)/final.stamp
 	$(MAKE) -k checks
 
 # hand-off views of both levels, the constraints with the files they source
-handoff: $(bank_view_files) $(top_view_files)
+handoff: $(bank_view_files) $(top_view_files) $(top_dir)/bist.json
 	rm -rf $(BUILD)/handoff
 	set -e; for level in bank top; do \
 	  out=$(BUILD)/handoff/dsu_$$level; \
@@ -220,6 +224,7 @@ handoff: $(bank_view_files) $(top_view_files)
 	  cp -r constraints/dsu_$$level constraints/variation.sdc $$out/constraints/; \
 	  cp $(BUILD)/dsu_$$level/chains.json $$out/dsu_$${level}_chains.json; \
 	done
+	cp $(top_dir)/bist.json $(BUILD)/handoff/dsu_top/dsu_top_bist.json
 
 clean:
 	rm -rf $(bank_dir) $(top_dir) $(BUILD)/handoff
