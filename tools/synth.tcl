@@ -33,8 +33,12 @@ read_rtl -top $top {*}$::env(SYNTH_FILES)
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
+# The record merge columns stay whole while the rest of the top is flattened, so that each
+# column's gates are placed between its two banks.
 if {[info exists ::env(SYNTH_KEEP_HIERARCHY)] && $::env(SYNTH_KEEP_HIERARCHY)} {
   set_keep_hierarchy -all
+} else {
+  set_keep_hierarchy dsu_merge_*
 }
 
 # the constraints read the files beside them and the sign-off procedures
