@@ -120,7 +120,7 @@ Block outline
 
 The spine must carry the record gather (282 bits), the fill broadcast (about 262), the dispatch bus (about 61) and the miss collection (about 100) west to east, with room for its own logic and the 537 west pins. M2, M4 and M6 are the only layers that run west to east in it, with 25.6, 20.8 and 15.6 tracks per micron of spine height. The plan counted about 750 nets across the middle of the spine, which 50 um carries on M4 and M6 alone at 70% of their tracks.
 
-The synthesized top carries more. Synthesis builds the record merge as one AND-OR tree per bit over all eight banks, in an order that does not follow the floorplan, so the records of the four west banks reach the middle of the spine before they are merged. At placement about 1,900 nets cross the middle (1,128 of them bank record bits), and a 51.84 um spine left 1,137 tracks of global-routing overflow there, most on M4 and M6. The spine is therefore the smallest multiple of 2.16 um at or above 55 um, 56.16 um, so that the side stays on the row grid and on the 0.432 um placement grid of the banks. A merge that combines each north and south pair of banks and passes a single 282-bit bus east, as the plan intends, would bring the crossing back to about 750 nets and the spine back to 51.84 um.
+The record merge follows the floorplan. Each column of banks, one north and one south (``u_bank1`` and ``u_bank5``, for example), adds its pair of records to one 282-bit bus, which passes from column to column eastwards to the output buffer at the east end. Synthesis keeps the merge of each column as a module of its own, so its gates are placed between the record pins of its two banks. About 930 nets then cross the middle of the spine at placement, of which about 285 are the merged bus, against about 1,870 when synthesis grouped the merge of each bit over all eight banks and the records of the four west banks crossed the middle unmerged. The spine is the smallest multiple of 2.16 um at or above 50 um, 51.84 um, so that the side stays on the row grid and on the 0.432 um placement grid of the banks. Its first global route leaves 13 gcell edges one track over the derated capacity, seven of them on M4 and M6, and every one lies in the column of an M7 strap, where the via stacks to the rails take tracks (see Power grid). A 56.16 um spine leaves 28 such edges, nine of them on M6, so the height does not cure them.
 
 The side of the square is twice the bank height plus the spine. Because the bank height is twice its width, the side is also four bank widths plus the spine, so the three channels and the two end columns always share the spine height between them. The channel is the widest multiple of 0.432 um up to 10 um that leaves both end columns on the same grid.
 
@@ -131,21 +131,21 @@ The side of the square is twice the bank height plus the spine. Because the bank
    * - quantity
      - value
    * - side
-     - 315.36 um
-   * - spine, y from 129.60 to 185.76 um
-     - 56.16 um
+     - 311.04 um
+   * - spine, y from 129.60 to 181.44 um
+     - 51.84 um
    * - channels between banks
      - 9.504 um
    * - end columns (input stage west, output stage east)
-     - 13.824 um
+     - 11.664 um
    * - bank x (west to east)
-     - 13.824, 88.128, 162.432, 236.736 um
+     - 11.664, 85.968, 160.272, 234.576 um
    * - north row (``u_bank0`` to ``u_bank3``), R0
-     - y = 185.76 um
+     - y = 181.44 um
    * - south row (``u_bank4`` to ``u_bank7``), MX
      - y = 0
    * - middle channel centre
-     - x = 157.68 um
+     - x = 155.52 um
 
 The banks are found by master and by the instance names ``u_bank0`` to ``u_bank7``. Each has a 1.08 um halo, which keeps cells off its pin edge. The south channels and end columns hold rows beside the banks, with tap cells at their ends, so they can take cells such as clock and repeater buffers.
 

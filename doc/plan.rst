@@ -25,7 +25,7 @@ Spine (``rtl/spine``):
    * - ``dsu_order_table``
      - 16 entries of bank number in issue order
    * - ``dsu_gather``
-     - record counts per bank, the take, the 282-bit AND-OR merge and the east output buffer
+     - record counts per bank, the take, the 282-bit AND-OR merge (one ``dsu_merge_column`` for each column of banks, chained west to east and kept whole by synthesis) and the east output buffer
    * - ``dsu_miss_arbiter``
      - one buffered request per bank, round-robin, address formation
    * - ``dsu_fill_path``

@@ -97,3 +97,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 23
      - 0
      - 4,858
+   * - `top-merge <top-merge.rst>`_ (56.16 um spine)
+     - 12-20
+     - top
+     - global route
+     - +86.8
+     - 0
+     - +10.0
+     - 28
+     - 
+     - 4,567
+   * - `top-merge <top-merge.rst>`_ (51.84 um spine, edge sharpening on)
+     - 12-20
+     - top
+     - GDS
+     - +109.9
+     - 0
+     - +10.9
+     - 13
+     - 0
+     - 4,537
+   * - `top-merge <top-merge.rst>`_ (51.84 um spine, edge sharpening off)
+     - 12-20
+     - top
+     - GDS
+     - +103.6
+     - 0
+     - +7.7
+     - 13
+     - 0
+     - 4,053

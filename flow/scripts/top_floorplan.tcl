@@ -17,11 +17,10 @@ set bank_width [expr {double([$master getWidth]) / $dbu}]
 set bank_height [expr {double([$master getHeight]) / $dbu}]
 
 # square outline
-# The spine is the smallest multiple of 2.16 um above 55 um, so that the side stays on the
-# 0.27 um rows and the 0.432 um placement grid of the banks. Across its middle about 1,900 nets
-# run west to east at placement, where the plan counted about 750 for the buses.
+# The spine is the smallest multiple of 2.16 um above 50 um, so that the side stays on the
+# 0.27 um rows and the 0.432 um placement grid of the banks.
 set grid 0.432
-set spine [expr {2.16 * ceil(55.0 / 2.16)}]
+set spine [expr {2.16 * ceil(50.0 / 2.16)}]
 set side [expr {2 * $bank_height + $spine}]
 
 # widest channel up to 10 um that leaves both end columns on the grid

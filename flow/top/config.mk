@@ -42,6 +42,7 @@ export POST_CTS_TCL = $(scripts)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 10
 
 # routing
+export PRE_GLOBAL_ROUTE_TCL = $(root)/tools/hooks/pre_global_route.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

@@ -22,7 +22,7 @@ module dsu_gather (
   logic         room;
   logic [7:0]   took;
   logic         took_any;
-  logic [281:0] merged;
+  logic [281:0] merged [4];
   logic [281:0] east [3];
   logic [1:0]   east_count;
   logic [1:0]   east_count_next;
@@ -57,13 +57,44 @@ module dsu_gather (
 
   assign order_pop = rec_take != 8'd0;
 
-  // merge of the bank output registers
-  always_comb begin
-    merged = 282'd0;
-    for (int bank = 0; bank < 8; bank++) begin
-      merged = merged | ({282{took[bank]}} & bank_record[bank]);
-    end
-  end
+  // merge, one column of banks (k north, k + 4 south) at a time, west to east
+  // Synthesis keeps each column whole. A merge grouped freely carried the west banks' records
+  // across the middle of the spine, where this carries one 282-bit bus.
+  dsu_merge_column u_column0 (
+    .west         (282'd0),
+    .take_north   (took[0]),
+    .record_north (bank_record[0]),
+    .take_south   (took[4]),
+    .record_south (bank_record[4]),
+    .east         (merged[0])
+  );
+
+  dsu_merge_column u_column1 (
+    .west         (merged[0]),
+    .take_north   (took[1]),
+    .record_north (bank_record[1]),
+    .take_south   (took[5]),
+    .record_south (bank_record[5]),
+    .east         (merged[1])
+  );
+
+  dsu_merge_column u_column2 (
+    .west         (merged[1]),
+    .take_north   (took[2]),
+    .record_north (bank_record[2]),
+    .take_south   (took[6]),
+    .record_south (bank_record[6]),
+    .east         (merged[2])
+  );
+
+  dsu_merge_column u_column3 (
+    .west         (merged[2]),
+    .take_north   (took[3]),
+    .record_north (bank_record[3]),
+    .take_south   (took[7]),
+    .record_south (bank_record[7]),
+    .east         (merged[3])
+  );
 
   assign took_any = took != 8'd0;
   // no record is offered from the moment rst_n asserts
@@ -108,7 +139,7 @@ module dsu_gather (
   for (genvar index = 0; index < 3; index++) begin : g_east
     always_ff @(posedge clk) begin
       if (took_any && east_write[index]) begin
-        east[index] <= merged;
+        east[index] <= merged[3];
       end
     end
   end
