@@ -10,6 +10,12 @@ include $(ROOT)/checks/checks.mk
 .PHONY: all synth-bank synth-top bank top views equivalence model sim ci ci-flow check-floorplan early signoff handoff clean
 .DELETE_ON_ERROR:
 
+# A stage depends on a stamp of its inputs' content, which is rewritten only
+# when that content changes, so a fresh checkout with new dates redoes nothing.
+.PHONY: FORCE
+FORCE:
+inputs = $(PYTHON) flow/scripts/content_stamp.py $@ $(filter-out FORCE,$^)
+
 all: handoff
 
 # sources
@@ -38,7 +44,10 @@ flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROO
 synth-bank: $(bank_dir)/synth/dsu_bank.v
 synth-top: $(top_dir)/synth/dsu_top.v
 
-$(bank_dir)/synth/dsu_bank.v: $(BANK_RTL) $(COMMON_RTL) $(BANK_SDC_FILES) tools/synth.tcl tools/tools.mk
+$(bank_dir)/synth.inputs: $(BANK_RTL) $(COMMON_RTL) $(BANK_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	@$(inputs)
+
+$(bank_dir)/synth/dsu_bank.v: $(bank_dir)/synth.inputs
 	mkdir -p $(@D)
 	SYNTH_TOP=dsu_bank SYNTH_OUT=$(@D) SYNTH_SDC=$(BANK_SDC) SYNTH_FILES="$(COMMON_RTL) $(BANK_RTL)" \
 	  SYNTH_MACRO_LIBS="$(MACRO_LIBS)" SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_KEEP_HIERARCHY=1 \
@@ -47,8 +56,10 @@ $(bank_dir)/synth/dsu_bank.v: $(BANK_RTL) $(COMMON_RTL) $(BANK_SDC_FILES) tools/
 	@cat $(@D)/summary.txt
 
 # the bank is a black box at the top, timed by its slow view
-$(top_dir)/synth/dsu_top.v: $(SPINE_RTL) $(COMMON_RTL) rtl/bank/dsu_bank.sv $(TOP_SDC_FILES) $(bank_views)/dsu_bank_slow.lib \
-    tools/synth.tcl tools/tools.mk
+$(top_dir)/synth.inputs: $(SPINE_RTL) $(COMMON_RTL) rtl/bank/dsu_bank.sv $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
+	@$(inputs)
+
+$(top_dir)/synth/dsu_top.v: $(top_dir)/synth.inputs $(bank_views)/dsu_bank_slow.lib
 	mkdir -p $(@D)
 	SYNTH_TOP=dsu_top SYNTH_OUT=$(@D) SYNTH_SDC=$(TOP_SDC) SYNTH_FILES="$(COMMON_RTL) $(SPINE_RTL) rtl/bank/dsu_bank.sv" \
 	  SYNTH_BLACKBOX=dsu_bank SYNTH_MACRO_LIBS="$(bank_views)/dsu_bank_slow.lib" \
@@ -64,7 +75,10 @@ $(bank_results)/1_2_yosys.v: $(bank_dir)/synth/dsu_bank.v
 	cp $< $@
 	rm -f $(bank_results)/1_synth.odb $(bank_results)/1_synth.sdc
 
-$(bank_results)/1_2_yosys.sdc: $(BANK_SDC_FILES)
+$(bank_dir)/sdc.inputs: $(BANK_SDC_FILES) FORCE
+	@$(inputs)
+
+$(bank_results)/1_2_yosys.sdc: $(bank_dir)/sdc.inputs
 	mkdir -p $(@D)
 	cp $(BANK_SDC) $@
 	rm -f $(bank_results)/1_synth.odb $(bank_results)/1_synth.sdc
@@ -74,7 +88,10 @@ $(top_results)/1_2_yosys.v: $(top_dir)/synth/dsu_top.v
 	cp $< $@
 	rm -f $(top_results)/1_synth.odb $(top_results)/1_synth.sdc
 
-$(top_results)/1_2_yosys.sdc: $(TOP_SDC_FILES)
+$(top_dir)/sdc.inputs: $(TOP_SDC_FILES) FORCE
+	@$(inputs)
+
+$(top_results)/1_2_yosys.sdc: $(top_dir)/sdc.inputs
 	mkdir -p $(@D)
 	cp $(TOP_SDC) $@
 	rm -f $(top_results)/1_synth.odb $(top_results)/1_synth.sdc
@@ -89,20 +106,28 @@ $(1)-route: $$($(1)_dir)/route.stamp
 $(1)-final: $$($(1)_dir)/final.stamp
 .PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
 
-$$($(1)_dir)/floorplan.stamp: $$($(1)_results)/1_2_yosys.v $$($(1)_results)/1_2_yosys.sdc flow/$(1)/config.mk \
-    flow/scripts/scan_insert.tcl $(wildcard flow/scripts/$(1)_*.tcl) $(2)
+$$($(1)_dir)/floorplan.inputs: flow/$(1)/config.mk flow/scripts/scan_insert.tcl $(wildcard flow/scripts/$(1)_*.tcl) FORCE
+	@$$(inputs)
+
+$$($(1)_dir)/place.inputs: flow/scripts/scan_stitch.tcl flow/scripts/write_chains.py FORCE
+	@$$(inputs)
+
+$$($(1)_dir)/cts.inputs: flow/scripts/post_cts.tcl FORCE
+	@$$(inputs)
+
+$$($(1)_dir)/floorplan.stamp: $$($(1)_results)/1_2_yosys.v $$($(1)_results)/1_2_yosys.sdc $$($(1)_dir)/floorplan.inputs $(2)
 	rm -f $$($(1)_results)/2_*
 	$$(call flow,$(1)) floorplan
 	touch $$@
 
-$$($(1)_dir)/place.stamp: $$($(1)_dir)/floorplan.stamp flow/scripts/scan_stitch.tcl $(3)
+$$($(1)_dir)/place.stamp: $$($(1)_dir)/floorplan.stamp $$($(1)_dir)/place.inputs $(3)
 	rm -f $$($(1)_results)/3_*
 	$$(call flow,$(1)) place
 	$$(call write_layout,$$($(1)_results)/3_place.odb,$$($(1)_dir)/placed)
 	$$(PYTHON) flow/scripts/write_chains.py --def $$($(1)_dir)/placed.def $(4) -o $$($(1)_dir)/placed_chains.json
 	touch $$@
 
-$$($(1)_dir)/cts.stamp: $$($(1)_dir)/place.stamp flow/scripts/post_cts.tcl
+$$($(1)_dir)/cts.stamp: $$($(1)_dir)/place.stamp $$($(1)_dir)/cts.inputs
 	rm -f $$($(1)_results)/4_*
 	$$(call flow,$(1)) cts
 	touch $$@
