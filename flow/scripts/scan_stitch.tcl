@@ -80,6 +80,21 @@ proc add_lockup {from_net clock location} {
   return $out
 }
 
+# A chain's last stage would drive its output port straight from a flop with other loads,
+# so each scan output gets a buffer of its own at the pin.
+set ::scan_port_buffer_cell BUFx4f_ASAP7_75t_R
+proc drive_port {term net name} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::scan_port_buffer_cell] $name]
+  set box [$term getBBox]
+  $buffer setLocation [$box xMin] [$box yMin]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  set out [odb::dbNet_create $block ${name}_out]
+  [$buffer findITerm Y] connect $out
+  $term connect $out
+}
+
 # flops of one clock branch are kept together, in their placement order, so
 # that a lockup is needed only where the chain changes branch
 proc group_by_clock {flops} {
@@ -193,7 +208,7 @@ if {[llength $banks] == 0} {
     lassign [link_flops $chain [port_net "scan_in\[$c\]"]] tail last
     set out_term [$block findBTerm "scan_out\[$c\]"]
     free_port $out_term
-    $out_term connect $tail
+    drive_port $out_term $tail scan_out_buffer_$c
     lappend chains $chain
   }
 } else {
@@ -242,7 +257,7 @@ if {[llength $banks] == 0} {
       set out_net [odb::dbNet_create $block "scan_out_$k"]
       $bank_out connect $out_net
     }
-    $out_term connect $out_net
+    drive_port $out_term $out_net scan_out_buffer_$k
     lappend chains $run
   }
 }
@@ -285,7 +300,8 @@ proc buffer_level {net group_size level} {
     set buffer [odb::dbInst_create $block $master $name]
     $buffer setLocation [expr {$sum_x / $n}] [expr {$sum_y / $n}]
     $buffer setPlacementStatus PLACED
-    set branch [odb::dbNet_create $block $name]
+    # a net named like its buffer breaks the netlist, where cells and wires share one namespace
+    set branch [odb::dbNet_create $block ${name}_out]
     [$buffer findITerm A] connect $net
     [$buffer findITerm Y] connect $branch
     foreach load $group {
