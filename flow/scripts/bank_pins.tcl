@@ -49,11 +49,40 @@ set widths {0.018 0.024}
 set length 0.216
 set corner 1.08
 set count [llength $ports]
-set slot [expr {($right - $left - 2 * $corner) / $count}]
+
+# The bottom ground rail reaches the M5 straps only through via stacks at the edge, whose M3
+# landing reaches 0.045 um either side of the strap. An M3 pin there blocks the stack, and the
+# whole rail then hangs from one corner, so the edge is cut into stretches between the straps.
+set via_clear 0.1
+set stretches {}
+set free 0.0
+set start [expr {$left + $corner}]
+set end [expr {$right - $corner}]
+for {set strap [expr {$left + $::bank_m5_offset}]} {$start < $end} {set strap [expr {$strap + $::bank_m5_step}]} {
+  set stop [expr {min($end, $strap - $via_clear)}]
+  if {$stop > $start} {
+    lappend stretches [list $start $stop]
+    set free [expr {$free + $stop - $start}]
+  }
+  set start [expr {max($start, $strap + $via_clear)}]
+}
+
+set slot [expr {$free / $count}]
 # pins of one layer keep at least one free M5 track between them
 if {2 * $slot < 2 * [lindex $pitch 1]} {
   utl::error FLW 712 [format "%d pins leave %.3f um between pins of one layer on a %.2f um edge" \
     $count [expr {2 * $slot}] [expr {$right - $left}]]
+}
+
+proc edge_place {stretches distance} {
+  foreach stretch $stretches {
+    lassign $stretch start stop
+    if {$distance <= $stop - $start} {
+      return [expr {$start + $distance}]
+    }
+    set distance [expr {$distance - ($stop - $start)}]
+  }
+  return [lindex $stretches end 1]
 }
 
 # An M5 pin under a supply strap would cut the strap short of the edge and leave the bottom
@@ -62,7 +91,7 @@ set keep_out [expr {$::bank_m5_width / 2.0 + 0.24}]
 set index 0
 set moved 0
 foreach port $ports {
-  set x [expr {$left + $corner + ($index + 0.5) * $slot}]
+  set x [edge_place $stretches [expr {($index + 0.5) * $slot}]]
   set layer [expr {$index % 2}]
   set strap [expr {$::bank_m5_offset + $::bank_m5_step * round(($x - $left - $::bank_m5_offset) / $::bank_m5_step)}]
   if {$layer == 1 && abs($x - $left - $strap) < $keep_out} {
