@@ -95,8 +95,21 @@ module bank_out_queue #(
     .gated_clk   (out_clk)
   );
 
+  // the head is selected by comparison, so that pointer codes past the last
+  // entry read zero rather than an undefined element
+  logic [281:0] head_record;
+
+  always_comb begin
+    head_record = 282'd0;
+    for (int index = 0; index < DEPTH; index++) begin
+      if (head == POINTER_BITS'(index)) begin
+        head_record = record[index];
+      end
+    end
+  end
+
   always_ff @(posedge out_clk) begin
-    out_record <= (count == 3'd0) ? decoded_record : record[head];
+    out_record <= (count == 3'd0) ? decoded_record : head_record;
   end
 
   always_ff @(posedge clk) begin

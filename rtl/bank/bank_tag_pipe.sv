@@ -55,6 +55,13 @@ module bank_tag_pipe (
   logic       miss_credit_q;
   logic       inv_clear_q;
 
+  // fill decode
+  logic       fill_hit;
+  logic       fill_sampler;
+  logic [4:0] fill_set;
+  logic [5:0] fill_address;
+  logic       fill_descriptor;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_valid_q <= 1'b0;
@@ -403,12 +410,6 @@ module bank_tag_pipe (
   end
 
   // fills
-  logic       fill_hit;
-  logic       fill_sampler;
-  logic [4:0] fill_set;
-  logic [5:0] fill_address;
-  logic       fill_descriptor;
-
   assign fill_hit = fill_valid_q && slot_busy[fill_index_q];
   assign fill_sampler = slot_sampler[fill_index_q];
   assign fill_set = fill_sampler ? slot_handle[fill_index_q][4:0] : slot_handle[fill_index_q][7:3];
