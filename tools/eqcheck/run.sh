@@ -32,12 +32,26 @@ done
 
 # reference without the scan outputs, from the same sources
 mapfile -t sources < "$synth/sources.f"
+rm -f "$work/reference.findings"
 ref_libs=()
 for lib in "${libs[@]}"; do
   ref_libs+=(--lib "$work/$lib")
 done
 ("${SYNTH_EXE:-gatesyn}" ref --top "$top" "${ref_libs[@]}" --remove-port scan_out \
-  ${EQ_BLACKBOX:+--blackbox $EQ_BLACKBOX} -o "$work/in/reference.v" "${sources[@]}") > "$work/reference.log" 2>&1
+  ${EQ_BLACKBOX:+--blackbox $EQ_BLACKBOX} --findings "$work/reference.findings" \
+  -o "$work/in/reference.v" "${sources[@]}") > "$work/reference.log" 2>&1
+
+# A read past the end of an array (finding "x Index") makes the reference x
+# where the netlist has a value, and the check then finds no relation at all.
+# Such RTL is refused here, so that the claim stays golden_x free.
+if [ ! -f "$work/reference.findings" ]; then
+  echo "run.sh: no findings from the reference" >&2
+  exit 4
+fi
+if grep -q '^x Index ' "$work/reference.findings"; then
+  echo "run.sh: the RTL reads past the end of an array: $(grep '^x Index ' "$work/reference.findings" | tr '\n' ' ')" >&2
+  exit 4
+fi
 
 # stitching rewires the scan inputs of hardened blocks, so both sides tie them low
 blocks=()
