@@ -127,3 +127,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 13
      - 0
      - 4,053
+   * - `bank-signoff-1 <bank-signoff-1.rst>`_
+     - 12-20
+     - bank
+     - full sign-off
+     - +55.5
+     - 0
+     - +9.9
+     - 51
+     - 0
+     - 2,928.9
+   * - `bank-signoff-2 <bank-signoff-2.rst>`_
+     - 12-20
+     - bank
+     - sign-off, nine checks
+     - +41.6
+     - 0
+     - +9.6
+     - 54
+     - not run
+     - not run
+   * - `bank-signoff-3 <bank-signoff-3.rst>`_
+     - 12-20
+     - bank
+     - full sign-off
+     - +57.0
+     - 0
+     - +9.6
+     - 59
+     - 0
+     - 2,929.0
