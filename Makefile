@@ -208,7 +208,7 @@ check-floorplan: $(bank_dir)/place.stamp $(top_dir)/place.stamp
 	  --config flow/top/config.mk --chains $(top_dir)/placed_chains.json --lef $(bank_views)/dsu_bank.lef
 
 # constraints and taps before routing
-early: $(bank_dir)/place.stamp $(top_dir)/synth/dsu_top.v
+early: $(bank_dir)/place.stamp $(top_dir)/synth/dsu_top.v $(bank_view_files)
 	signoff run -j 4 signoff/dsu_bank.toml --early $(bank_dir)/placed.def --out $(BUILD)/signoff/early-dsu_bank
 	signoff run -j 4 signoff/dsu_top.toml --early $(top_dir)/synth/dsu_top.v --out $(BUILD)/signoff/early-dsu_top
 
