@@ -157,3 +157,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 59
      - 0
      - 2,929.0
+   * - `bank-signoff-4 <bank-signoff-4.rst>`_
+     - 12-20
+     - bank
+     - SIGNOFF PASS
+     - +55.4
+     - 0
+     - +9.9
+     - 59
+     - 0
+     - 2,928.7
