@@ -280,3 +280,8 @@ Test
 Scan uses 16 chains. Each bank has two chains of equal length. The spine's scan flip-flops are ordered west to east by placement and cut into 16 runs of equal count, and run k is joined to chain k mod 2 of bank k div 2, with a lockup latch wherever a chain crosses into a bank or onto another clock branch. The longest chain is within 2% of the shortest. TAP registers are not scanned. In ``test_mode`` the register-interface clock is taken from ``clk``, the reset synchronizers are bypassed, and each memory wrapper returns an observation register in place of the memory's read data.
 
 March C- runs at 800 MHz on all 40 memories at once, one operation a cycle, with solid backgrounds: 10 operations per word, 641 cycles for the 64-word memories. The 32-word memories take part only while the address is below 32. ``BIST_RESULT`` reads the 40 fail bits and the done flag through the TAP.
+
+Freeze
+------
+
+The RTL was frozen once both levels had reached GDS and a full sign-off run. A later change to it needs a reason from a sign-off report, a review or a failing test. The outlines follow from the first synthesis with a six-entry output queue at 53% utilisation: the bank has 2,216 um2 of cells and 2,228.5 um2 of memories, which gives 64.80 x 129.60 um (8,398.1 um2) at 52.9%, and the block is 311.04 x 311.04 um (96,745.9 um2), four bank widths and a 51.84 um spine (see the floorplan manual).
