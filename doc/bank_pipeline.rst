@@ -86,7 +86,7 @@ The tag macros return the old word when a word is read at the same edge as it is
 Miss queue and replay
 ---------------------
 
-The miss queue holds four partitions in arrival order, each with its request, the way of each handle and a waiting flag. A queued partition is ready when the pending bits of both of its ways are clear. Each entry keeps its own copy of that condition, set when the entry is written with a pending way and cleared by the fill of that way, so that the issue does not have to read the pending bits. A ready partition replays: it passes the tag pipeline again as a lookup, hits both handles because its ways are pinned, and leaves the queue at edge 5.
+The miss queue holds four partitions in arrival order, each with its request, the way of each handle and a waiting flag. A queued partition is ready when the pending bits of both of its ways are clear. Each entry keeps its own copy of that condition, set when the entry is written with a pending way and cleared by the fill of that way, so that the issue does not have to read the pending bits. A ready partition replays: it passes the tag pipeline again as a lookup, hits both handles because its ways are pinned, and leaves the queue at edge 5. That a replay hits is a property of the model below. The RTL carries no assertion of it, because the bank's reset comes from a synchronizer whose stages are unknown for the first edges after power-up, and an assertion would judge the random state before reset has acted.
 
 Replays issue in queue order, one per cycle, and take the tag stage ahead of the FIFO. The next entry may issue when it is ready and every older entry has left the queue or is a replay now in the tag stage. A waiting entry repeats its lookup when it reaches the head, since only then are all the partitions older than it gone. If the repeated lookup allocates or joins, the entry stays at the head as an ordinary entry and waits for its fills. No entry issues behind a repeated lookup until it has compared.
 

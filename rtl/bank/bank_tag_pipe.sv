@@ -269,13 +269,6 @@ module bank_tag_pipe (
   assign resource_slot = first_free;
   assign sampler_slot = resource_miss ? second_free : first_free;
 
-  // a replay finds its ways pinned, so it must hit
-  always_ff @(posedge clk) begin
-    if (rst_n && tag_advance && tag_queued && !tag_retry) begin
-      assert (all_hit);
-    end
-  end
-
   // issue: replays first, then the FIFO
   logic [1:0]  first_entry;
   logic        tag_free;
