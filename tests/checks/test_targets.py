@@ -41,7 +41,7 @@ def test_missed_targets_fail(engine, tmp_path):
     assert "FAIL" in row(result.stdout, "SLVT share of cells", "bank")
     assert "85.7%" in row(result.stdout, "SLVT share of cells", "bank")
     assert "FAIL" in row(result.stdout, "bank outline, height to width", "bank")
-    assert "FAIL" in row(result.stdout, "bank utilisation", "bank")
+    assert "FAIL" in row(result.stdout, "bank utilisation at floorplan", "bank")
     assert "+10.00%" in row(result.stdout, "longest chain over shortest", "bank")
     assert "pass" in row(result.stdout, "insertion, bank clk pin to flop (ps)", "bank")
     assert "FAIL targets bank" in (tmp_path / "result.txt").read_text()
