@@ -120,7 +120,7 @@ Block outline
 
 The spine must carry the record gather (282 bits), the fill broadcast (about 262), the dispatch bus (about 61) and the miss collection (about 100) west to east, with room for its own logic and the 537 west pins. M2, M4 and M6 are the only layers that run west to east in it, with 25.6, 20.8 and 15.6 tracks per micron of spine height. The plan counted about 750 nets across the middle of the spine, which 50 um carries on M4 and M6 alone at 70% of their tracks.
 
-The record merge follows the floorplan. Each column of banks, one north and one south (``u_bank1`` and ``u_bank5``, for example), adds its pair of records to one 282-bit bus, which passes from column to column eastwards to the output buffer at the east end. Synthesis keeps the merge of each column as a module of its own, so its gates are placed between the record pins of its two banks. About 930 nets then cross the middle of the spine at placement, of which about 285 are the merged bus, against about 1,870 when synthesis grouped the merge of each bit over all eight banks and the records of the four west banks crossed the middle unmerged. The spine is the smallest multiple of 2.16 um at or above 50 um, 51.84 um, so that the side stays on the row grid and on the 0.432 um placement grid of the banks. Its first global route leaves 13 gcell edges one track over the derated capacity, seven of them on M4 and M6, and every one lies in the column of an M7 strap, where the via stacks to the rails take tracks (see Power grid). A 56.16 um spine leaves 28 such edges, nine of them on M6, so the height does not cure them.
+The record merge follows the floorplan. Each column of banks, one north and one south (``u_bank1`` and ``u_bank5``, for example), adds its pair of records to one 282-bit bus, which passes from column to column eastwards to the output buffer at the east end. Synthesis keeps the merge of each column as a module of its own, so its gates are placed between the record pins of its two banks. About 930 nets then cross the middle of the spine at placement, of which about 285 are the merged bus, against about 1,870 when synthesis grouped the merge of each bit over all eight banks and the records of the four west banks crossed the middle unmerged. The spine is the smallest multiple of 2.16 um at or above 50 um, 51.84 um, so that the side stays on the row grid and on the 0.432 um placement grid of the banks. With a via stack at every crossing of an M7 strap and a rail, the first global route left 13 gcell edges one track over the derated capacity, seven of them on M4 and M6, every one in the column of an M7 strap, and a taller spine did not cure them. With half of those stacks in the spine (see Power grid) the first global route leaves none on M4 and M6.
 
 The side of the square is twice the bank height plus the spine. Because the bank height is twice its width, the side is also four bank widths plus the spine, so the three channels and the two end columns always share the spine height between them. The channel is the widest multiple of 0.432 um up to 10 um that leaves both end columns on the same grid.
 
@@ -180,7 +180,7 @@ The north pins must run over the north banks on M7 to reach the spine, since the
 Power grid
 ----------
 
-Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating in a checkerboard. In the 315.36 um square that is 7 by 7 bumps from 7.68 um, 25 for VDD and 24 for VSS. The drop analysis feeds each bump at the M9 straps of its own net under its 16 um pad, three straps with three points each (at the pad centre and 4 um either side). ``flow/scripts/top_bumps.tcl`` prints this list for the sign-off configuration from the side of the block (``tclsh flow/scripts/top_bumps.tcl 315.36``).
+Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating in a checkerboard. In the 311.04 um square that is 7 by 7 bumps from 5.52 um, 25 for VDD and 24 for VSS. The drop analysis feeds each bump at the M9 straps of its own net under its 16 um pad, at the pad centre and 4 um either side. A pad in the outer row or column reaches 2.48 um past the die edge, and only the straps that the grid draws on the die are fed, so those bumps have two straps of their net instead of three. That gives 213 points for VDD and 198 for VSS. ``flow/scripts/top_bumps.tcl`` prints this list for the sign-off configuration from the side of the block (``tclsh flow/scripts/top_bumps.tcl 311.04``), from the same strap pattern as the grid script, and stops if a bump has no strap of its net on the die.
 
 .. list-table:: Straps
    :header-rows: 1
@@ -205,7 +205,7 @@ Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating in a chec
    * - M7 (block)
      - 0.544
      - 9.344 um
-     - VDD and VSS alternate every 4.672 um, 2.336 um either side of the middle channel centre. Eight pairs come close to the 74.304 um bank pitch, so every channel and end column holds both nets. Via stacks join them to the M2 rails, and vias to the banks' M6 pins.
+     - VDD and VSS alternate every 4.672 um, 2.336 um either side of the middle channel centre. Eight pairs come close to the 74.304 um bank pitch, so every channel and end column holds both nets. Via stacks join them to the M2 rails (under every other strap inside the spine), and vias to the banks' M6 pins.
    * - M8, M9 (block)
      - 1.44
      - 5.0 um
@@ -213,7 +213,7 @@ Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating in a chec
 
 The grid snaps M7 straps to the M7 tracks, so the M7 period is a whole number of track pairs (73 pairs of 0.128 um), and the pattern drifts by 0.45 um a bank pitch from the channel centres. The pin script uses the same period and offset, from a procedure that both scripts share.
 
-The spine has no straps below M7, because its M4 and M6 tracks carry the buses. Its rails reach M7 through a via stack at every crossing, which blocks about one M4 or M6 track in ten where a bus crosses a strap. The last global-routing overflow of the top (23 tracks, at most one on any edge) sits in such strap columns, next to the record pins of ``u_bank0``. A strap within a micron of the west or east edge would cover the M4 and M6 pins there with its via stacks and their landing pads, so ``top_pdn_edges.tcl`` removes those stacks after the grid is built. The rails under them are fed by the next strap inward. In the present outline no strap is that close. The M7 straps take about 12% of the M7 tracks and the bank's M5 and M6 straps about 15% and 16% of theirs. The M8 and M9 straps are 1.06 um apart, above the 1.0 um that their spacing table asks for wide wires. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, where the default arrays break the cut spacing rules. The platform gives M8 and M9 no resistance, so ``flow/scripts/top_layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um from the extraction rules before any drop analysis.
+The spine has no straps below M7, because its M4 and M6 tracks carry the buses. Its rails reach M7 through via stacks, each of which blocks three M4 and three M6 tracks across the strap. With a stack at every crossing, the strap columns were the only places where the first global route overflowed on M4 and M6. ``top_pdn_stacks.tcl`` therefore keeps, inside the spine, the stack under every other strap of each rail's net, alternating from one rail of a net to the next, so every strap column keeps half of its stacks and every rail is fed every 18.7 um. A short rail piece beside a bank halo keeps at least one stack. Keeping one stack in three also cleared the overflow but left a higher drop. A strap within a micron of the west or east edge would cover the M4 and M6 pins there with its via stacks and their landing pads, so the same script removes those stacks. The rails under them are fed by the next strap inward. In the present outline no strap is that close. The M7 straps take about 12% of the M7 tracks and the bank's M5 and M6 straps about 15% and 16% of theirs. The M8 and M9 straps are 1.06 um apart, above the 1.0 um that their spacing table asks for wide wires. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, where the default arrays break the cut spacing rules. The platform gives M8 and M9 no resistance, so ``flow/scripts/top_layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um from the extraction rules before any drop analysis.
 
 The static drop limit of 3% at 1.25 times peak is split into 1.0% in the bank and 2.0% in the block grid above it. The drop was analysed on the stand-in layouts with set instance powers, which are estimates: each memory at 1.25 times its budget (3.0, 1.25 and 0.625 mW), 8 mW of bank logic, 14.75 mW per bank and 10 mW for the spine, 128 mW in all at 0.7 V.
 
@@ -258,7 +258,7 @@ Flow steps
    * - ``bank_pdn.tcl``, ``top_pdn.tcl``
      - ``PDN_TCL``
      - power grid
-   * - ``top_pdn_edges.tcl``
+   * - ``top_pdn_stacks.tcl``
      - ``POST_PDN_TCL``
      - after the power grid
    * - ``top_layer_rc.tcl``
@@ -272,4 +272,4 @@ Status
 
 The scripts were run in the stock flow on stand-in netlists of both levels (a bank shell with the five memories and about 9,500 cells, and a top with eight copies of that bank's abstract), through floorplan, power grid and global and detailed placement, with the bank outline set to the planned cell area. Both grids passed the connectivity check, and the pictures show the macros, pins and straps where this document puts them. Nothing has been routed, so the M4 and M6 overflow of the spine, the cut pitches above M6 and the pin access of the bank edge are not yet checked. The outline, the macro places and the drop figures must be taken again from the first synthesis of the real bank.
 
-Since then the top has been taken to GDS with the synthesized netlist and the abstract and timing views of the bank's first flow. Global routing finished with 23 tracks over the derated capacity and none over the physical tracks, detailed routing ended with no violation, and setup and hold were met at the final report with extracted parasitics. The figures are in the runs table. The flow's own drop analysis read 0.54% per rail, fed at every top strap and at the flow's power estimate, so the drop at the bumps and at the peak of the specification is not yet known. Sign-off has not been run on the top.
+Since then the top has been taken to GDS with the synthesized netlist and the bank's own abstract and timing views, and the sign-off command has been run on it (see the runs table). With half of the via stacks in the spine, the first global route has no M4 or M6 edge over the derated capacity, and detailed routing ends with no violation. Fed at the bump points, the sign-off drop analysis reads 1.76% on VDD and 1.58% on VSS at the workload's power, within the block's 2.0% share. It counts the banks only by what their timing views state, so the drop at the peak of the specification, with every bank in BIST, is not yet known.

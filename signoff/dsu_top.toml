@@ -88,66 +88,82 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "flops are swapped for scan flops and stitched into chains in the layout; the scan ports stand in the RTL with the outputs tied low"
 
+[[inserted]]
+hold = { "u_bank*/scan_in" = 0 }
+stage = "layout"
+reason = "in the layout each bank's scan inputs are fed by a run of the spine's chain through a lockup latch, not by the scan_in ports, and with scan_en low the bank never reads them"
+
 [[allow]]
 what = "latch"
 names = ["*lockup*"]
 reason = "scan lockup latches where a chain crosses into a bank or onto another clock branch"
 
-# bumps at 50 um pitch over the whole block, VDD and VSS in a checkerboard; each feeds the M9 straps of its
-# own net under its 16 um pad, as printed by flow/scripts/top_bumps.tcl for the 340.2 um outline
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "the register interface answers OKAY (0) or SLVERR (2) only, so bit 0 of both responses is always 0"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
+reason = "every register is a 32-bit word and byte lanes are chosen by axi_wstrb, so address bits 1 and 0 are ignored"
+
+# Bumps at 50 um pitch over the whole block, VDD and VSS in a checkerboard. Each feeds the M9 straps of its own
+# net under its 16 um pad. The sources are generated for the 311.04 um outline by
+# tclsh flow/scripts/top_bumps.tcl 311.04
 [power]
 mode = "func"
 workload = "test=workload_uniform"
 sources.VDD = [
-  ["M9", 13.850, 16.100], ["M9", 13.850, 20.100], ["M9", 13.850, 24.100], ["M9", 18.850, 16.100], ["M9", 18.850, 20.100], ["M9", 18.850, 24.100], ["M9", 23.850, 16.100], ["M9", 23.850, 20.100], ["M9", 23.850, 24.100],
-  ["M9", 13.850, 116.100], ["M9", 13.850, 120.100], ["M9", 13.850, 124.100], ["M9", 18.850, 116.100], ["M9", 18.850, 120.100], ["M9", 18.850, 124.100], ["M9", 23.850, 116.100], ["M9", 23.850, 120.100], ["M9", 23.850, 124.100],
-  ["M9", 13.850, 216.100], ["M9", 13.850, 220.100], ["M9", 13.850, 224.100], ["M9", 18.850, 216.100], ["M9", 18.850, 220.100], ["M9", 18.850, 224.100], ["M9", 23.850, 216.100], ["M9", 23.850, 220.100], ["M9", 23.850, 224.100],
-  ["M9", 13.850, 316.100], ["M9", 13.850, 320.100], ["M9", 13.850, 324.100], ["M9", 18.850, 316.100], ["M9", 18.850, 320.100], ["M9", 18.850, 324.100], ["M9", 23.850, 316.100], ["M9", 23.850, 320.100], ["M9", 23.850, 324.100],
-  ["M9", 63.850, 66.100], ["M9", 63.850, 70.100], ["M9", 63.850, 74.100], ["M9", 68.850, 66.100], ["M9", 68.850, 70.100], ["M9", 68.850, 74.100], ["M9", 73.850, 66.100], ["M9", 73.850, 70.100], ["M9", 73.850, 74.100],
-  ["M9", 63.850, 166.100], ["M9", 63.850, 170.100], ["M9", 63.850, 174.100], ["M9", 68.850, 166.100], ["M9", 68.850, 170.100], ["M9", 68.850, 174.100], ["M9", 73.850, 166.100], ["M9", 73.850, 170.100], ["M9", 73.850, 174.100],
-  ["M9", 63.850, 266.100], ["M9", 63.850, 270.100], ["M9", 63.850, 274.100], ["M9", 68.850, 266.100], ["M9", 68.850, 270.100], ["M9", 68.850, 274.100], ["M9", 73.850, 266.100], ["M9", 73.850, 270.100], ["M9", 73.850, 274.100],
-  ["M9", 113.850, 16.100], ["M9", 113.850, 20.100], ["M9", 113.850, 24.100], ["M9", 118.850, 16.100], ["M9", 118.850, 20.100], ["M9", 118.850, 24.100], ["M9", 123.850, 16.100], ["M9", 123.850, 20.100], ["M9", 123.850, 24.100],
-  ["M9", 113.850, 116.100], ["M9", 113.850, 120.100], ["M9", 113.850, 124.100], ["M9", 118.850, 116.100], ["M9", 118.850, 120.100], ["M9", 118.850, 124.100], ["M9", 123.850, 116.100], ["M9", 123.850, 120.100], ["M9", 123.850, 124.100],
-  ["M9", 113.850, 216.100], ["M9", 113.850, 220.100], ["M9", 113.850, 224.100], ["M9", 118.850, 216.100], ["M9", 118.850, 220.100], ["M9", 118.850, 224.100], ["M9", 123.850, 216.100], ["M9", 123.850, 220.100], ["M9", 123.850, 224.100],
-  ["M9", 113.850, 316.100], ["M9", 113.850, 320.100], ["M9", 113.850, 324.100], ["M9", 118.850, 316.100], ["M9", 118.850, 320.100], ["M9", 118.850, 324.100], ["M9", 123.850, 316.100], ["M9", 123.850, 320.100], ["M9", 123.850, 324.100],
-  ["M9", 163.850, 66.100], ["M9", 163.850, 70.100], ["M9", 163.850, 74.100], ["M9", 168.850, 66.100], ["M9", 168.850, 70.100], ["M9", 168.850, 74.100], ["M9", 173.850, 66.100], ["M9", 173.850, 70.100], ["M9", 173.850, 74.100],
-  ["M9", 163.850, 166.100], ["M9", 163.850, 170.100], ["M9", 163.850, 174.100], ["M9", 168.850, 166.100], ["M9", 168.850, 170.100], ["M9", 168.850, 174.100], ["M9", 173.850, 166.100], ["M9", 173.850, 170.100], ["M9", 173.850, 174.100],
-  ["M9", 163.850, 266.100], ["M9", 163.850, 270.100], ["M9", 163.850, 274.100], ["M9", 168.850, 266.100], ["M9", 168.850, 270.100], ["M9", 168.850, 274.100], ["M9", 173.850, 266.100], ["M9", 173.850, 270.100], ["M9", 173.850, 274.100],
-  ["M9", 213.850, 16.100], ["M9", 213.850, 20.100], ["M9", 213.850, 24.100], ["M9", 218.850, 16.100], ["M9", 218.850, 20.100], ["M9", 218.850, 24.100], ["M9", 223.850, 16.100], ["M9", 223.850, 20.100], ["M9", 223.850, 24.100],
-  ["M9", 213.850, 116.100], ["M9", 213.850, 120.100], ["M9", 213.850, 124.100], ["M9", 218.850, 116.100], ["M9", 218.850, 120.100], ["M9", 218.850, 124.100], ["M9", 223.850, 116.100], ["M9", 223.850, 120.100], ["M9", 223.850, 124.100],
-  ["M9", 213.850, 216.100], ["M9", 213.850, 220.100], ["M9", 213.850, 224.100], ["M9", 218.850, 216.100], ["M9", 218.850, 220.100], ["M9", 218.850, 224.100], ["M9", 223.850, 216.100], ["M9", 223.850, 220.100], ["M9", 223.850, 224.100],
-  ["M9", 213.850, 316.100], ["M9", 213.850, 320.100], ["M9", 213.850, 324.100], ["M9", 218.850, 316.100], ["M9", 218.850, 320.100], ["M9", 218.850, 324.100], ["M9", 223.850, 316.100], ["M9", 223.850, 320.100], ["M9", 223.850, 324.100],
-  ["M9", 263.850, 66.100], ["M9", 263.850, 70.100], ["M9", 263.850, 74.100], ["M9", 268.850, 66.100], ["M9", 268.850, 70.100], ["M9", 268.850, 74.100], ["M9", 273.850, 66.100], ["M9", 273.850, 70.100], ["M9", 273.850, 74.100],
-  ["M9", 263.850, 166.100], ["M9", 263.850, 170.100], ["M9", 263.850, 174.100], ["M9", 268.850, 166.100], ["M9", 268.850, 170.100], ["M9", 268.850, 174.100], ["M9", 273.850, 166.100], ["M9", 273.850, 170.100], ["M9", 273.850, 174.100],
-  ["M9", 263.850, 266.100], ["M9", 263.850, 270.100], ["M9", 263.850, 274.100], ["M9", 268.850, 266.100], ["M9", 268.850, 270.100], ["M9", 268.850, 274.100], ["M9", 273.850, 266.100], ["M9", 273.850, 270.100], ["M9", 273.850, 274.100],
-  ["M9", 313.850, 16.100], ["M9", 313.850, 20.100], ["M9", 313.850, 24.100], ["M9", 318.850, 16.100], ["M9", 318.850, 20.100], ["M9", 318.850, 24.100], ["M9", 323.850, 16.100], ["M9", 323.850, 20.100], ["M9", 323.850, 24.100],
-  ["M9", 313.850, 116.100], ["M9", 313.850, 120.100], ["M9", 313.850, 124.100], ["M9", 318.850, 116.100], ["M9", 318.850, 120.100], ["M9", 318.850, 124.100], ["M9", 323.850, 116.100], ["M9", 323.850, 120.100], ["M9", 323.850, 124.100],
-  ["M9", 313.850, 216.100], ["M9", 313.850, 220.100], ["M9", 313.850, 224.100], ["M9", 318.850, 216.100], ["M9", 318.850, 220.100], ["M9", 318.850, 224.100], ["M9", 323.850, 216.100], ["M9", 323.850, 220.100], ["M9", 323.850, 224.100],
-  ["M9", 313.850, 316.100], ["M9", 313.850, 320.100], ["M9", 313.850, 324.100], ["M9", 318.850, 316.100], ["M9", 318.850, 320.100], ["M9", 318.850, 324.100], ["M9", 323.850, 316.100], ["M9", 323.850, 320.100], ["M9", 323.850, 324.100],
+  ["M9", 4.270, 1.520], ["M9", 4.270, 5.520], ["M9", 4.270, 9.520], ["M9", 9.270, 1.520], ["M9", 9.270, 5.520], ["M9", 9.270, 9.520],
+  ["M9", 4.270, 101.520], ["M9", 4.270, 105.520], ["M9", 4.270, 109.520], ["M9", 9.270, 101.520], ["M9", 9.270, 105.520], ["M9", 9.270, 109.520],
+  ["M9", 4.270, 201.520], ["M9", 4.270, 205.520], ["M9", 4.270, 209.520], ["M9", 9.270, 201.520], ["M9", 9.270, 205.520], ["M9", 9.270, 209.520],
+  ["M9", 4.270, 301.520], ["M9", 4.270, 305.520], ["M9", 4.270, 309.520], ["M9", 9.270, 301.520], ["M9", 9.270, 305.520], ["M9", 9.270, 309.520],
+  ["M9", 49.270, 51.520], ["M9", 49.270, 55.520], ["M9", 49.270, 59.520], ["M9", 54.270, 51.520], ["M9", 54.270, 55.520], ["M9", 54.270, 59.520], ["M9", 59.270, 51.520], ["M9", 59.270, 55.520], ["M9", 59.270, 59.520],
+  ["M9", 49.270, 151.520], ["M9", 49.270, 155.520], ["M9", 49.270, 159.520], ["M9", 54.270, 151.520], ["M9", 54.270, 155.520], ["M9", 54.270, 159.520], ["M9", 59.270, 151.520], ["M9", 59.270, 155.520], ["M9", 59.270, 159.520],
+  ["M9", 49.270, 251.520], ["M9", 49.270, 255.520], ["M9", 49.270, 259.520], ["M9", 54.270, 251.520], ["M9", 54.270, 255.520], ["M9", 54.270, 259.520], ["M9", 59.270, 251.520], ["M9", 59.270, 255.520], ["M9", 59.270, 259.520],
+  ["M9", 99.270, 1.520], ["M9", 99.270, 5.520], ["M9", 99.270, 9.520], ["M9", 104.270, 1.520], ["M9", 104.270, 5.520], ["M9", 104.270, 9.520], ["M9", 109.270, 1.520], ["M9", 109.270, 5.520], ["M9", 109.270, 9.520],
+  ["M9", 99.270, 101.520], ["M9", 99.270, 105.520], ["M9", 99.270, 109.520], ["M9", 104.270, 101.520], ["M9", 104.270, 105.520], ["M9", 104.270, 109.520], ["M9", 109.270, 101.520], ["M9", 109.270, 105.520], ["M9", 109.270, 109.520],
+  ["M9", 99.270, 201.520], ["M9", 99.270, 205.520], ["M9", 99.270, 209.520], ["M9", 104.270, 201.520], ["M9", 104.270, 205.520], ["M9", 104.270, 209.520], ["M9", 109.270, 201.520], ["M9", 109.270, 205.520], ["M9", 109.270, 209.520],
+  ["M9", 99.270, 301.520], ["M9", 99.270, 305.520], ["M9", 99.270, 309.520], ["M9", 104.270, 301.520], ["M9", 104.270, 305.520], ["M9", 104.270, 309.520], ["M9", 109.270, 301.520], ["M9", 109.270, 305.520], ["M9", 109.270, 309.520],
+  ["M9", 149.270, 51.520], ["M9", 149.270, 55.520], ["M9", 149.270, 59.520], ["M9", 154.270, 51.520], ["M9", 154.270, 55.520], ["M9", 154.270, 59.520], ["M9", 159.270, 51.520], ["M9", 159.270, 55.520], ["M9", 159.270, 59.520],
+  ["M9", 149.270, 151.520], ["M9", 149.270, 155.520], ["M9", 149.270, 159.520], ["M9", 154.270, 151.520], ["M9", 154.270, 155.520], ["M9", 154.270, 159.520], ["M9", 159.270, 151.520], ["M9", 159.270, 155.520], ["M9", 159.270, 159.520],
+  ["M9", 149.270, 251.520], ["M9", 149.270, 255.520], ["M9", 149.270, 259.520], ["M9", 154.270, 251.520], ["M9", 154.270, 255.520], ["M9", 154.270, 259.520], ["M9", 159.270, 251.520], ["M9", 159.270, 255.520], ["M9", 159.270, 259.520],
+  ["M9", 199.270, 1.520], ["M9", 199.270, 5.520], ["M9", 199.270, 9.520], ["M9", 204.270, 1.520], ["M9", 204.270, 5.520], ["M9", 204.270, 9.520], ["M9", 209.270, 1.520], ["M9", 209.270, 5.520], ["M9", 209.270, 9.520],
+  ["M9", 199.270, 101.520], ["M9", 199.270, 105.520], ["M9", 199.270, 109.520], ["M9", 204.270, 101.520], ["M9", 204.270, 105.520], ["M9", 204.270, 109.520], ["M9", 209.270, 101.520], ["M9", 209.270, 105.520], ["M9", 209.270, 109.520],
+  ["M9", 199.270, 201.520], ["M9", 199.270, 205.520], ["M9", 199.270, 209.520], ["M9", 204.270, 201.520], ["M9", 204.270, 205.520], ["M9", 204.270, 209.520], ["M9", 209.270, 201.520], ["M9", 209.270, 205.520], ["M9", 209.270, 209.520],
+  ["M9", 199.270, 301.520], ["M9", 199.270, 305.520], ["M9", 199.270, 309.520], ["M9", 204.270, 301.520], ["M9", 204.270, 305.520], ["M9", 204.270, 309.520], ["M9", 209.270, 301.520], ["M9", 209.270, 305.520], ["M9", 209.270, 309.520],
+  ["M9", 249.270, 51.520], ["M9", 249.270, 55.520], ["M9", 249.270, 59.520], ["M9", 254.270, 51.520], ["M9", 254.270, 55.520], ["M9", 254.270, 59.520], ["M9", 259.270, 51.520], ["M9", 259.270, 55.520], ["M9", 259.270, 59.520],
+  ["M9", 249.270, 151.520], ["M9", 249.270, 155.520], ["M9", 249.270, 159.520], ["M9", 254.270, 151.520], ["M9", 254.270, 155.520], ["M9", 254.270, 159.520], ["M9", 259.270, 151.520], ["M9", 259.270, 155.520], ["M9", 259.270, 159.520],
+  ["M9", 249.270, 251.520], ["M9", 249.270, 255.520], ["M9", 249.270, 259.520], ["M9", 254.270, 251.520], ["M9", 254.270, 255.520], ["M9", 254.270, 259.520], ["M9", 259.270, 251.520], ["M9", 259.270, 255.520], ["M9", 259.270, 259.520],
+  ["M9", 299.270, 1.520], ["M9", 299.270, 5.520], ["M9", 299.270, 9.520], ["M9", 304.270, 1.520], ["M9", 304.270, 5.520], ["M9", 304.270, 9.520], ["M9", 309.270, 1.520], ["M9", 309.270, 5.520], ["M9", 309.270, 9.520],
+  ["M9", 299.270, 101.520], ["M9", 299.270, 105.520], ["M9", 299.270, 109.520], ["M9", 304.270, 101.520], ["M9", 304.270, 105.520], ["M9", 304.270, 109.520], ["M9", 309.270, 101.520], ["M9", 309.270, 105.520], ["M9", 309.270, 109.520],
+  ["M9", 299.270, 201.520], ["M9", 299.270, 205.520], ["M9", 299.270, 209.520], ["M9", 304.270, 201.520], ["M9", 304.270, 205.520], ["M9", 304.270, 209.520], ["M9", 309.270, 201.520], ["M9", 309.270, 205.520], ["M9", 309.270, 209.520],
+  ["M9", 299.270, 301.520], ["M9", 299.270, 305.520], ["M9", 299.270, 309.520], ["M9", 304.270, 301.520], ["M9", 304.270, 305.520], ["M9", 304.270, 309.520], ["M9", 309.270, 301.520], ["M9", 309.270, 305.520], ["M9", 309.270, 309.520],
 ]
 sources.VSS = [
-  ["M9", 16.350, 66.100], ["M9", 16.350, 70.100], ["M9", 16.350, 74.100], ["M9", 21.350, 66.100], ["M9", 21.350, 70.100], ["M9", 21.350, 74.100], ["M9", 26.350, 66.100], ["M9", 26.350, 70.100], ["M9", 26.350, 74.100],
-  ["M9", 16.350, 166.100], ["M9", 16.350, 170.100], ["M9", 16.350, 174.100], ["M9", 21.350, 166.100], ["M9", 21.350, 170.100], ["M9", 21.350, 174.100], ["M9", 26.350, 166.100], ["M9", 26.350, 170.100], ["M9", 26.350, 174.100],
-  ["M9", 16.350, 266.100], ["M9", 16.350, 270.100], ["M9", 16.350, 274.100], ["M9", 21.350, 266.100], ["M9", 21.350, 270.100], ["M9", 21.350, 274.100], ["M9", 26.350, 266.100], ["M9", 26.350, 270.100], ["M9", 26.350, 274.100],
-  ["M9", 66.350, 16.100], ["M9", 66.350, 20.100], ["M9", 66.350, 24.100], ["M9", 71.350, 16.100], ["M9", 71.350, 20.100], ["M9", 71.350, 24.100], ["M9", 76.350, 16.100], ["M9", 76.350, 20.100], ["M9", 76.350, 24.100],
-  ["M9", 66.350, 116.100], ["M9", 66.350, 120.100], ["M9", 66.350, 124.100], ["M9", 71.350, 116.100], ["M9", 71.350, 120.100], ["M9", 71.350, 124.100], ["M9", 76.350, 116.100], ["M9", 76.350, 120.100], ["M9", 76.350, 124.100],
-  ["M9", 66.350, 216.100], ["M9", 66.350, 220.100], ["M9", 66.350, 224.100], ["M9", 71.350, 216.100], ["M9", 71.350, 220.100], ["M9", 71.350, 224.100], ["M9", 76.350, 216.100], ["M9", 76.350, 220.100], ["M9", 76.350, 224.100],
-  ["M9", 66.350, 316.100], ["M9", 66.350, 320.100], ["M9", 66.350, 324.100], ["M9", 71.350, 316.100], ["M9", 71.350, 320.100], ["M9", 71.350, 324.100], ["M9", 76.350, 316.100], ["M9", 76.350, 320.100], ["M9", 76.350, 324.100],
-  ["M9", 116.350, 66.100], ["M9", 116.350, 70.100], ["M9", 116.350, 74.100], ["M9", 121.350, 66.100], ["M9", 121.350, 70.100], ["M9", 121.350, 74.100], ["M9", 126.350, 66.100], ["M9", 126.350, 70.100], ["M9", 126.350, 74.100],
-  ["M9", 116.350, 166.100], ["M9", 116.350, 170.100], ["M9", 116.350, 174.100], ["M9", 121.350, 166.100], ["M9", 121.350, 170.100], ["M9", 121.350, 174.100], ["M9", 126.350, 166.100], ["M9", 126.350, 170.100], ["M9", 126.350, 174.100],
-  ["M9", 116.350, 266.100], ["M9", 116.350, 270.100], ["M9", 116.350, 274.100], ["M9", 121.350, 266.100], ["M9", 121.350, 270.100], ["M9", 121.350, 274.100], ["M9", 126.350, 266.100], ["M9", 126.350, 270.100], ["M9", 126.350, 274.100],
-  ["M9", 166.350, 16.100], ["M9", 166.350, 20.100], ["M9", 166.350, 24.100], ["M9", 171.350, 16.100], ["M9", 171.350, 20.100], ["M9", 171.350, 24.100], ["M9", 176.350, 16.100], ["M9", 176.350, 20.100], ["M9", 176.350, 24.100],
-  ["M9", 166.350, 116.100], ["M9", 166.350, 120.100], ["M9", 166.350, 124.100], ["M9", 171.350, 116.100], ["M9", 171.350, 120.100], ["M9", 171.350, 124.100], ["M9", 176.350, 116.100], ["M9", 176.350, 120.100], ["M9", 176.350, 124.100],
-  ["M9", 166.350, 216.100], ["M9", 166.350, 220.100], ["M9", 166.350, 224.100], ["M9", 171.350, 216.100], ["M9", 171.350, 220.100], ["M9", 171.350, 224.100], ["M9", 176.350, 216.100], ["M9", 176.350, 220.100], ["M9", 176.350, 224.100],
-  ["M9", 166.350, 316.100], ["M9", 166.350, 320.100], ["M9", 166.350, 324.100], ["M9", 171.350, 316.100], ["M9", 171.350, 320.100], ["M9", 171.350, 324.100], ["M9", 176.350, 316.100], ["M9", 176.350, 320.100], ["M9", 176.350, 324.100],
-  ["M9", 216.350, 66.100], ["M9", 216.350, 70.100], ["M9", 216.350, 74.100], ["M9", 221.350, 66.100], ["M9", 221.350, 70.100], ["M9", 221.350, 74.100], ["M9", 226.350, 66.100], ["M9", 226.350, 70.100], ["M9", 226.350, 74.100],
-  ["M9", 216.350, 166.100], ["M9", 216.350, 170.100], ["M9", 216.350, 174.100], ["M9", 221.350, 166.100], ["M9", 221.350, 170.100], ["M9", 221.350, 174.100], ["M9", 226.350, 166.100], ["M9", 226.350, 170.100], ["M9", 226.350, 174.100],
-  ["M9", 216.350, 266.100], ["M9", 216.350, 270.100], ["M9", 216.350, 274.100], ["M9", 221.350, 266.100], ["M9", 221.350, 270.100], ["M9", 221.350, 274.100], ["M9", 226.350, 266.100], ["M9", 226.350, 270.100], ["M9", 226.350, 274.100],
-  ["M9", 266.350, 16.100], ["M9", 266.350, 20.100], ["M9", 266.350, 24.100], ["M9", 271.350, 16.100], ["M9", 271.350, 20.100], ["M9", 271.350, 24.100], ["M9", 276.350, 16.100], ["M9", 276.350, 20.100], ["M9", 276.350, 24.100],
-  ["M9", 266.350, 116.100], ["M9", 266.350, 120.100], ["M9", 266.350, 124.100], ["M9", 271.350, 116.100], ["M9", 271.350, 120.100], ["M9", 271.350, 124.100], ["M9", 276.350, 116.100], ["M9", 276.350, 120.100], ["M9", 276.350, 124.100],
-  ["M9", 266.350, 216.100], ["M9", 266.350, 220.100], ["M9", 266.350, 224.100], ["M9", 271.350, 216.100], ["M9", 271.350, 220.100], ["M9", 271.350, 224.100], ["M9", 276.350, 216.100], ["M9", 276.350, 220.100], ["M9", 276.350, 224.100],
-  ["M9", 266.350, 316.100], ["M9", 266.350, 320.100], ["M9", 266.350, 324.100], ["M9", 271.350, 316.100], ["M9", 271.350, 320.100], ["M9", 271.350, 324.100], ["M9", 276.350, 316.100], ["M9", 276.350, 320.100], ["M9", 276.350, 324.100],
-  ["M9", 316.350, 66.100], ["M9", 316.350, 70.100], ["M9", 316.350, 74.100], ["M9", 321.350, 66.100], ["M9", 321.350, 70.100], ["M9", 321.350, 74.100], ["M9", 326.350, 66.100], ["M9", 326.350, 70.100], ["M9", 326.350, 74.100],
-  ["M9", 316.350, 166.100], ["M9", 316.350, 170.100], ["M9", 316.350, 174.100], ["M9", 321.350, 166.100], ["M9", 321.350, 170.100], ["M9", 321.350, 174.100], ["M9", 326.350, 166.100], ["M9", 326.350, 170.100], ["M9", 326.350, 174.100],
-  ["M9", 316.350, 266.100], ["M9", 316.350, 270.100], ["M9", 316.350, 274.100], ["M9", 321.350, 266.100], ["M9", 321.350, 270.100], ["M9", 321.350, 274.100], ["M9", 326.350, 266.100], ["M9", 326.350, 270.100], ["M9", 326.350, 274.100],
+  ["M9", 6.770, 51.520], ["M9", 6.770, 55.520], ["M9", 6.770, 59.520], ["M9", 11.770, 51.520], ["M9", 11.770, 55.520], ["M9", 11.770, 59.520],
+  ["M9", 6.770, 151.520], ["M9", 6.770, 155.520], ["M9", 6.770, 159.520], ["M9", 11.770, 151.520], ["M9", 11.770, 155.520], ["M9", 11.770, 159.520],
+  ["M9", 6.770, 251.520], ["M9", 6.770, 255.520], ["M9", 6.770, 259.520], ["M9", 11.770, 251.520], ["M9", 11.770, 255.520], ["M9", 11.770, 259.520],
+  ["M9", 51.770, 1.520], ["M9", 51.770, 5.520], ["M9", 51.770, 9.520], ["M9", 56.770, 1.520], ["M9", 56.770, 5.520], ["M9", 56.770, 9.520], ["M9", 61.770, 1.520], ["M9", 61.770, 5.520], ["M9", 61.770, 9.520],
+  ["M9", 51.770, 101.520], ["M9", 51.770, 105.520], ["M9", 51.770, 109.520], ["M9", 56.770, 101.520], ["M9", 56.770, 105.520], ["M9", 56.770, 109.520], ["M9", 61.770, 101.520], ["M9", 61.770, 105.520], ["M9", 61.770, 109.520],
+  ["M9", 51.770, 201.520], ["M9", 51.770, 205.520], ["M9", 51.770, 209.520], ["M9", 56.770, 201.520], ["M9", 56.770, 205.520], ["M9", 56.770, 209.520], ["M9", 61.770, 201.520], ["M9", 61.770, 205.520], ["M9", 61.770, 209.520],
+  ["M9", 51.770, 301.520], ["M9", 51.770, 305.520], ["M9", 51.770, 309.520], ["M9", 56.770, 301.520], ["M9", 56.770, 305.520], ["M9", 56.770, 309.520], ["M9", 61.770, 301.520], ["M9", 61.770, 305.520], ["M9", 61.770, 309.520],
+  ["M9", 101.770, 51.520], ["M9", 101.770, 55.520], ["M9", 101.770, 59.520], ["M9", 106.770, 51.520], ["M9", 106.770, 55.520], ["M9", 106.770, 59.520], ["M9", 111.770, 51.520], ["M9", 111.770, 55.520], ["M9", 111.770, 59.520],
+  ["M9", 101.770, 151.520], ["M9", 101.770, 155.520], ["M9", 101.770, 159.520], ["M9", 106.770, 151.520], ["M9", 106.770, 155.520], ["M9", 106.770, 159.520], ["M9", 111.770, 151.520], ["M9", 111.770, 155.520], ["M9", 111.770, 159.520],
+  ["M9", 101.770, 251.520], ["M9", 101.770, 255.520], ["M9", 101.770, 259.520], ["M9", 106.770, 251.520], ["M9", 106.770, 255.520], ["M9", 106.770, 259.520], ["M9", 111.770, 251.520], ["M9", 111.770, 255.520], ["M9", 111.770, 259.520],
+  ["M9", 151.770, 1.520], ["M9", 151.770, 5.520], ["M9", 151.770, 9.520], ["M9", 156.770, 1.520], ["M9", 156.770, 5.520], ["M9", 156.770, 9.520], ["M9", 161.770, 1.520], ["M9", 161.770, 5.520], ["M9", 161.770, 9.520],
+  ["M9", 151.770, 101.520], ["M9", 151.770, 105.520], ["M9", 151.770, 109.520], ["M9", 156.770, 101.520], ["M9", 156.770, 105.520], ["M9", 156.770, 109.520], ["M9", 161.770, 101.520], ["M9", 161.770, 105.520], ["M9", 161.770, 109.520],
+  ["M9", 151.770, 201.520], ["M9", 151.770, 205.520], ["M9", 151.770, 209.520], ["M9", 156.770, 201.520], ["M9", 156.770, 205.520], ["M9", 156.770, 209.520], ["M9", 161.770, 201.520], ["M9", 161.770, 205.520], ["M9", 161.770, 209.520],
+  ["M9", 151.770, 301.520], ["M9", 151.770, 305.520], ["M9", 151.770, 309.520], ["M9", 156.770, 301.520], ["M9", 156.770, 305.520], ["M9", 156.770, 309.520], ["M9", 161.770, 301.520], ["M9", 161.770, 305.520], ["M9", 161.770, 309.520],
+  ["M9", 201.770, 51.520], ["M9", 201.770, 55.520], ["M9", 201.770, 59.520], ["M9", 206.770, 51.520], ["M9", 206.770, 55.520], ["M9", 206.770, 59.520], ["M9", 211.770, 51.520], ["M9", 211.770, 55.520], ["M9", 211.770, 59.520],
+  ["M9", 201.770, 151.520], ["M9", 201.770, 155.520], ["M9", 201.770, 159.520], ["M9", 206.770, 151.520], ["M9", 206.770, 155.520], ["M9", 206.770, 159.520], ["M9", 211.770, 151.520], ["M9", 211.770, 155.520], ["M9", 211.770, 159.520],
+  ["M9", 201.770, 251.520], ["M9", 201.770, 255.520], ["M9", 201.770, 259.520], ["M9", 206.770, 251.520], ["M9", 206.770, 255.520], ["M9", 206.770, 259.520], ["M9", 211.770, 251.520], ["M9", 211.770, 255.520], ["M9", 211.770, 259.520],
+  ["M9", 251.770, 1.520], ["M9", 251.770, 5.520], ["M9", 251.770, 9.520], ["M9", 256.770, 1.520], ["M9", 256.770, 5.520], ["M9", 256.770, 9.520], ["M9", 261.770, 1.520], ["M9", 261.770, 5.520], ["M9", 261.770, 9.520],
+  ["M9", 251.770, 101.520], ["M9", 251.770, 105.520], ["M9", 251.770, 109.520], ["M9", 256.770, 101.520], ["M9", 256.770, 105.520], ["M9", 256.770, 109.520], ["M9", 261.770, 101.520], ["M9", 261.770, 105.520], ["M9", 261.770, 109.520],
+  ["M9", 251.770, 201.520], ["M9", 251.770, 205.520], ["M9", 251.770, 209.520], ["M9", 256.770, 201.520], ["M9", 256.770, 205.520], ["M9", 256.770, 209.520], ["M9", 261.770, 201.520], ["M9", 261.770, 205.520], ["M9", 261.770, 209.520],
+  ["M9", 251.770, 301.520], ["M9", 251.770, 305.520], ["M9", 251.770, 309.520], ["M9", 256.770, 301.520], ["M9", 256.770, 305.520], ["M9", 256.770, 309.520], ["M9", 261.770, 301.520], ["M9", 261.770, 305.520], ["M9", 261.770, 309.520],
+  ["M9", 301.770, 51.520], ["M9", 301.770, 55.520], ["M9", 301.770, 59.520], ["M9", 306.770, 51.520], ["M9", 306.770, 55.520], ["M9", 306.770, 59.520],
+  ["M9", 301.770, 151.520], ["M9", 301.770, 155.520], ["M9", 301.770, 159.520], ["M9", 306.770, 151.520], ["M9", 306.770, 155.520], ["M9", 306.770, 159.520],
+  ["M9", 301.770, 251.520], ["M9", 301.770, 255.520], ["M9", 301.770, 259.520], ["M9", 306.770, 251.520], ["M9", 306.770, 255.520], ["M9", 306.770, 259.520],
 ]

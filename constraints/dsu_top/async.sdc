@@ -10,8 +10,11 @@ set_max_delay 1250 -ignore_clock_latency -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 
 # tck and clk are asynchronous. Each crossing ends on a synchronizer or on data held until a synchronized flag qualifies it.
-# One core cycle bounds the skew between the bits of a crossing, and hold does not apply across unrelated clocks.
+# One core cycle bounds the skew between the bits of a crossing from tck to clk.
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks tck] -to [get_clocks clk]
+# no hold check from tck to clk, whose edges are unrelated
 set_false_path -hold -from [get_clocks tck] -to [get_clocks clk]
+# the same bound on the crossings from clk to tck
 set_max_delay 1250 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tck]
+# no hold check from clk to tck either
 set_false_path -hold -from [get_clocks clk] -to [get_clocks tck]

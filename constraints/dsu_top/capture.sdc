@@ -15,3 +15,7 @@ set here [file dirname [info script]]
 source $here/../variation.sdc
 source $here/ports.sdc
 source $here/async.sdc
+
+# rst_n closes the register-interface ready and valid outputs through the port gates, with no register between, and they must
+# fall within one core cycle at the pins. The timer takes each output's own budget off a maximum delay, so it is added back here.
+set_max_delay [expr {$core_period + 0.45 * $register_period}] -ignore_clock_latency -from [get_ports rst_n] -to $register_out

@@ -4,24 +4,35 @@
 source [file join [file dirname [info script]] top_grid.tcl]
 
 set side [lindex $argv 0]
-set first [upper_first $side]
 set reach [expr {$::top_pad / 2.0}]
 foreach net {VDD VSS} {
-  set points {}
+  set lines {}
   foreach bump [bump_sites $side] {
     lassign $bump bump_net x y
     if {$bump_net ne $net} {
       continue
     }
-    foreach strap [strap_centres $first $::top_upper_period [expr {$x - $reach}] [expr {$x + $reach}]] {
+    set points {}
+    foreach strap [upper_straps $side [expr {$x - $reach}] [expr {$x + $reach}]] {
       lassign $strap strap_x strap_net
       if {$strap_net ne $net} {
         continue
       }
       foreach dy [list [expr {-$reach / 2.0}] 0.0 [expr {$reach / 2.0}]] {
-        lappend points [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $dy}]]
+        set point_y [expr {$y + $dy}]
+        if {$point_y < 0 || $point_y > $side} {
+          continue
+        }
+        lappend points [format {["M9", %.3f, %.3f]} $strap_x $point_y]
       }
     }
+    if {![llength $points]} {
+      puts stderr [format "bump %s at (%.2f, %.2f) has no strap of its net on the die" $net $x $y]
+      exit 1
+    }
+    lappend lines "  [join $points {, }],"
   }
-  puts "sources.$net = \[[join $points {, }]\]"
+  puts "sources.$net = \["
+  puts [join $lines \n]
+  puts "\]"
 }

@@ -38,6 +38,29 @@ proc upper_first {side} {
   return [expr {[lindex $bump 1] - $::top_upper_period / 4.0}]
 }
 
+# offset of the first VDD strap from the die edge, as the grid takes it
+proc upper_offset {side} {
+  set first [upper_first $side]
+  return [expr {$first - $::top_upper_period * floor($first / $::top_upper_period)}]
+}
+
+# M8 and M9 straps that the grid draws between low and high. The pattern starts with VDD at the
+# offset and keeps only straps whose whole width lies on the die, so a bump in the outer row can
+# have fewer straps of its net under its pad than the others.
+proc upper_straps {side low high} {
+  set half [expr {$::top_upper_period / 2.0}]
+  set reach [expr {$::top_upper_width / 2.0}]
+  set straps {}
+  set k 0
+  for {set x [upper_offset $side]} {$x + $reach <= $side} {set x [expr {$x + $half}]} {
+    if {$x - $reach >= 0 && $x >= $low && $x <= $high} {
+      lappend straps [list $x [expr {$k % 2 == 0 ? "VDD" : "VSS"}]]
+    }
+    incr k
+  }
+  return $straps
+}
+
 # The grid snaps M7 straps to the M7 tracks, so their period is a whole number of track pairs and
 # the pattern drifts slightly from the bank pitch. The pin script needs the same places.
 proc m7_strap_grid {bank_pitch middle} {

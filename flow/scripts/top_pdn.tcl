@@ -36,17 +36,15 @@ add_pdn_stripe -grid top -layer M7 -width $::top_m7_width \
   -offset $m7_offset -starts_with POWER -snap_to_grid
 
 # offsets count from the die edge to the first strap's centre
-proc strap_offset {first period} {
-  return [expr {$first - $period * floor($first / $period)}]
-}
-set upper_offset [strap_offset [upper_first $side] $::top_upper_period]
+set upper_offset [upper_offset $side]
 foreach layer {M8 M9} {
   add_pdn_stripe -grid top -layer $layer -width $::top_upper_width \
     -spacing [expr {$::top_upper_period / 2.0 - $::top_upper_width}] -pitch $::top_upper_period \
     -offset $upper_offset -starts_with POWER
 }
 add_pdn_connect -grid top -layers {M1 M2}
-add_pdn_connect -grid top -layers {M2 M7}
+# at the default pitch the V6 cuts of the stacks stand 34 nm apart, where the deck asks 45
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
 add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 

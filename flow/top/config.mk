@@ -29,17 +29,21 @@ export FOOTPRINT_TCL = $(scripts)/top_floorplan.tcl
 export POST_FLOORPLAN_TCL = $(scripts)/scan_insert.tcl
 export IO_CONSTRAINTS = $(scripts)/top_pins.tcl
 export PDN_TCL = $(scripts)/top_pdn.tcl
-export POST_PDN_TCL = $(scripts)/top_pdn_edges.tcl
+export POST_PDN_TCL = $(scripts)/top_pdn_stacks.tcl
 export PRE_FINAL_REPORT_TCL = $(scripts)/top_layer_rc.tcl
 
 # placement
+# Timing-driven placement and the repair after the tree both take out buffers, port buffers too,
+# which leaves a port straight on logic. Both are kept from doing so.
 export PLACE_DENSITY = 0.60
+export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(scripts)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 10
+export SKIP_BUFFER_REMOVAL = 1
+export HOLD_SLACK_MARGIN = 20
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(root)/tools/hooks/pre_global_route.tcl
