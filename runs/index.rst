@@ -167,3 +167,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 59
      - 0
      - 2,928.7
+   * - `top-signoff-1 <top-signoff-1.rst>`_
+     - 12-20
+     - top
+     - full sign-off
+     - -280.2
+     - -1,234
+     - -3.6
+     - 9
+     - 31,768
+     - 3,853.8
+   * - `top-signoff-2 <top-signoff-2.rst>`_
+     - 12-20
+     - top
+     - sign-off, 27 checks
+     - +93.6
+     - 0
+     - +5.1
+     - 10
+     - DRC_FINAL
+     - AREA_FINAL
