@@ -65,13 +65,13 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - R11
      - A 30 um spine cannot carry the west-to-east buses on M4 and M6.
      - high
-     - Spine of about 50 um, block side of about 340 um.
-     - first global route of the top (not yet run)
+     - Spine of about 50 um, block side of about 340 um. Built at 51.84 um with a side of 311.04 um, with the record merge kept column by column along the spine and half of the strap via stacks in the spine.
+     - first global route of the top (runs ``top-merge``, ``top-signoff-2``: no M4 or M6 edge over capacity in the spine)
    * - R12
      - Spine flops cut by area near each bank give chains 11% apart.
      - medium
      - Spine scan flops ordered west to east and cut into 16 runs of equal count.
-     - CI scan check on the placed top and the shift simulation (not yet run)
+     - floorplan check on the placed top; shift simulation through all 16 chains of the final netlist (2,571 to 2,573 flops, 0.08%)
    * - S1
      - Credits pulsed after reset are lost when the L1 leaves reset later than the DSU, and the first miss then never gets its fill.
      - high
@@ -91,7 +91,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - Scan cannot control the tag comparators, whose inputs come from memories, and BIST bypasses them, so a stuck comparator bit escapes test.
      - medium
      - In test mode each memory wrapper returns an observation register that captures the memory's inputs.
-     - unit bench of the wrappers' test path; scan shift simulation (not yet run)
+     - unit bench of the wrappers' test path; scan shift simulation of the final netlists; no fault simulation of the comparators has been run
    * - S5
      - A base written in two halves around a running invalidate becomes active half old and half new, or a second invalidate is merged and lost.
      - medium
