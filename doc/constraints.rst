@@ -198,7 +198,7 @@ The shares scale with the period, so ``shift`` keeps the same split at 10 ns. Th
 Exceptions
 ----------
 
-No path inside one clock is excepted. The only exceptions are for asynchronous inputs and for crossings between ``tck`` and ``clk``. Each is a maximum delay of one core period (1250 ps) that ignores clock latency, together with a false path for hold, since no edge of the capturing clock launches them. ``rst_n`` and ``trst_n`` also carry an input delay of 0 on ``clk`` and ``tck``, so that their endpoints count as constrained in any timing report. The maximum delay takes the place of the period on their paths.
+No path inside one clock is excepted. The only exceptions are for asynchronous inputs and for crossings between ``tck`` and ``clk``. Each is a maximum delay of one core period (1250 ps) that ignores clock latency, together with a false path for hold, since no edge of the capturing clock launches them. ``rst_n`` and ``trst_n`` also carry an input delay of 0 on ``clk`` and ``tck``, so that their endpoints count as constrained in any timing report. The maximum delay takes the place of the period on their paths. The path from ``rst_n`` through the port gates to the register-interface ready and valid outputs has no register, and those outputs must fall within one core cycle at the pins. The timer takes each output's own budget off a maximum delay, so that bound is one core period plus the output's budget (45% of the register-interface period), in every mode's constraints. The flow's constraints leave it out, because it changed synthesis there.
 
 .. list-table::
    :header-rows: 1

@@ -180,10 +180,10 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
    * - `top-signoff-2 <top-signoff-2.rst>`_
      - 12-20
      - top
-     - sign-off, 27 checks
-     - +93.6
+     - sign-off, 25 checks
+     - +64.7
      - 0
-     - +5.1
-     - 10
-     - DRC_FINAL
-     - AREA_FINAL
+     - +8.9
+     - 14
+     - not read
+     - 4,066.1
