@@ -171,11 +171,13 @@ $$($(1)_dir)/views/dsu_$(1)_%.lib: $$($(1)_dir)/final.stamp
 
 # The stock abstract blocks every used layer over the whole block, pins
 # included, so the router at the level above finds no access to them. This
-# one keeps the exact shapes within a micron of the edge.
-$$($(1)_dir)/views/dsu_$(1).lef: $$($(1)_dir)/final.stamp
+# one keeps the exact shapes within a micron of the edge, and each pin then
+# takes back the stub of its own wire that was written as an obstruction.
+$$($(1)_dir)/views/dsu_$(1).lef: $$($(1)_dir)/final.stamp flow/scripts/abstract_pins.py
 	mkdir -p $$(@D)
-	printf 'read_db %s\nwrite_abstract_lef -bloat_factor 0 -edge_detail 1 %s\n' $$($(1)_results)/6_final.odb $$@ > $$(@D)/lef.tcl
+	printf 'read_db %s\nwrite_abstract_lef -bloat_factor 0 -edge_detail 1 %s\n' $$($(1)_results)/6_final.odb $$(@D)/dsu_$(1)_edge.lef > $$(@D)/lef.tcl
 	$$(PNR_CMD) $$(@D)/lef.tcl > $$(@D)/lef.log 2>&1
+	$$(PYTHON) flow/scripts/abstract_pins.py $$(@D)/dsu_$(1)_edge.lef -o $$@
 endef
 $(eval $(call views,bank))
 $(eval $(call views,top))
