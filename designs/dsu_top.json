@@ -71,14 +71,14 @@
     "plusargs": [
       "+test=workload_uniform",
       "+test=divergent",
-      "+test=misses",
+      "+test=misses +reserved_copies",
       "+test=invalidate",
       "+test=reset",
       "+test=bist_reset",
       "+test=registers",
       "+test=backpressure",
       "+test=tap_bist",
-      "+test=bist_stuck +stuck_memory=desc +stuck_bank=5 +stuck_bit=17 +stuck_value=1",
+      "+test=bist_stuck +stuck_memory=desc +stuck_bank=5 +stuck_bit=17 +stuck_value=1 +slow_memory=desc +slow_bank=0 +slow_word=8",
       "+test=vectors"
     ]
   },

@@ -18,6 +18,16 @@ module fakeram7_64x256 (
   logic [WIDTH-1:0] stuck_mask;
   logic [WIDTH-1:0] stuck_ones;
 
+  // injected slow word line
+  // Selected in the same way by +slow_bank, +slow_memory and +slow_word. The word line of
+  // the slow word rises late after a write to the word below it, so a read of the slow word
+  // at the next edge returns the data of that write. March C- meets the fault only in its
+  // ascending elements, and only if it visits the words in address order.
+  int slow_word;
+  logic last_write;
+  logic [5:0] last_address;
+  logic [WIDTH-1:0] last_data;
+
   function automatic bit path_contains(string path, string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
       if (path.substr(i, i + part.len() - 1) == part) begin
@@ -56,16 +66,41 @@ module fakeram7_64x256 (
         end
       end
     end
+    slow_word = -1;
+    if ($value$plusargs("slow_memory=%s", memory_name)) begin
+      if (!$value$plusargs("slow_bank=%d", bank)) begin
+        bank = -1;
+      end
+      if (!$value$plusargs("slow_word=%d", value)) begin
+        value = 0;
+      end
+      if (path_contains(path, {"u_", memory_name}) && (bank < 0 || path_contains(path, $sformatf("u_bank%0d", bank)))) begin
+        if (value < 1 || value > 63) begin
+          $error("%s: slow word %0d has no word below it", path, value);
+        end else begin
+          slow_word = value;
+          $display("%s: word %0d slow after a write to word %0d", path, value, value - 1);
+        end
+      end
+    end
   end
 
   // single port
   // An unknown enable leaves the output, and the addressed word when a write may have
   // happened, unknown, so that four-state runs see an uncontrolled macro.
   always @(posedge clk) begin
+    last_write <= 1'b0;
     if (ce_in === 1'b1 && we_in === 1'b1) begin
       memory[addr_in] <= wd_in;
+      last_write <= 1'b1;
+      last_address <= addr_in;
+      last_data <= wd_in;
     end else if (ce_in === 1'b1 && we_in === 1'b0) begin
-      rd_out <= (memory[addr_in] & ~stuck_mask) | stuck_ones;
+      if (last_write && int'(addr_in) == slow_word && int'(last_address) == slow_word - 1) begin
+        rd_out <= (last_data & ~stuck_mask) | stuck_ones;
+      end else begin
+        rd_out <= (memory[addr_in] & ~stuck_mask) | stuck_ones;
+      end
     end else if (ce_in !== 1'b0) begin
       rd_out <= 'x;
       if (we_in !== 1'b0) begin

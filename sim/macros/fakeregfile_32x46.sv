@@ -21,6 +21,16 @@ module fakeregfile_32x46 (
   logic [WIDTH-1:0] stuck_mask;
   logic [WIDTH-1:0] stuck_ones;
 
+  // injected slow word line
+  // Selected in the same way by +slow_bank, +slow_memory and +slow_word. The read word line
+  // of the slow word rises late after a write to the word below it, so a read of the slow
+  // word at the next edge returns the data of that write. March C- meets the fault only in
+  // its ascending elements, and only if it visits the words in address order.
+  int slow_word;
+  logic last_write;
+  logic [4:0] last_address;
+  logic [WIDTH-1:0] last_data;
+
   function automatic bit path_contains(string path, string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
       if (path.substr(i, i + part.len() - 1) == part) begin
@@ -59,12 +69,33 @@ module fakeregfile_32x46 (
         end
       end
     end
+    slow_word = -1;
+    if ($value$plusargs("slow_memory=%s", memory_name)) begin
+      if (!$value$plusargs("slow_bank=%d", bank)) begin
+        bank = -1;
+      end
+      if (!$value$plusargs("slow_word=%d", value)) begin
+        value = 0;
+      end
+      if (path_contains(path, {"u_", memory_name}) && (bank < 0 || path_contains(path, $sformatf("u_bank%0d", bank)))) begin
+        if (value < 1 || value > 31) begin
+          $error("%s: slow word %0d has no word below it", path, value);
+        end else begin
+          slow_word = value;
+          $display("%s: word %0d slow after a write to word %0d", path, value, value - 1);
+        end
+      end
+    end
   end
 
   // write port, bit mask
   always @(posedge wclk) begin
+    last_write <= 1'b0;
     if (wen_in === 1'b1) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      last_write <= 1'b1;
+      last_address <= waddr_in;
+      last_data <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
     end else if (wen_in !== 1'b0) begin
       memory[waddr_in] <= 'x;
     end
@@ -74,7 +105,11 @@ module fakeregfile_32x46 (
   // A read of the word written at the same edge returns the old word.
   always @(posedge rclk) begin
     if (ren_in === 1'b1) begin
-      rdata_out <= (memory[raddr_in] & ~stuck_mask) | stuck_ones;
+      if (last_write && int'(raddr_in) == slow_word && int'(last_address) == slow_word - 1) begin
+        rdata_out <= (last_data & ~stuck_mask) | stuck_ones;
+      end else begin
+        rdata_out <= (memory[raddr_in] & ~stuck_mask) | stuck_ones;
+      end
     end else if (ren_in !== 1'b0) begin
       rdata_out <= 'x;
     end

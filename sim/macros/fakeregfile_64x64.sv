@@ -21,6 +21,29 @@ module fakeregfile_64x64 (
   logic [WIDTH-1:0] stuck_mask;
   logic [WIDTH-1:0] stuck_ones;
 
+  // injected slow word line
+  // Selected in the same way by +slow_bank, +slow_memory and +slow_word. The read word line
+  // of the slow word rises late after a write to the word below it, so a read of the slow
+  // word at the next edge returns the data of that write. March C- meets the fault only in
+  // its ascending elements, and only if it visits the words in address order.
+  int slow_word;
+  logic last_write;
+  logic [5:0] last_address;
+  logic [WIDTH-1:0] last_data;
+
+  // reserved-bit copies
+  // With +reserved_copies the bench's heap repeats bits [75:64] of each sampler state in its
+  // reserved bits [127:76], and the high sampler-state macro checks every word written to it.
+  // BIST words, all zeros or all ones, fit the rule too. Writes on the first 32 edges are not
+  // checked, because a gate-level run from a random start may write random words before the
+  // bank's reset has acted.
+  bit check_copies;
+  int write_edges;
+
+  function automatic logic [63:0] with_copies(logic [11:0] low);
+    return {low[3:0], {4{low}}, low};
+  endfunction
+
   function automatic bit path_contains(string path, string part);
     for (int i = 0; i + part.len() <= path.len(); i++) begin
       if (path.substr(i, i + part.len() - 1) == part) begin
@@ -59,12 +82,44 @@ module fakeregfile_64x64 (
         end
       end
     end
+    check_copies = $test$plusargs("reserved_copies") && path_contains(path, "u_smp_hi");
+    if (check_copies) begin
+      $display("%s: checking reserved-bit copies in written words", path);
+    end
+    write_edges = 0;
+    slow_word = -1;
+    if ($value$plusargs("slow_memory=%s", memory_name)) begin
+      if (!$value$plusargs("slow_bank=%d", bank)) begin
+        bank = -1;
+      end
+      if (!$value$plusargs("slow_word=%d", value)) begin
+        value = 0;
+      end
+      if (path_contains(path, {"u_", memory_name}) && (bank < 0 || path_contains(path, $sformatf("u_bank%0d", bank)))) begin
+        if (value < 1 || value > 63) begin
+          $error("%s: slow word %0d has no word below it", path, value);
+        end else begin
+          slow_word = value;
+          $display("%s: word %0d slow after a write to word %0d", path, value, value - 1);
+        end
+      end
+    end
   end
 
   // write port, bit mask
   always @(posedge wclk) begin
+    if (write_edges < 32) begin
+      write_edges <= write_edges + 1;
+    end
+    last_write <= 1'b0;
     if (wen_in === 1'b1) begin
       memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      last_write <= 1'b1;
+      last_address <= waddr_in;
+      last_data <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+      if (check_copies && write_edges == 32 && wdata_in !== with_copies(wdata_in[11:0])) begin
+        $error("word %0d written as %h, whose reserved bits are not copies of bits [11:0]", waddr_in, wdata_in);
+      end
     end else if (wen_in !== 1'b0) begin
       memory[waddr_in] <= 'x;
     end
@@ -74,7 +129,11 @@ module fakeregfile_64x64 (
   // A read of the word written at the same edge returns the old word.
   always @(posedge rclk) begin
     if (ren_in === 1'b1) begin
-      rdata_out <= (memory[raddr_in] & ~stuck_mask) | stuck_ones;
+      if (last_write && int'(raddr_in) == slow_word && int'(last_address) == slow_word - 1) begin
+        rdata_out <= (last_data & ~stuck_mask) | stuck_ones;
+      end else begin
+        rdata_out <= (memory[raddr_in] & ~stuck_mask) | stuck_ones;
+      end
     end else if (ren_in !== 1'b0) begin
       rdata_out <= 'x;
     end

@@ -143,5 +143,11 @@ else
   record no_fresh_read "edit matched nothing"
 fi
 
+if variant idle_without_pipeline rtl/bank/dsu_bank.sv -e 's/ \&\& pipe_idle//'; then
+  simulate idle_without_pipeline fail "$work/idle_without_pipeline/files.f" +case=same_line
+else
+  record idle_without_pipeline "edit matched nothing"
+fi
+
 echo "bank: $passed passed, $failed failed"
 [ "$failed" = 0 ]

@@ -333,6 +333,35 @@ module tb_bank;
     take_count = 0;
   endtask
 
+  // inv_idle at the ports
+  // inv_idle is registered, so the value seen at an edge is judged against the partitions
+  // written up to the edge before and the records taken up to the edge before that, and
+  // against a fill taken two edges before.
+  int partitions_held;
+  bit take_before;
+  bit fill_before;
+  bit fill_two_before;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      partitions_held = 0;
+      take_before = 1'b0;
+      fill_before = 1'b0;
+      fill_two_before = 1'b0;
+    end else begin
+      if (inv_idle && partitions_held > 0) begin
+        fail($sformatf("inv_idle high with %0d partitions in the bank", partitions_held));
+      end
+      if (inv_idle && fill_two_before) begin
+        fail("inv_idle high with a fill in the port register");
+      end
+      partitions_held = partitions_held + int'(req_valid) - int'(take_before);
+      take_before = rec_take;
+      fill_two_before = fill_before;
+      fill_before = fill_valid;
+    end
+  end
+
   // internal events, so that each case is seen to reach the state it is written for
   int waits;
   int retries;
