@@ -236,6 +236,80 @@ The static drop limit of 3% at 1.25 times peak is split into 1.0% in the bank an
 
 The worst bank drop lies in the rows just below the descriptor macro's halo, where the stand-in crowds its fill registers. That figure depends on where the real netlist places its logic, and it must be taken again on the first real placement. If it then exceeds the share, the M6 straps can be doubled, at the cost of another 16% of the M6 tracks.
 
+Clock distribution
+------------------
+
+The clock is distributed by a trunk of fixed buffers that ``flow/scripts/top_clock_tree.tcl`` places before the tree builder runs. The trunk takes ``clk`` from its pin to one buffer on each bank column, and that buffer drives the clock pins of the column's north and south banks. The spine's registers hang from the same column buffers behind a delay line, because each bank adds its own tree of about 240 ps behind its pin, while the spine's registers need only three levels. The tree builder then builds only the trees below the trunk: the four spine trees, the tree behind the register-interface clock gate and the ``tck`` tree.
+
+.. list-table:: Clock trunk
+   :header-rows: 1
+   :widths: 16 18 34 32
+
+   * - level
+     - cell
+     - place
+     - load
+   * - pin buffer
+     - BUFx16f, SLVT
+     - under the pin at the top of the middle channel, in a row of its own
+     - about 140 um of wire down the channel to the root
+   * - root
+     - BUFx24, SLVT
+     - spine, near its north edge under the pin
+     - two branch buffers, about 90 um away each
+   * - branch (2)
+     - BUFx16f, SLVT
+     - spine centre line, midway between two bank columns
+     - two column buffers, 37 um either side
+   * - column (4)
+     - BUFx16f, SLVT
+     - spine centre line, under the bank clock pins of the column
+     - two bank clock pins 26 um north and south, and the column's delay line
+   * - delay line (4 cells a column)
+     - BUFx4, RVT
+     - from the column buffer towards the centre of the column's spine registers
+     - the spine tap
+   * - spine tap (4)
+     - BUFx12f, RVT
+     - centre of the spine registers nearest to the column
+     - the tree that the tree builder builds
+   * - gate line (3 cells)
+     - BUFx4, RVT
+     - from the buffer of column 1 to the register-interface clock gate
+     - the clock gate and the tree behind it
+
+The spine's registers go to the column whose bank clock pins are nearest in x. The trunk buffers are the same for every bank and register up to the column buffer, so their threshold voltage moves every arrival alike, and SLVT cells keep that common part short. The delay lines, the spine trees and the bank's own tree are RVT, so that they track one another from corner to corner. The trunk nets have a non-default rule of twice the width and twice the spacing and are routed on M6 and M7. The pin buffer needs a row in the middle channel, where there are no other rows (see Block outline). The floorplan script adds one row at the top of the channel, which spans the channel so that both supply straps there cross its rails, and the grid step fills it with the pin buffer and fixed decap cells, so that no other cell can be placed there.
+
+The plan aims at about 145 ps at the bank clock pins at SS, which puts the banks' registers at about 385 to 405 ps, and at the spine's and the register interface's registers in the same window, under the 420 ps that the register interface allows. The number of cells in the delay lines is set in ``flow/top/config.mk`` from the arrivals that the trunk gave without them: four cells a column put the spine's registers within 15 ps of the banks' mean, and three cells ahead of the clock gate put the register interface there too, since the gate and its own tree follow.
+
+The targets check measures on the final layout at SS, from the arrival at the ``clk`` port:
+
+.. list-table:: Clock arrivals at SS (run top-clock-tree)
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - point
+     - measured (ps)
+     - limit (ps)
+   * - bank clock pins
+     - 143.8 to 148.3
+     - 
+   * - the top's registers (4,022)
+     - 369.0 to 388.3
+     - 
+   * - register-interface registers (174)
+     - 369.0 to 371.3
+     - 420
+   * - any register, the banks' included (41,150)
+     - 403.6 at most
+     - 595
+   * - skew across the block
+     - 34.6
+     - 100
+   * - inside a bank, from its clock pin
+     - 259.1 at most, 17.7 skew
+     - 350, 80
+
 Flow steps
 ----------
 

@@ -77,11 +77,33 @@ foreach entry $banks {
 # A cell in a north channel or column would pull its port wire sideways along the bank edge, so
 # the rows there are removed and every cell, port buffers included, stays in the spine or south.
 set north_edge [expr {round($north_y * $dbu)}]
+set top_row ""
 foreach row [$block getRows] {
-  if {[[$row getBBox] yMin] >= $north_edge} {
+  set box [$row getBBox]
+  if {[$box yMin] >= $north_edge} {
+    if {[$box yMax] == round($side * $dbu)} {
+      set top_row [list [$row getName] [$box yMin] [$row getOrient] [$row getSite]]
+    }
     odb::dbRow_destroy $row
   }
 }
+
+# clock row
+# The first buffer of the clock trunk stands right under the clk pin at the top of the middle
+# channel, in a row of its own. The row spans the channel, so that both supply straps there cross
+# its rails. After the grid, the buffer and fixed fill cells take all its sites (top_clock_row.tcl),
+# so that no other cell can move in.
+if {$top_row eq ""} {
+  utl::error FLW 803 "no top row for the clock row"
+}
+lassign $top_row name y orient site
+set site_width [$site getWidth]
+set west_edge [[[lindex $banks 1 1] getBBox] xMax]
+set east_edge [[[lindex $banks 2 1] getBBox] xMin]
+set start [expr {$site_width * int(ceil(double($west_edge) / $site_width))}]
+set sites [expr {($east_edge - $start) / $site_width}]
+odb::dbRow_create $block clock_$name $site $start $y $orient HORIZONTAL $sites $site_width
+puts [format "clock row: %d sites from %.3f um at y %.3f um" $sites [expr {double($start) / $dbu}] [expr {double($y) / $dbu}]]
 
 # north edge of the north banks
 # The bank abstract shows its real shapes within a micron of its edge, so M2 to M6 look free along

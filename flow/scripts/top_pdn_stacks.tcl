@@ -158,3 +158,5 @@ foreach net [$block getNets] {
   }
 }
 puts "grid: $removed via and pad shapes removed in the spine, $kept kept"
+
+source [file join [file dirname [info script]] top_clock_row.tcl]

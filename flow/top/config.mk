@@ -40,6 +40,16 @@ export GPL_KEEP_OVERFLOW = 0
 export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
 
 # clock tree
+# The trunk and H-tree to the bank clock pins are built by script, and the tree builder adds the
+# spine's trees below them (floorplan manual, Clock distribution).
+export PRE_CTS_TCL = $(scripts)/top_clock_tree.tcl
+export TOP_CLOCK_PIN_CELL = BUFx16f_ASAP7_75t_SL
+export TOP_CLOCK_ROOT_CELL = BUFx24_ASAP7_75t_SL
+export TOP_CLOCK_TRUNK_CELL = BUFx16f_ASAP7_75t_SL
+export TOP_CLOCK_DELAY_CELL = BUFx4_ASAP7_75t_R
+export TOP_CLOCK_DELAY_CELLS = 4
+export TOP_CLOCK_GATE_DELAY_CELLS = 3
+export TOP_CLOCK_TAP_CELL = BUFx12f_ASAP7_75t_R
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(scripts)/post_cts.tcl
 export SKIP_BUFFER_REMOVAL = 1
