@@ -118,12 +118,13 @@ def run_one(engine, work, level, mode, corner, build, constraints):
     setup = re.search(r"^worst slack max (\S+)", text, re.M)
     hold = re.search(r"^worst slack min (\S+)", text, re.M)
     tns = re.search(r"^tns max (\S+)", text, re.M)
-    if result.returncode != 0 or "FLAT_DONE" not in text or not (setup and hold and tns):
+    mean = re.search(r"^mean arrival all (\S+) \d+ own (\S+) \d+", text, re.M)
+    if result.returncode != 0 or "FLAT_DONE" not in text or not (setup and hold and tns and mean):
         errors = [line for line in text.splitlines() if "ERROR" in line or line.startswith("Error")]
         raise CheckError("%s at %s: the timing run failed (exit %d, log %s) %s" % (
             mode, corner, result.returncode, log, " ".join(errors[:2])))
     return {"mode": mode, "corner": corner, "setup": float(setup.group(1)), "hold": float(hold.group(1)),
-            "tns": float(tns.group(1)), "spef": spef}
+            "tns": float(tns.group(1)), "spef": spef, "mean_all": float(mean.group(1)), "mean_own": float(mean.group(2))}
 
 
 def main():
@@ -176,10 +177,12 @@ def main():
     label = "dsu_top with eight dsu_bank instances" if args.level == "top" else "dsu_bank"
     text = ["flat timing of %s, %.0f s" % (label, time.time() - start)]
     if rows:
-        text.append("%-8s %-6s %12s %12s %14s  %s" % ("mode", "corner", "setup (ps)", "hold (ps)", "setup TNS (ps)", "parasitics"))
+        text.append("%-8s %-6s %12s %12s %14s %16s %16s  %s" % (
+            "mode", "corner", "setup (ps)", "hold (ps)", "setup TNS (ps)", "mean clk, all", "mean clk, own", "parasitics"))
         for row in rows:
-            text.append("%-8s %-6s %12.1f %12.1f %14.1f  %s" % (
-                row["mode"], row["corner"], row["setup"], row["hold"], row["tns"], os.path.relpath(row["spef"], args.build)))
+            text.append("%-8s %-6s %12.1f %12.1f %14.1f %16.1f %16.1f  %s" % (
+                row["mode"], row["corner"], row["setup"], row["hold"], row["tns"], row["mean_all"], row["mean_own"],
+                os.path.relpath(row["spef"], args.build)))
     text += failures
     if rows and not failures:
         verdict = "PASS flat_timing %s: worst setup %.1f ps, worst hold %.1f ps over %d runs" % (

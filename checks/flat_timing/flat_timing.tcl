@@ -23,6 +23,32 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 
+# Port budgets count from the mean clock arrival at the block's registers. The mean over every
+# register, the banks' included, is printed beside the mean over the level's own registers, which
+# is all that a run with the banks as timing views can count.
+foreach group {all own} {
+  set count($group) 0
+  set sum($group) 0.0
+}
+foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival eq "" || $arrival eq "NA"} {
+    continue
+  }
+  set groups {all}
+  if {![string match u_bank* [get_full_name $pin]]} {
+    lappend groups own
+  }
+  foreach group $groups {
+    incr count($group)
+    set sum($group) [expr {$sum($group) + $arrival}]
+  }
+}
+if {$count(all) > 0 && $count(own) > 0} {
+  puts [format "mean arrival all %.4f %d own %.4f %d" [expr {$sum(all) / $count(all)}] $count(all) \
+    [expr {$sum(own) / $count(own)}] $count(own)]
+}
+
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_tns -digits 4

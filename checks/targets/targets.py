@@ -108,6 +108,11 @@ def clock_latencies(engine, work, build, level, constraints):
     found = {}
     for clock, count, low, high in re.findall(r"^CLOCK (\S+) (\d+) (\S+) (\S+)", text, re.M):
         found[clock] = (int(count), float(low), float(high))
+    for clock, count, low, high in re.findall(r"^OWN (\S+) (\d+) (\S+) (\S+)", text, re.M):
+        found["own " + clock] = (int(count), float(low), float(high))
+    pins = [float(value) for value in re.findall(r"^BANK_PIN \S+ (\S+)", text, re.M)]
+    if pins:
+        found["bank pins"] = (len(pins), min(pins), max(pins))
     return found
 
 
@@ -126,12 +131,18 @@ def check_clocks(table, engine, work, build, levels, constraints):
         try:
             found = clock_latencies(engine, work, build, "top", constraints)
             count, low, high = found["clk"]
+            pins, pin_low, pin_high = found["bank pins"]
+            own, own_low, own_high = found["own clk"]
+            if pins != BANKS:
+                raise KeyError("%d bank clock pins timed, not %d" % (pins, BANKS))
             table.add("insertion, block clk pin to flop (ps)", "top", "%.1f" % high, BLOCK_INSERTION_PS,
-                      high <= BLOCK_INSERTION_PS, "%d flops, banks included" % count)
+                      high <= BLOCK_INSERTION_PS,
+                      "%d flops, banks included; bank clk pins %.1f to %.1f, the top's %d flops %.1f to %.1f" % (
+                          count, pin_low, pin_high, own, own_low, own_high))
             table.add("skew across the block (ps)", "top", "%.1f" % (high - low), BLOCK_SKEW_PS, high - low <= BLOCK_SKEW_PS)
             count, low, high = found["axi_clk"]
             table.add("insertion, clk pin to axi_clk flop (ps)", "top", "%.1f" % high, AXI_INSERTION_PS,
-                      high <= AXI_INSERTION_PS, "%d flops" % count)
+                      high <= AXI_INSERTION_PS, "%d flops from %.1f" % (count, low))
         except (Missing, KeyError, RuntimeError) as error:
             table.missing("insertion, block clk pin to flop (ps)", "top", BLOCK_INSERTION_PS, str(error))
             table.missing("skew across the block (ps)", "top", BLOCK_SKEW_PS, str(error))
