@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: all synth-bank synth-top bank top views equivalence model sim ci ci-flow check-floorplan early signoff handoff clean
+.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-flow check-floorplan early signoff handoff clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -115,6 +115,9 @@ $$($(1)_dir)/place.inputs: flow/scripts/scan_stitch.tcl flow/scripts/write_chain
 $$($(1)_dir)/cts.inputs: flow/scripts/post_cts.tcl FORCE
 	@$$(inputs)
 
+$$($(1)_dir)/route.inputs: tools/hooks/pre_global_route.tcl FORCE
+	@$$(inputs)
+
 $$($(1)_dir)/floorplan.stamp: $$($(1)_results)/1_2_yosys.v $$($(1)_results)/1_2_yosys.sdc $$($(1)_dir)/floorplan.inputs $(2)
 	rm -f $$($(1)_results)/2_*
 	$$(call flow,$(1)) floorplan
@@ -132,7 +135,7 @@ $$($(1)_dir)/cts.stamp: $$($(1)_dir)/place.stamp $$($(1)_dir)/cts.inputs
 	$$(call flow,$(1)) cts
 	touch $$@
 
-$$($(1)_dir)/route.stamp: $$($(1)_dir)/cts.stamp
+$$($(1)_dir)/route.stamp: $$($(1)_dir)/cts.stamp $$($(1)_dir)/route.inputs
 	rm -f $$($(1)_results)/5_*
 	$$(call flow,$(1)) route
 	touch $$@
@@ -188,6 +191,17 @@ views: $(bank_view_files)
 # memory BIST description from the final layouts of both levels
 $(top_dir)/bist.json: $(top_dir)/final.stamp $(bank_dir)/final.stamp flow/scripts/write_bist.py
 	$(PYTHON) flow/scripts/write_bist.py --bank-def $(bank_dir)/final.def --top-def $(top_dir)/final.def -o $@
+
+# pictures of the final layouts, for the run records
+PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(m).lef)
+picture = mkdir -p $(BUILD)/pictures && $(4) PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE_OUT=$(BUILD)/pictures/$(2) \
+  PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/layout_picture.tcl > $(BUILD)/pictures/$(2).log 2>&1
+
+pictures: $(bank_dir)/final.stamp $(top_dir)/final.stamp $(bank_views)/dsu_bank.lef
+	$(call picture,$(bank_dir)/final.def,bank_layout.png)
+	$(call picture,$(top_dir)/final.def,top_layout.png,$(bank_views)/dsu_bank.lef)
+	$(call picture,$(top_dir)/final.def,top_clock.png,$(bank_views)/dsu_bank.lef,PICTURE_CLOCK=1)
 
 # equivalence of a layout netlist against the RTL
 equivalence: $(bank_dir)/final.stamp $(top_dir)/final.stamp
