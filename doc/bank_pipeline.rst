@@ -120,7 +120,7 @@ A fill needs no bypass. A lookup that compares in the cycle before the fill's ed
 Output queue
 ------------
 
-The decoder's output register is the queue's input stage. A record is announced when it is written there (edge 8) and can be taken from it in the next cycle. If it is not taken, it moves into one of the ``OUTPUT_QUEUE_DEPTH`` entries at the next edge. ``OUTPUT_QUEUE_DEPTH`` is a localparam, 4 in this design and valid from 2 to 6. The output register loads from the oldest entry, or from the decoder when no entry is occupied, and holds its record until the next take.
+The decoder's output register is the queue's input stage. A record is announced when it is written there (edge 8) and can be taken from it in the next cycle. If it is not taken, it moves into one of the ``OUTPUT_QUEUE_DEPTH`` entries at the next edge. ``OUTPUT_QUEUE_DEPTH`` is a localparam, 6 in this design and valid from 2 to 6. The output register loads from the oldest entry, or from the decoder when no entry is occupied, and holds its record until the next take.
 
 When every entry is occupied and the decoder holds a record, the decoder does not advance, and the RAM data register, the data stage, the tag stage and the issue hold with it. The condition uses registers only, so a take in that cycle still costs one cycle. A hit never reserves a queue entry in advance, so a spine that takes each record in its announce cycle sees one record per cycle at any depth.
 
@@ -225,8 +225,8 @@ Each case comes from the design review or from a counterexample of the model. Th
      - fills to slots that were never used or were already filled
      - each dropped with a ``fill_dropped`` pulse, nothing written
    * - ``queue_full``
-     - takes stopped, four hits and three misses, fills arriving while the pipeline holds
-     - the pipeline holds, fills are written during the hold (one of them while the data stage waits for the descriptor macro), all records correct once takes resume
+     - takes stopped, one hit for each output-queue entry and three misses, fills arriving while the pipeline holds
+     - exactly ``OUTPUT_QUEUE_DEPTH`` + 1 records announced before the pipeline holds, fills written during the hold (one of them while the data stage waits for the descriptor macro), all records correct once takes resume
    * - ``random``
      - 400 partitions on 12 descriptors and 6 sampler states in few sets, fill latency 4 to 34 cycles, takes at 60 %
      - all records correct and in order
@@ -240,4 +240,31 @@ Each case comes from the design review or from a counterexample of the model. Th
      - ``rst_n`` with six misses outstanding, then a partition in the first cycle after reset
      - the partition misses and its record is correct
 
-``tests/unit/bank/run.sh`` also runs the bench on three variants that must fail: the waiting gate removed, tag forwarding removed, and the data stage advancing without a fresh read. It runs the hit case at queue depths 2 and 6 as well.
+In every case the bench also checks at the ports that ``inv_idle`` is low while a partition is in the bank or a fill is in the port register.
+
+``tests/unit/bank/run.sh`` runs every case at the design's depth of 6 with three seeds. For each other accepted depth (2 to 5) it changes the localparam in a copy of the RTL, lints it and runs every case once. The bench is given the depth it runs at, because the ``queue_full`` expectations depend on it.
+
+The script also runs the bench on a corrupted fill and on four variants of the RTL, each of which must fail. A run that fails counts only when it reports the error that its variant is meant to cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - variant
+     - cases
+     - expected error
+   * - corrupted fill (one bit of one fill inverted by the bench)
+     - all
+     - a record differs from the reference
+   * - waiting gate removed (finding R1)
+     - ``review_r1``, ``review_r1_joins``
+     - the bank does not drain
+   * - tag forwarding removed
+     - ``same_line``
+     - the bank does not drain, or the wrong number of line requests
+   * - data stage advancing without a fresh read
+     - all
+     - a record differs from the reference
+   * - ``inv_idle`` without ``pipe_idle``, so that it ignores the tag pipeline
+     - ``same_line``
+     - ``inv_idle`` high with partitions in the bank

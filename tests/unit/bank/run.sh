@@ -50,8 +50,9 @@ check() {
   fi
 }
 
-# simulate NAME EXPECT FILELIST ARGS...: pass needs exit 0 and no failure in
-# the summary, fail needs a non-zero exit and a failure in the summary
+# simulate NAME EXPECT FILELIST ARGS...: EXPECT is pass, which needs exit 0 and
+# no failure in the summary, or the error (an extended regex) that a run that
+# must fail prints, along with a non-zero exit and a failure in the summary
 simulate() {
   local name=$1
   local expect=$2
@@ -63,12 +64,18 @@ simulate() {
   summary=$(grep -E "^tb_bank: [0-9]+ passed, [0-9]+ failed" "$work/$name.log" | tail -1)
   if [ -z "$summary" ]; then
     record "$name" "no summary, exit $status"
-  elif [ "$expect" = pass ] && [ "$status" = 0 ] && echo "$summary" | grep -q " 0 failed"; then
-    record "$name" ok
-  elif [ "$expect" = fail ] && [ "$status" != 0 ] && ! echo "$summary" | grep -q " 0 failed"; then
-    record "$name" ok
+  elif [ "$expect" = pass ]; then
+    if [ "$status" = 0 ] && echo "$summary" | grep -q " 0 failed"; then
+      record "$name" ok
+    else
+      record "$name" "expected to pass, exit $status: $summary"
+    fi
+  elif [ "$status" = 0 ] || echo "$summary" | grep -q " 0 failed"; then
+    record "$name" "expected to fail, exit $status: $summary"
+  elif ! grep -qE "^ERROR at cycle [0-9]+: .*($expect)" "$work/$name.log"; then
+    record "$name" "failed without the error '$expect'"
   else
-    record "$name" "expected to $expect, exit $status: $summary"
+    record "$name" ok
   fi
 }
 
@@ -104,47 +111,45 @@ lint() {
 
 check lint lint "$work/lint.warnings" $bank_files
 
-# every planned queue depth lints
-for depth in 2 3 5 6; do
-  if variant "depth$depth" rtl/bank/dsu_bank.sv -e "s/OUTPUT_QUEUE_DEPTH = 4;/OUTPUT_QUEUE_DEPTH = $depth;/"; then
+# lint and every case at the other accepted queue depths
+design_depth=6
+for depth in 2 3 4 5; do
+  if variant "depth$depth" rtl/bank/dsu_bank.sv -e "s/OUTPUT_QUEUE_DEPTH = $design_depth;/OUTPUT_QUEUE_DEPTH = $depth;/"; then
     check "lint_depth$depth" lint "$work/lint_depth$depth.warnings" "$work/depth$depth/rtl/bank/dsu_bank.sv" ${bank_files#rtl/bank/dsu_bank.sv }
+    simulate "cases_depth$depth" pass "$work/depth$depth/files.f" +seed=1 +queue_depth=$depth
   else
     record "lint_depth$depth" "edit matched nothing"
+    record "cases_depth$depth" "edit matched nothing"
   fi
 done
 
 # every case, at three seeds
 for seed in 1 2 3; do
-  simulate "cases_seed$seed" pass "$here/files.f" +seed=$seed
-done
-
-# hits at one record per cycle at the smallest and largest queue
-for depth in 2 6; do
-  simulate "hits_depth$depth" pass "$work/depth$depth/files.f" +case=hits
+  simulate "cases_seed$seed" pass "$here/files.f" +seed=$seed +queue_depth=$design_depth
 done
 
 # the bench must fail on a wrong fill and on each broken protocol rule
-simulate corrupt_fill fail "$here/files.f" +corrupt
+simulate corrupt_fill "differs from the reference" "$here/files.f" +corrupt
 if variant no_wait_gate rtl/bank/bank_tag_pipe.sv -e 's/ \&\& !any_waiting//'; then
-  simulate no_wait_gate fail "$work/no_wait_gate/files.f" +case=review_r1
-  simulate no_wait_gate_joins fail "$work/no_wait_gate/files.f" +case=review_r1_joins
+  simulate no_wait_gate "r1: bank did not drain" "$work/no_wait_gate/files.f" +case=review_r1
+  simulate no_wait_gate_joins "r1 joins: bank did not drain" "$work/no_wait_gate/files.f" +case=review_r1_joins
 else
   record no_wait_gate "edit matched nothing"
   record no_wait_gate_joins "edit matched nothing"
 fi
 if variant no_forwarding rtl/bank/bank_tag_pipe.sv -e "s/forward_here\[resource_forward_way\] = 1'b1/forward_here[resource_forward_way] = 1'b0/"; then
-  simulate no_forwarding fail "$work/no_forwarding/files.f" +case=same_line
+  simulate no_forwarding "same line: bank did not drain|one missing pair made" "$work/no_forwarding/files.f" +case=same_line
 else
   record no_forwarding "edit matched nothing"
 fi
 if variant no_fresh_read rtl/bank/bank_tag_pipe.sv -e 's/data_valid \&\& data_fresh \&\& !hold/data_valid \&\& !hold/'; then
-  simulate no_fresh_read fail "$work/no_fresh_read/files.f"
+  simulate no_fresh_read "differs from the reference" "$work/no_fresh_read/files.f" +queue_depth=$design_depth
 else
   record no_fresh_read "edit matched nothing"
 fi
 
 if variant idle_without_pipeline rtl/bank/dsu_bank.sv -e 's/ \&\& pipe_idle//'; then
-  simulate idle_without_pipeline fail "$work/idle_without_pipeline/files.f" +case=same_line
+  simulate idle_without_pipeline "inv_idle high with" "$work/idle_without_pipeline/files.f" +case=same_line
 else
   record idle_without_pipeline "edit matched nothing"
 fi

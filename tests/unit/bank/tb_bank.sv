@@ -221,6 +221,7 @@ module tb_bank;
   int  fill_spacing;
   int  last_due;
   int  take_percent;
+  int  queue_depth;
   int  line_requests;
   int  dropped;
   bit  corrupt_once;
@@ -529,6 +530,7 @@ module tb_bank;
     end
   endtask
 
+  // one hit per queue entry, so that the first miss's record is the one that starts the hold
   task automatic case_queue_full();
     for (int i = 0; i < 4; i++) begin
       send(resource_handle(i + 12, 6), sampler_handle(i + 12, 6));
@@ -536,13 +538,18 @@ module tb_bank;
     drain("queue full prime");
     take_enable = 1'b0;
     fill_spacing = 15;
-    for (int i = 0; i < 4; i++) begin
-      send(resource_handle(i + 12, 6), sampler_handle(i + 12, 6));
+    for (int i = 0; i < queue_depth; i++) begin
+      send(resource_handle(i % 4 + 12, 6), sampler_handle(i % 4 + 12, 6));
     end
     send(resource_handle(12, 6), sampler_handle(16, 6));
     send(resource_handle(17, 6), sampler_handle(12, 6));
     send(resource_handle(18, 6), sampler_handle(13, 6));
     wait_cycles(90);
+
+    // the entries and the decoder's output register hold every record announced
+    if (announced != queue_depth + 1) begin
+      fail($sformatf("%0d records announced with takes stopped, not %0d for %0d queue entries", announced, queue_depth + 1, queue_depth));
+    end
     take_enable = 1'b1;
     fill_spacing = 0;
     drain("queue full");
@@ -676,6 +683,9 @@ module tb_bank;
 
     if ($value$plusargs("seed=%d", seed)) begin
       process::self().srandom(seed);
+    end
+    if (!$value$plusargs("queue_depth=%d", queue_depth)) begin
+      queue_depth = 6;
     end
     if (!$value$plusargs("case=%s", name)) begin
       name = "all";
