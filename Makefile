@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-flow check-floorplan early signoff handoff clean
+.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit ci-flow check-floorplan early signoff handoff clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -228,16 +228,29 @@ early: $(bank_dir)/place.stamp $(top_dir)/synth/dsu_top.v $(bank_view_files)
 	signoff run -j 4 signoff/dsu_bank.toml --early $(bank_dir)/placed.def --out $(BUILD)/signoff/early-dsu_bank
 	signoff run -j 4 signoff/dsu_top.toml --early $(top_dir)/synth/dsu_top.v --out $(BUILD)/signoff/early-dsu_top
 
-# the landing test: the sign-off command's lock, design, bench and mutant
-# checks at both levels, the model and check tests, the bank through
-# placement with its floorplan, scan and equivalence checks, and the early
-# constraint checks of both levels
+# the landing test: the sign-off command's lock, design, bench, mutant and
+# coverage checks at both levels side by side, the model and check tests, the
+# unit benches, the bank through placement with its floorplan, scan and
+# equivalence checks, and the early constraint checks of both levels
+CI_CHECKS := lock,design,bench,mutants,coverage
+
 ci:
-	signoff run -j 4 signoff/dsu_bank.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-dsu_bank
-	signoff run -j 4 signoff/dsu_top.toml --only lock,design,bench,mutants --out $(BUILD)/signoff/ci-dsu_top
+	$(MAKE) -j 2 ci-bank ci-top
 	$(PYTHON) -m pytest -q tests
+	$(MAKE) unit
 	$(MAKE) ci-flow
 	$(MAKE) early
+
+ci-bank ci-top: ci-%:
+	mkdir -p $(BUILD)
+	signoff run -j 4 signoff/dsu_$*.toml --only $(CI_CHECKS) --out $(BUILD)/signoff/ci-dsu_$* > $(BUILD)/signoff-ci-dsu_$*.log 2>&1 \
+	  || (tail -40 $(BUILD)/signoff-ci-dsu_$*.log; exit 1)
+	@tail -25 $(BUILD)/signoff-ci-dsu_$*.log
+
+# unit benches of the bank and its datapath
+unit:
+	bash tests/unit/bank/run.sh
+	bash tests/unit/bankdp/run.sh
 
 model:
 	@set -e; for script in formal/run_*.sh; do echo "== $$script"; bash $$script; done
