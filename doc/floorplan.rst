@@ -280,7 +280,7 @@ The clock is distributed by a trunk of fixed buffers that ``flow/scripts/top_clo
 
 The spine's registers go to the column whose bank clock pins are nearest in x. The trunk buffers are the same for every bank and register up to the column buffer, so their threshold voltage moves every arrival alike, and SLVT cells keep that common part short. The delay lines, the spine trees and the bank's own tree are RVT, so that they track one another from corner to corner. The trunk nets have a non-default rule of twice the width and twice the spacing and are routed on M6 and M7. The pin buffer needs a row in the middle channel, where there are no other rows (see Block outline). The floorplan script adds one row at the top of the channel, which spans the channel so that both supply straps there cross its rails, and the grid step fills it with the pin buffer and fixed decap cells, so that no other cell can be placed there.
 
-The plan aims at about 145 ps at the bank clock pins at SS, which puts the banks' registers at about 385 to 405 ps, and at the spine's and the register interface's registers in the same window, under the 420 ps that the register interface allows. The number of cells in the delay lines is set in ``flow/top/config.mk`` from the arrivals that the trunk gave without them: four cells a column put the spine's registers within 15 ps of the banks' mean, and three cells ahead of the clock gate put the register interface there too, since the gate and its own tree follow.
+The plan aims at about 145 ps at the bank clock pins at SS, which puts the banks' registers, 241 to 259 ps behind their pins, at about 385 to 405 ps, and at the spine's and the register interface's registers in the same window, under the 420 ps that the register interface allows. The number of cells in the delay lines is set in ``flow/top/config.mk`` from the arrivals that the trunk gave without them: four cells a column put the spine's registers within 15 ps of the banks' mean, and three cells ahead of the clock gate put the register interface there too, since the gate and its own tree follow.
 
 The targets check measures on the final layout at SS, from the arrival at the ``clk`` port:
 
@@ -291,8 +291,11 @@ The targets check measures on the final layout at SS, from the arrival at the ``
    * - point
      - measured (ps)
      - limit (ps)
-   * - bank clock pins
-     - 143.8 to 148.3
+   * - bank clock pins, ``u_bank0`` to ``u_bank3`` (north)
+     - 148.3, 147.2, 144.5, 143.8
+     - 
+   * - bank clock pins, ``u_bank4`` to ``u_bank7`` (south)
+     - 148.3, 147.1, 144.4, 143.8
      - 
    * - the top's registers (4,022)
      - 369.0 to 388.3
