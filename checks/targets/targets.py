@@ -2,6 +2,7 @@
 """The specification's targets that the sign-off command does not measure, on the final layouts."""
 
 import argparse
+import csv
 import json
 import os
 import re
@@ -24,6 +25,8 @@ BLOCK_SKEW_PS = 100
 SLVT_SHARE = 0.28
 CHANNEL_UM = 10.0
 CHAIN_SPREAD = 0.02
+DROP_PCT = 3.0
+SUPPLY_V = 0.7
 
 # The outline is sized at 53% on the synthesized netlist, and scan, taps, port buffers
 # and repair then add cells, so the plan accepts 50% to 60% on a layout.
@@ -147,6 +150,53 @@ def check_clocks(table, engine, work, build, levels, constraints):
             table.missing("insertion, block clk pin to flop (ps)", "top", BLOCK_INSERTION_PS, str(error))
             table.missing("skew across the block (ps)", "top", BLOCK_SKEW_PS, str(error))
             table.missing("insertion, clk pin to axi_clk flop (ps)", "top", AXI_INSERTION_PS, str(error))
+
+
+# static drop along the whole path, bumps to a bank cell
+
+def bank_pin_drop(path, net):
+    """(percent, instance) at the bank supply pins that see the largest drop in the top's voltage map."""
+    worst = None
+    with open(path) as handle:
+        reader = csv.DictReader(handle)
+        for entry in reader:
+            if not re.match(r"^u_bank\d+$", entry.get("Instance") or "") or entry.get("Terminal") != net:
+                continue
+            voltage = float(entry["Voltage"])
+            drop = SUPPLY_V - voltage if net == "VDD" else voltage
+            if worst is None or drop > worst[0]:
+                worst = (drop, entry["Instance"])
+    if worst is None:
+        raise Missing("%s holds no %s pin of a bank" % (path, net))
+    return 100.0 * worst[0] / SUPPLY_V, worst[1]
+
+
+def bank_own_drop(path, net):
+    with open(path) as handle:
+        report = json.load(handle)
+    for item in report["checks"]["ir"]["items"]:
+        if item["name"] == "drop/" + net:
+            return float(item["text"].split()[0])
+    raise Missing("%s has no drop/%s item" % (path, net))
+
+
+def check_drop(table, signoff):
+    for net in ("VDD", "VSS"):
+        target = "static drop, bumps to a bank cell, %s" % net
+        limit = "%.0f%%" % DROP_PCT
+        try:
+            top_csv = os.path.join(signoff, "dsu_top", "ir", net + ".voltage.csv")
+            bank_json = os.path.join(signoff, "dsu_bank", "report.json")
+            for path in (top_csv, bank_json):
+                if not os.path.isfile(path):
+                    raise Missing("%s is missing" % path)
+            top, instance = bank_pin_drop(top_csv, net)
+            bank = bank_own_drop(bank_json, net)
+            total = top + bank
+            table.add(target, "block", "%.2f%%" % total, limit, total <= DROP_PCT,
+                      "%.2f%% at the pins of %s in the top, %.2f%% in the bank" % (top, instance, bank))
+        except (Missing, KeyError, ValueError, OSError) as error:
+            table.missing(target, "block", limit, str(error))
 
 
 # SLVT share
@@ -347,6 +397,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder")
     parser.add_argument("--constraints", default=os.path.join(ROOT, "constraints"), help="constraints folder")
+    parser.add_argument("--signoff", help="folder of the sign-off runs dsu_bank and dsu_top; default BUILD/signoff")
     parser.add_argument("--level", action="append", choices=("bank", "top"), default=[], help="one level; both without it")
     parser.add_argument("--engine", default=os.environ.get("OPENROAD_EXE", "openroad"), help="timing engine")
     parser.add_argument("--result", required=True)
@@ -364,6 +415,8 @@ def main():
     if "top" in levels:
         check_channels(table, args.build, bank_size)
     check_chains(table, args.build, levels)
+    if "bank" in levels and "top" in levels:
+        check_drop(table, args.signoff or os.path.join(args.build, "signoff"))
 
     failures = table.failures()
     text = ["targets on the final layouts of %s, slow corner for the clocks, %.0f s" % (" and ".join(levels), time.time() - start)]
