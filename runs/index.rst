@@ -187,3 +187,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 14
      - not read
      - 4,066.1
+   * - `top-clock-tree <top-clock-tree.rst>`_
+     - 12-20
+     - top
+     - GDS, routing, slack
+     - +57.4 (flat)
+     - 0
+     - +10.4 (flat)
+     - 13
+     - 0
+     - 4,168
+   * - `bank-signoff-5 <bank-signoff-5.rst>`_
+     - 12-20
+     - bank
+     - SIGNOFF PASS
+     - +55.4
+     - 0
+     - +9.9
+     - 59
+     - 0
+     - 2,928.7
