@@ -56,7 +56,7 @@ def level_inputs(build, level, corner):
     netlist = os.path.join(build, "dsu_" + level, "final.v")
     spef = os.path.join(build, "dsu_" + level, "results", "asap7", "dsu_" + level, "base", "6_final.spef")
     exported = os.path.join(build, "signoff", "dsu_" + level, "layout", "final.v")
-    extracted = os.path.join(build, "signoff", "dsu_" + level, "parasitics", corner + ".spef")
+    extracted = os.path.join(build, "signoff", "dsu_" + level, "parasitics", CORNER_CODES[corner] + ".spef")
     if os.path.isfile(exported) and os.path.isfile(extracted) and os.path.isfile(netlist) \
             and os.path.getmtime(exported) >= os.path.getmtime(netlist):
         netlist, spef = exported, extracted

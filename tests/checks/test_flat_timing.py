@@ -26,3 +26,22 @@ def test_missing_top_fails(engine, tmp_path):
     result = flat(engine, tmp_path, "top", "loose")
     assert result.returncode == 2
     assert "dsu_top is missing" in result.stdout
+
+
+def test_signoff_extraction_is_taken(tmp_path):
+    import sys
+    sys.path.insert(0, os.path.join(os.path.dirname(CASES), "..", "..", "checks", "flat_timing"))
+    import flat_timing
+    level = tmp_path / "dsu_bank"
+    results = level / "results" / "asap7" / "dsu_bank" / "base"
+    results.mkdir(parents=True)
+    (level / "final.v").write_text("module dsu_bank; endmodule\n")
+    (results / "6_final.spef").write_text("*SPEF\n")
+    assert flat_timing.level_inputs(str(tmp_path), "bank", "fast")[1] == str(results / "6_final.spef")
+    exported = tmp_path / "signoff" / "dsu_bank"
+    (exported / "layout").mkdir(parents=True)
+    (exported / "parasitics").mkdir()
+    (exported / "layout" / "final.v").write_text("module dsu_bank; endmodule\n")
+    (exported / "parasitics" / "FF.spef").write_text("*SPEF\n")
+    netlist, spef = flat_timing.level_inputs(str(tmp_path), "bank", "fast")
+    assert (netlist, spef) == (str(exported / "layout" / "final.v"), str(exported / "parasitics" / "FF.spef"))
