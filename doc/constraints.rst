@@ -113,7 +113,7 @@ Top port budgets
 
 Every port is driven by ``BUFx2_ASAP7_75t_R`` and loaded with 10 fF. Budgets are the delays outside the block, counted from the mean clock arrival at the registers (before the tree, from the ideal clock edge). Minimum delays are 0.
 
-The mean counts every register of the block, the banks' included. The block's neighbours see only its pins, and the chip's clock tree is balanced to the block's registers as a whole, so that is the edge against which they launch and capture. The flow and the sign-off command time the top with the banks as timing views, whose registers they can't count, so their mean is that of the top's own registers. The clock distribution aims the spine's registers at the banks' registers (floorplan manual, Clock distribution), so that the two means agree. The flat timing check reads the block's netlists with every register and prints both means in each run. On the final layout of run top-clock-tree, the whole block's mean lies 10.1 ps after the top's own at SS and 4.5 ps at FF, inside the 20 ps of hold margin that the flow repairs to. With the flow's stock tree the two had drifted apart, and flat timing missed hold on ``fill_data`` inputs by 7.1 ps at FF.
+The mean counts every register of the block, the banks' included. The block's neighbours see only its pins, and the chip's clock tree is balanced to the block's registers as a whole, so that is the edge against which they launch and capture. The flow and the sign-off command time the top with the banks as timing views, whose registers they can't count, so their mean is that of the top's own registers. The clock distribution aims the spine's registers at the banks' registers (floorplan manual, Clock distribution), so that the two means agree. The flat timing check reads the block's netlists with every register and prints both means in each run. On the final layout of run top-signoff-3, the whole block's mean lies 10.5 ps after the top's own at SS and 5.1 ps at FF, inside the 20 ps of hold margin that the flow repairs to. With the flow's stock tree the two had drifted apart, and flat timing missed hold on ``fill_data`` inputs by 7.1 ps at FF.
 
 .. list-table::
    :header-rows: 1

@@ -282,9 +282,9 @@ The spine's registers go to the column whose bank clock pins are nearest in x. T
 
 The plan aims at about 145 ps at the bank clock pins at SS, which puts the banks' registers, 241 to 259 ps behind their pins, at about 385 to 405 ps, and at the spine's and the register interface's registers in the same window, under the 420 ps that the register interface allows. The number of cells in the delay lines is set in ``flow/top/config.mk`` from the arrivals that the trunk gave without them: four cells a column put the spine's registers within 15 ps of the banks' mean, and three cells ahead of the clock gate put the register interface there too, since the gate and its own tree follow.
 
-The targets check measures on the final layout at SS, from the arrival at the ``clk`` port:
+The targets check measures on the final layout at SS, from the arrival at the ``clk`` port, with the parasitics that the sign-off command extracted:
 
-.. list-table:: Clock arrivals at SS (run top-clock-tree)
+.. list-table:: Clock arrivals at SS (run top-signoff-3)
    :header-rows: 1
    :widths: 50 25 25
 
@@ -292,25 +292,25 @@ The targets check measures on the final layout at SS, from the arrival at the ``
      - measured (ps)
      - limit (ps)
    * - bank clock pins, ``u_bank0`` to ``u_bank3`` (north)
-     - 148.3, 147.2, 144.5, 143.8
+     - 149.1, 148.1, 145.4, 144.5
      - 
    * - bank clock pins, ``u_bank4`` to ``u_bank7`` (south)
-     - 148.3, 147.1, 144.4, 143.8
+     - 149.2, 147.9, 145.4, 144.7
      - 
    * - the top's registers (4,022)
-     - 369.0 to 388.3
+     - 367.4 to 387.5
      - 
    * - register-interface registers (174)
-     - 369.0 to 371.3
+     - 367.4 to 369.9
      - 420
    * - any register, the banks' included (41,150)
-     - 403.6 at most
+     - 402.4 at most
      - 595
    * - skew across the block
-     - 34.6
+     - 35.1
      - 100
    * - inside a bank, from its clock pin
-     - 259.1 at most, 17.7 skew
+     - 256.8 at most, 16.8 skew
      - 350, 80
 
 Flow steps
