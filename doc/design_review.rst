@@ -66,7 +66,7 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - A 30 um spine cannot carry the west-to-east buses on M4 and M6.
      - high
      - Spine of about 50 um, block side of about 340 um. Built at 51.84 um with a side of 311.04 um, with the record merge kept column by column along the spine and half of the strap via stacks in the spine.
-     - first global route of the top (runs ``top-merge``, ``top-signoff-2``: no M4 or M6 edge over capacity in the spine)
+     - first global route of the top (runs ``top-merge``, ``top-signoff-2``: no M4 or M6 edge over capacity in the spine; ``top-signoff-3``, with the clock trunk's wide wires on M6 and M7: one M4 edge one track over, none on M6, and detailed routing ends clean)
    * - R12
      - Spine flops cut by area near each bank give chains 11% apart.
      - medium

@@ -236,6 +236,33 @@ The static drop limit of 3% at 1.25 times peak is split into 1.0% in the bank an
 
 The worst bank drop lies in the rows just below the descriptor macro's halo, where the stand-in crowds its fill registers. That figure depends on where the real netlist places its logic, and it must be taken again on the first real placement. If it then exceeds the share, the M6 straps can be doubled, at the cost of another 16% of the M6 tracks.
 
+On the final layouts the sign-off command counts each bank at the top as a load of 30.35 mW, the power of the bank's own run on the uniform workload with its memories at 1.25 times their budgets. A cell in a bank sees the top's drop at that bank's supply pins and the bank's own drop on top of it. The targets check adds the two for the worst bank:
+
+.. list-table:: Static drop on the final layouts (estimate: memories by budget)
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - part
+     - VDD
+     - VSS
+     - run
+   * - top, at the supply pins of the worst bank
+     - 0.95% (``u_bank7``)
+     - 0.90% (``u_bank6``)
+     - top-signoff-3
+   * - bank, fed over its M6 pins
+     - 0.81%
+     - 0.61%
+     - bank-signoff-5
+   * - whole path, bumps to a bank cell
+     - 1.75%
+     - 1.50%
+     - check ``targets``, limit 3%
+   * - top, worst anywhere (spine ends)
+     - 1.70%
+     - 1.70%
+     - top-signoff-3, limit 2%
+
 Clock distribution
 ------------------
 

@@ -196,7 +196,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - +10.4 (flat)
      - 13
      - 0
-     - 4,168
+     - about 4,170
    * - `bank-signoff-5 <bank-signoff-5.rst>`_
      - 12-20
      - bank
@@ -207,3 +207,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 59
      - 0
      - 2,928.7
+   * - `top-signoff-3 <top-signoff-3.rst>`_
+     - 12-20
+     - top
+     - SIGNOFF PASS
+     - +75.2
+     - 0
+     - +15.9
+     - 13
+     - 0
+     - 3,981.9

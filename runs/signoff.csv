@@ -17,16 +17,16 @@ dsu_bank,wire_length_um,134174
 dsu_top,bench_hit_latency_cycles,11
 dsu_top,bench_hit_stream_cycles,1034
 dsu_top,bench_peel_stream_cycles,1034
-dsu_top,cell_area_um2,4066.06
-dsu_top,core_area_um2,56435.1
+dsu_top,cell_area_um2,3981.91
+dsu_top,core_area_um2,96745.9
 dsu_top,die_area_um2,96745.9
 dsu_top,excepted_endpoints,21761
 dsu_top,exceptions,23
-dsu_top,hold_slack_ns,0.008871
+dsu_top,hold_slack_ns,0.015901
 dsu_top,max_delays_ns,19.9375
 dsu_top,period_ns,1.25
-dsu_top,power_mw,251.43
-dsu_top,setup_slack_ns,0.064735
+dsu_top,power_mw,251.628
+dsu_top,setup_slack_ns,0.075217
 dsu_top,synth_cells,21398
 dsu_top,timed_endpoints,55513
-dsu_top,wire_length_um,554841
+dsu_top,wire_length_um,554063
