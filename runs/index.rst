@@ -196,7 +196,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - +10.4 (flat)
      - 13
      - 0
-     - about 4,170
+     - 3,981.9
    * - `bank-signoff-5 <bank-signoff-5.rst>`_
      - 12-20
      - bank
