@@ -450,10 +450,12 @@ module tb_control;
     axi_bready = 1'b0;
     axi_rready = 1'b0;
     repeat (2) @(posedge clk);
-    check(!ports_enable, "core left reset before the third edge");
-    check(!axi_awready && !axi_wready && !axi_arready, "register interface ready before the third edge");
+    #0.1;
+    check(!ports_enable, "core out of reset in the cycle that ends at the third edge");
+    check(!axi_awready && !axi_wready && !axi_arready, "register interface ready in the cycle that ends at the third edge");
     @(posedge clk);
-    check(ports_enable && input_open, "core not out of reset at the third edge");
+    #0.1;
+    check(ports_enable && input_open, "core not out of reset in the cycle that ends at the fourth edge");
   endtask
 
   task automatic clear_models();
@@ -479,19 +481,28 @@ module tb_control;
   task automatic test_reset_and_first_access();
     logic [1:0] response;
     logic [31:0] data;
+    int          write_edge;
+    int          read_edge;
     for (int phase = 0; phase < 2; phase++) begin
       apply_reset(phase[0]);
-      // write and read offered in the first cycle after reset; the register interface
-      // leaves reset at the first master edge from here and is ready by the next
-      master_edge();
-      if (!axi_awready) begin
-        master_edge();
-      end
-      check(axi_awready && axi_wready && axi_arready, "register interface not ready after reset");
+      // write and read offered in the first cycle after reset, which ends at the fourth edge
+      write_edge = 0;
+      read_edge = 0;
       fork
         axi_write(RESOURCE_BASE_LO, 32'hFFFF_FFE0, 4'hF, 0, 0, response);
         axi_read(ID, data, response);
+        for (int edge_number = 4; edge_number <= 12 && (write_edge == 0 || read_edge == 0); edge_number++) begin
+          @(posedge clk);
+          if (axi_phase && axi_awvalid && axi_awready && write_edge == 0) begin
+            write_edge = edge_number;
+          end
+          if (axi_phase && axi_arvalid && axi_arready && read_edge == 0) begin
+            read_edge = edge_number;
+          end
+        end
       join
+      check((write_edge == 5 || write_edge == 6) && read_edge == write_edge,
+            $sformatf("first transfers after reset on edges %0d (write) and %0d (read), not the fifth or sixth", write_edge, read_edge));
       check(data === 32'h0D5B_0100, $sformatf("first read after reset gave 0x%08h", data));
       read_expect(RESOURCE_BASE_LO, 32'hFFFF_FFE0, OKAY, "first write after reset");
       read_expect(STATUS, 32'h0000_0010, OKAY, "status after reset");
@@ -685,16 +696,17 @@ module tb_control;
     write_expect(SAMPLER_BASE_LO, 32'h8765_4320, 4'hF, OKAY, "base");
     write_expect(SAMPLER_BASE_HI, 32'h0000_0123, 4'hF, OKAY, "base");
 
-    // status is busy in the first cycle of the response, held here by the spine; the
-    // write is taken at the first edge and done at the second
+    // status is busy in the first cycle of the response, held here by the spine. The
+    // response to an invalidate can come later than other responses, so the read waits for it
     hold_spine = 1'b1;
     clears_before = clears;
     fork
       axi_write(COMMAND, 32'h1, 4'h1, 0, 3, response);
       begin
-        master_edge();
-        master_edge();
-        #0.1;
+        do begin
+          master_edge();
+          #0.1;
+        end while (!axi_bvalid);
         axi_arvalid = 1'b1;
         axi_araddr = STATUS;
         master_edge();
@@ -1075,20 +1087,25 @@ module tb_control;
     check(input_open && resource_base === 48'd0 && sampler_base === 48'd0, "invalidate survived rst_n");
   endtask
 
+  // +test=NAME runs one test, and every test runs without it
   initial begin
-    test_reset_and_first_access();
-    test_register_access();
-    test_counters();
-    test_invalidate();
-    test_invalidate_against_traffic();
-    test_invalidate_closing_cycle();
-    test_tap();
-    test_bist();
-    test_bist_and_invalidate();
-    test_trst_during_bist();
-    test_reset_during_bist();
-    test_reset_mid_transfer();
-    $display("%0d passed, %0d failed", passed, failed);
+    string test;
+    if (!$value$plusargs("test=%s", test)) begin
+      test = "all";
+    end
+    if (test == "all" || test == "reset_and_first_access") test_reset_and_first_access();
+    if (test == "all" || test == "register_access") test_register_access();
+    if (test == "all" || test == "counters") test_counters();
+    if (test == "all" || test == "invalidate") test_invalidate();
+    if (test == "all" || test == "invalidate_against_traffic") test_invalidate_against_traffic();
+    if (test == "all" || test == "invalidate_closing_cycle") test_invalidate_closing_cycle();
+    if (test == "all" || test == "tap") test_tap();
+    if (test == "all" || test == "bist") test_bist();
+    if (test == "all" || test == "bist_and_invalidate") test_bist_and_invalidate();
+    if (test == "all" || test == "trst_during_bist") test_trst_during_bist();
+    if (test == "all" || test == "reset_during_bist") test_reset_during_bist();
+    if (test == "all" || test == "reset_mid_transfer") test_reset_mid_transfer();
+    $display("tb_control: %0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) begin
       $error("control unit bench failed");
     end

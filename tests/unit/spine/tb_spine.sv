@@ -93,6 +93,9 @@ module tb;
   int        idle_left;
   int        last_grant;
   int        burst_order [8] = '{2, 3, 4, 0, 1, 5, 6, 7};
+  int        seed = 1;
+  bit        ports_seeded;
+  bit        l1_seeded;
 
   // L1 model
   bit          outstanding [32];
@@ -171,6 +174,10 @@ module tb;
 
   // half-wave source and record sink
   always @(posedge clk) begin
+    if (!ports_seeded) begin
+      process::self().srandom(seed + 1);
+      ports_seeded = 1'b1;
+    end
     if (dut.core_rst_n && expected.size() != 0 && dut.spine_idle) begin
       $error("spine_idle with %0d records still due", expected.size());
       errors++;
@@ -238,6 +245,10 @@ module tb;
 
   // L1: line requests, fills against credits, and a fill now and then with an unknown ID
   always @(posedge clk) begin
+    if (!l1_seeded) begin
+      process::self().srandom(seed + 2);
+      l1_seeded = 1'b1;
+    end
     if (l1_reset) begin
       for (int id = 0; id < 32; id++) begin
         outstanding[id] = 1'b0;
@@ -543,7 +554,10 @@ module tb;
     end
   endtask
 
+  // +seed=N seeds this process and, at their first edge, the two port processes
   initial begin
+    void'($value$plusargs("seed=%d", seed));
+    process::self().srandom(seed);
     rst_n = 1'b0;
     l1_reset = 1'b1;
     hw_valid = 1'b0;
