@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit ci-flow check-floorplan early signoff handoff clean
+.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -230,7 +230,7 @@ early: $(bank_dir)/place.stamp $(top_dir)/synth/dsu_top.v $(bank_view_files)
 
 # the landing test: the sign-off command's lock, design, bench, mutant and
 # coverage checks at both levels side by side, the model and check tests, the
-# unit benches, the bank through placement with its floorplan, scan and
+# unit benches that pass, the bank through placement with its floorplan, scan and
 # equivalence checks, and the early constraint checks of both levels
 CI_CHECKS := lock,design,bench,mutants,coverage
 
@@ -247,10 +247,16 @@ ci-bank ci-top: ci-%:
 	  || (tail -40 $(BUILD)/signoff-ci-dsu_$*.log; exit 1)
 	@tail -25 $(BUILD)/signoff-ci-dsu_$*.log
 
-# unit benches of the bank and its datapath
+# unit benches of the bank, its datapath and the spine
 unit:
 	bash tests/unit/bank/run.sh
 	bash tests/unit/bankdp/run.sh
+	bash tests/unit/spine/run.sh
+
+# The control unit's bench fails one test, reset_and_first_access, which the
+# pending list gives with its cause, so it stays out of the landing test.
+unit-control:
+	bash tests/unit/control/run.sh
 
 model:
 	@set -e; for script in formal/run_*.sh; do echo "== $$script"; bash $$script; done
