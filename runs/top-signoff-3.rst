@@ -23,12 +23,12 @@ The top was rebuilt with the clock trunk, the bank abstract whose pins hold thei
    N/A   record       16 figures were written to runs/signoff.csv, not compared
    SIGNOFF PASS dsu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
 
-The run took 115 minutes at four threads, most of it in drc. ``levels`` read the bank's report of bank-signoff-5, which says PASS. ``record`` wrote the top's figures, the first that follow the clock trunk.
+The run took 115 minutes at four threads, most of it in drc. The landing test passed on the commit that records this run, in a fresh clone with an empty ``HOME``, in 19 minutes. ``levels`` read the bank's report of bank-signoff-5, which says PASS. ``record`` wrote the top's figures, the first that follow the clock trunk.
 
 Decks
 -----
 
-``drc`` ran the flow's KLayout deck, 258 rules, to its end on 205 of the die's 1,024 windows of 10 um, which the command draws, and found no marker outside the rules that stock blocks break too (243,203 markers in 16 such rules, not judged). The markers that the windows show in M2.A.1, M4.W.5 and GCUT.AUX.1 lie where a window cuts a shape, and the command does not count them. A second draw of windows (``--seed 2``) was run on the same layout; its result is given below. ``lvs`` traced the GDS's metal and vias to every pin: no open among 32,831 nets, no short, every port labelled, every n-well tapped. The banks are traced to their pins and not inside, since the bank's own run covers them, and the top's wires reach every bank pin on M3 and on M5.
+``drc`` ran the flow's KLayout deck, 258 rules, to its end on 205 of the die's 1,024 windows of 10 um, which the command draws, and found no marker outside the rules that stock blocks break too (243,203 markers in 16 such rules, not judged). The markers that the windows show in M2.A.1, M4.W.5 and GCUT.AUX.1 lie where a window cuts a shape, and the command does not count them. A second draw of 205 windows (``--seed 2``) on the same layout passed as well, with 248,533 markers in the same 16 stock rules and none in any other. ``lvs`` traced the GDS's metal and vias to every pin: no open among 32,831 nets, no short, every port labelled, every n-well tapped. The banks are traced to their pins and not inside, since the bank's own run covers them, and the top's wires reach every bank pin on M3 and on M5.
 
 Results
 -------
