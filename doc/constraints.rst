@@ -258,4 +258,4 @@ The sign-off configurations read these files, which the flow writes.
 Power bumps
 -----------
 
-Bumps stand at 50 um pitch over the whole block, centred in the outline (20.1 um from each edge of the 340.2 um die), with VDD where i + j is even and VSS where it is odd. The static drop analysis feeds each bump into the M9 straps of its own net under its 16 um pad, at the pad centre and half way to each pad edge. The sign-off configuration lists these points as ``flow/scripts/top_bumps.tcl`` prints them for the outline, and they must be printed again if the outline changes.
+Bumps stand at 50 um pitch over the whole block, centred in the outline (5.52 um from each edge of the 311.04 um die, 7 by 7 bumps), with VDD where i + j is even and VSS where it is odd. The static drop analysis feeds each bump into the M9 straps of its own net under its 16 um pad, at the pad centre and half way to each pad edge. The sign-off configuration lists these points as ``flow/scripts/top_bumps.tcl`` prints them for the outline, and they must be printed again if the outline changes.

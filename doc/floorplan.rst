@@ -236,7 +236,7 @@ The static drop limit of 3% at 1.25 times peak is split into 1.0% in the bank an
 
 The worst bank drop lies in the rows just below the descriptor macro's halo, where the stand-in crowds its fill registers. That figure depends on where the real netlist places its logic, and it must be taken again on the first real placement. If it then exceeds the share, the M6 straps can be doubled, at the cost of another 16% of the M6 tracks.
 
-On the final layouts the sign-off command counts each bank at the top as a load of 30.35 mW, the power of the bank's own run on the uniform workload with its memories at 1.25 times their budgets. A cell in a bank sees the top's drop at that bank's supply pins and the bank's own drop on top of it. The targets check adds the two for the worst bank:
+On the final layouts the sign-off command counts each bank at the top as a load of 30.35 mW, the power of the bank's own run on the uniform workload, of which 26.77 mW is in the memories as their typical Liberty gives it, well above the 6.75 mW that 1.25 times their budgets would give. A cell in a bank sees the top's drop at that bank's supply pins and the bank's own drop on top of it. The targets check adds the two for the worst bank:
 
 .. list-table:: Static drop on the final layouts (estimate: memories by budget)
    :header-rows: 1
@@ -376,4 +376,4 @@ Status
 
 The scripts were run in the stock flow on stand-in netlists of both levels (a bank shell with the five memories and about 9,500 cells, and a top with eight copies of that bank's abstract), through floorplan, power grid and global and detailed placement, with the bank outline set to the planned cell area. Both grids passed the connectivity check, and the pictures show the macros, pins and straps where this document puts them. Nothing has been routed, so the M4 and M6 overflow of the spine, the cut pitches above M6 and the pin access of the bank edge are not yet checked. The outline, the macro places and the drop figures must be taken again from the first synthesis of the real bank.
 
-Since then the top has been taken to GDS with the synthesized netlist and the bank's own abstract and timing views, and the sign-off command has been run on it (see the runs table). With half of the via stacks in the spine, the first global route has no M4 or M6 edge over the derated capacity, and detailed routing ends with no violation. Fed at the bump points, the sign-off drop analysis reads 1.76% on VDD and 1.58% on VSS at the workload's power, within the block's 2.0% share. It counts the banks only by what their timing views state, so the drop at the peak of the specification, with every bank in BIST, is not yet known.
+Since then both levels have been taken to GDS with the synthesized netlists and signed off (runs bank-signoff-5 and top-signoff-3). With half of the via stacks in the spine and the clock trunk, the first global route of the final top has one M4 edge one track over the derated capacity and none on M6, and detailed routing ends with no violation. Fed at the bump points, the sign-off drop analysis of the top reads 1.70% on VDD and 1.70% on VSS, within the block's 2.0% share, and the whole path from the bumps to a bank cell 1.75% and 1.50% (see Power grid). The top counts each bank by the power of the bank's own workload run, which takes the memories' power from their single typical Liberty, so the drop with every bank in BIST at once has not been analysed as such.
