@@ -1,0 +1,369 @@
+Integration manual
+==================
+
+The DSU is placed once in each compute unit, 96 times per GPU, as the hard block ``dsu_top``. It is a square of 311.04 x 311.04 um in ASAP7 that holds a spine running west to east and eight copies of the hardened bank ``dsu_bank``, four north and four south of it. Half-waves arrive on the west edge from the shader's issue stage, which abuts the block. Records leave on the east edge for the texture addresser. Every other port stands on the north edge, which faces the L1 across the compute unit and carries the clock, resets, register interface and test ports. The south edge has no pins. The block runs at 800 MHz on ``clk`` and was signed off at SS (0.63 V, 100 C) for setup and at FF for hold, in the modes ``func``, ``capture``, ``shift``, ``mbist`` and ``tap``.
+
+Port behaviour, record formats and register bits are defined in the interface specification and are not repeated here. Measured figures come from the final layouts of runs top-signoff-3 (the block) and bank-signoff-5 (the bank), both of which ended in SIGNOFF PASS, and from the project's checks on those layouts.
+
+Outline and views
+-----------------
+
+The block is routed on M1 to M7. M8 and M9 carry only the power grid, which covers the whole block, so no layer is left free for chip wiring across it. The banks sit at x = 11.664, 85.968, 160.272 and 234.576 um, the south row at y = 0 and the north row at y = 181.44 um, with the spine between y = 129.60 and 181.44 um (floorplan manual, Block outline).
+
+``make handoff`` collects the views of both levels under ``build/handoff``: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, parasitics, the constraints of every mode, the scan chain description and, for the block, the BIST description. The parasitics in the hand-off are those of the flow. The clock figures in this manual were measured with the sign-off command's own extraction.
+
+Ports
+-----
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 12 16 12 60
+
+   * - edge
+     - ports
+     - layers
+     - placement
+   * - west
+     - ``hw_*`` (537)
+     - M4, M6
+     - over the spine, 1.08 um clear of the banks, 0.101 um apart. The control pins come first from the south, then lane by lane the mask bit, the 20 resource bits and the 12 sampler bits.
+   * - east
+     - ``rec_*`` (284)
+     - M4, M6
+     - over the spine, 0.190 um apart, in bit order from the south
+   * - north
+     - all others (466)
+     - M7
+     - every third M7 track (0.192 um) from x = 98.0 to 233.9 um. ``clk`` is on the track nearest x = 155.52 um, ``fill_*`` lie east of it, and ``miss_*``, ``axi_*``, the test access port, ``scan_*``, ``test_mode`` and ``rst_n`` west of it.
+
+Each north pin keeps 0.872 um from the centre of every M7 supply strap. The north pins run down over the north banks on M7 to the spine, because the banks use every layer up to M6.
+
+Every input was timed as driven by ``BUFx2_ASAP7_75t_R`` and every output as loaded with 10 fF. A budget is the delay outside the block, counted from the mean arrival of the named clock at the block's registers, and the block takes the rest of the period. Minimum delays are 0 at every port. The block expects no input to change before that mean arrival and changes no output before it. A neighbour that drives a pin more weakly, or loads it more heavily, uses part of the block's share and must be checked in flat timing with the block.
+
+.. list-table:: Port budgets (constraints manual, Top port budgets)
+   :header-rows: 1
+   :widths: 34 10 20 16 20
+
+   * - ports
+     - edge
+     - clock
+     - budget (ps)
+     - neighbour
+   * - ``hw_valid``, ``hw_resource``, ``hw_sampler``, ``hw_mask``, ``hw_tag`` (in), ``hw_ready`` (out)
+     - west
+     - ``clk``
+     - 500
+     - shader's issue stage
+   * - ``rec_ready`` (in), ``rec_valid``, ``rec_data`` (out)
+     - east
+     - ``clk``
+     - 625
+     - texture addresser
+   * - ``miss_ready``, ``fill_valid``, ``fill_id``, ``fill_data`` (in), ``miss_valid``, ``miss_addr``, ``miss_id``, ``fill_credit`` (out)
+     - north
+     - ``clk``
+     - 680
+     - L1
+   * - ``axi_phase`` (in)
+     - north
+     - ``clk``
+     - 563 (45% of 1250)
+     - register-interface master
+   * - ``axi_aw*``, ``axi_w*``, ``axi_b*``, ``axi_ar*``, ``axi_r*``
+     - north
+     - ``axi_clk``, or ``clk`` in ``shift`` and ``capture``
+     - 45% of that clock's period (1125 in ``func``)
+     - register-interface master
+   * - ``tms``, ``tdi`` (in), ``tdo`` (out)
+     - north
+     - ``tck``
+     - 18000 (45% of 40000)
+     - chip TAP controller
+   * - ``scan_en``, ``scan_in`` (in), ``scan_out`` (out)
+     - north
+     - ``clk``
+     - 45% of the mode's period (4500 in ``shift``)
+     - tester
+   * - ``rst_n``, ``trst_n``
+     - north
+     - none
+     - asynchronous
+     - chip reset
+   * - ``test_mode``
+     - north
+     - none
+     - static
+     - tester
+
+``tdo`` is launched on the falling edge of ``tck``. The register-interface ports are timed from the mean arrival of the register-interface registers, not from that of the core's registers (see Clocks).
+
+``rst_n`` and ``trst_n`` are bounded inside the block by one core period to their first register. ``rst_n`` also closes the ports through gates with no register on the way (see Resets). For the register-interface ready and valid outputs, the constraints bound that path by one core period plus the output's own budget, so that they fall within one core cycle at the pins.
+
+Clocks
+------
+
+The block has two clock pins, ``clk`` (1250 ps, 10000 ps in ``shift``) and ``tck`` (40000 ps, asynchronous to ``clk``). The register-interface clock ``axi_clk`` is made inside the block by the integrated clock gate ``u_axi_clk_gate``, whose enable is ``axi_phase``. It rises on every other ``clk`` edge, in the phase of the master's clock, and runs through reset. In ``shift`` and ``capture``, ``test_mode`` opens the gate and the register interface runs on ``clk``.
+
+Inside the block, ``clk`` runs from its pin through a buffer placed right under it, down the middle channel to a root buffer in the spine, and then through two branch buffers to one column buffer on each bank column. Each column buffer drives the clock pins of its north and south bank, and a delay line of four cells to the tree of the spine's registers nearest to that column. The register-interface clock gate hangs from the buffer of column 1 behind a line of three cells (floorplan manual, Clock distribution).
+
+The targets check measured these arrivals at SS from the ``clk`` pin, with the sign-off command's extraction of the final layouts and without derates:
+
+.. list-table:: Clock arrivals at SS (targets check on the layouts of top-signoff-3 and bank-signoff-5)
+   :header-rows: 1
+   :widths: 52 28 20
+
+   * - point
+     - measured (ps)
+     - limit (ps)
+   * - bank clock pins, ``u_bank0`` to ``u_bank3`` (north)
+     - 149.1, 148.1, 145.4, 144.5
+     - 245, plan budget
+   * - bank clock pins, ``u_bank4`` to ``u_bank7`` (south)
+     - 149.2, 147.9, 145.4, 144.7
+     - 245, plan budget
+   * - bank registers from the bank's own clock pin
+     - 256.8 at most, 16.8 skew
+     - 350, 80
+   * - the top's own registers (4,022)
+     - 367.4 to 387.5
+     - 
+   * - register-interface registers (174)
+     - 367.4 to 369.9
+     - 420
+   * - any register of the block, the banks' included (41,150)
+     - 402.4 at most
+     - 595
+   * - skew across the block
+     - 35.1
+     - 100
+
+The chip's tree should bring the neighbours' registers to the mean arrival of the block's registers as a whole, the banks' included, because that is the edge against which the neighbours launch and capture. The port budgets of the flow and of the sign-off command count from the mean of the top's own registers, because they see the banks only as timing views. The flat timing check links every register and prints both means:
+
+.. list-table:: Mean clock arrival from the ``clk`` pin (ps)
+   :header-rows: 1
+   :widths: 46 12 12 30
+
+   * - registers
+     - SS
+     - FF
+     - source
+   * - the top's own, as the sign-off command counts them
+     - 373
+     - 212.3
+     - top-signoff-3 (FF from the reference register of the worst hold path)
+   * - the top's own, flat timing check
+     - 398.9
+     - 243.4
+     - flat timing check on the layout of top-signoff-3
+   * - every register of the block, flat timing check
+     - 409.4
+     - 248.5
+     - flat timing check on the layout of top-signoff-3
+   * - a bank's registers from the bank's clock pin
+     - 239
+     - 
+     - bank-signoff-5
+
+The flat timing check times the block with its full constraints and reads later means than the sign-off command, so figures from the two sources must not be mixed. Within one source, the block's mean lies 10.5 ps after the top's own at SS and 5.1 ps at FF. That is inside the 20 ps of hold margin to which the flow repairs, and flat timing of the whole block passes in every mode with setup +68.8 ps at SS and hold +9.9 ps at FF (top-signoff-3).
+
+The register-interface master's clock should be balanced to the register-interface registers, which the clock reaches 367.4 to 369.9 ps after the ``clk`` pin at SS (targets check, top-signoff-3), through the clock gate and the tree behind it. Its ports are timed from the mean arrival of those registers. The ``tck`` tree was built by the flow's tree builder, and no run records its insertion. The ``tms``, ``tdi`` and ``tdo`` budgets count from the mean arrival of the ``tck`` registers.
+
+Register-interface phase
+------------------------
+
+``axi_phase`` must be high in the ``clk`` cycle before each rising edge of the master's clock, which is ``clk`` divided by two, and low in the other cycle. The register-interface ports are sampled on the ``clk`` edges that follow a cycle with ``axi_phase`` high. The block has no other reference for the phase, so ``axi_phase`` must follow the master's clock at all times, through reset and after scan. A divider without that reference could come out of reset in the opposite phase and leave about 85 ps for a transfer (design review, R8). ``axi_phase`` is timed in every mode with a budget of 563 ps. In ``shift`` and ``capture`` it has no effect.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 72
+
+   * - pin
+     - resets
+     - behaviour
+   * - ``rst_n``
+     - core and register interface
+     - asynchronous assertion at the ports, which close at once. Inside, a two-stage synchronizer and a release register on ``clk`` give ``core_rst_n`` and ``axi_rst_n``, which every register takes synchronously.
+   * - ``trst_n``
+     - test access port only
+     - sampled on ``tck`` by one retiming flop. It must be low across at least one rising edge of ``tck``, and the port is in Test-Logic-Reset from the second rising edge.
+
+No scan flop of the kit has an asynchronous reset, so the core's resets act only on ``clk`` edges. ``clk`` must therefore run while ``rst_n`` is low, and ``rst_n`` must stay low across at least three rising edges of ``clk`` for the reset to reach every register. ``axi_phase`` must keep running through the reset. In ``test_mode`` the synchronizers are bypassed and both internal resets follow ``rst_n`` directly.
+
+From the moment ``rst_n`` falls, ``hw_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``fill_credit``, ``rec_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are low and ``fill_valid`` is ignored. A RUN_BIST request made before or during the reset is discarded. A BIST that runs when ``trst_n`` alone is asserted goes on, and traffic, registers and the cache are not affected by ``trst_n``.
+
+At power-up, the resets must be applied in this order:
+
+1. ``clk``, ``axi_phase`` and ``tck`` running, ``test_mode`` and ``scan_en`` low, ``rst_n`` and ``trst_n`` low.
+2. ``trst_n`` held low across at least two rising edges of ``tck`` before ``rst_n`` is released, because a test access port left in a random state could request BIST as the core leaves reset.
+3. ``rst_n`` released together with the L1's side of the miss and fill channels, which must take the same reset (see Line requests and fills).
+4. The shadow base registers written and an invalidate requested through ``COMMAND[0]``, which makes them active. The bases are zero after reset, and a half-wave accepted before the invalidate is requested is looked up with zero bases.
+
+After ``rst_n`` rises, the block counts ``clk`` edges as follows:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - rising edge of ``clk`` after ``rst_n`` rises
+     - event
+   * - 1 to 3
+     - the core is held in reset through the third edge
+   * - 4
+     - ``hw_ready`` can first be high in the cycle that ends at this edge. A half-wave offered in the first cycle is accepted, looked up as a miss and served.
+   * - 5 or 6
+     - the register interface's first transfer as specified, by the phase of ``axi_phase``
+   * - 6 or 7
+     - the register interface's first transfer as built (see Open items)
+
+Line requests and fills
+-----------------------
+
+The L1 serves line requests of 32 bytes. A request carries ``miss_addr``, the byte address of the line with bits [4:0] zero, and ``miss_id``, which is ``{bank[2:0], index[1:0]}``. Each bank has at most four requests outstanding and the block at most 32. An ID is not reused until its fill has arrived. The two sampler states in one 32-byte line are requested separately. The L1 may hold ``miss_ready`` low for as long as it needs.
+
+The L1 has these duties:
+
+* It answers every request with one fill of the aligned 32 bytes at ``miss_addr``, byte k on ``fill_data[8k+7:8k]``, with ``fill_id`` equal to the request's ``miss_id``. A partition that misses waits for its fill, and the records behind it wait in order.
+* It holds the fill credits. Its counter starts at ``FILL_CREDITS`` = 4 when ``rst_n`` is released, it sends a fill only with a credit in hand, and each fill spends one.
+* It sends at most one fill per cycle, with ``fill_valid`` high in each cycle that carries one. The fill channel has no ready.
+* It takes the same ``rst_n`` as the block, so that no fill for a request made before a reset arrives after it (design review, R6 and S1).
+
+The block returns one credit, by a one-cycle pulse on ``fill_credit`` in the cycle after the fill, for every fill that it takes in. A fill whose ID names no outstanding request is dropped and counted in ``FILL_DROP_COUNT``, and its credit is returned as well. The block sends no credits after reset. Fills are taken in order of arrival.
+
+The block reads the descriptor and sampler heaps through these requests only. Both bases must be 32-byte aligned. Heap memory that changes without an invalidate may be returned old or new. Software must therefore request an invalidate after changing a heap or a base (the specification, Invalidate).
+
+Registers
+---------
+
+The register interface is an AXI4-Lite slave with 32-bit data and a 12-bit byte address, clocked at half the core rate. It takes one write and one read at a time. Access to an address outside the map returns SLVERR. Bits and rules are given in the specification, Register interface and Invalidate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 28 14 40
+
+   * - address
+     - name
+     - access
+     - content
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x0D5B0100
+   * - 0x004
+     - ``STATUS``
+     - RO
+     - invalidate busy, BIST busy, done and failed, input open
+   * - 0x008
+     - ``COMMAND``
+     - WO
+     - start an invalidate, clear the event counters
+   * - 0x010 to 0x01C
+     - ``RESOURCE_BASE_LO``, ``_HI``, ``SAMPLER_BASE_LO``, ``_HI``
+     - RW
+     - shadow bases, active after the next invalidate
+   * - 0x020 to 0x02C
+     - ``ACTIVE_*``
+     - RO
+     - the active bases
+   * - 0x030, 0x034
+     - ``BIST_FAIL_LO``, ``BIST_FAIL_HI``
+     - RO
+     - the 40 BIST result bits
+   * - 0x040 to 0x05C
+     - ``HALFWAVE_COUNT`` to ``STALL_COUNT``
+     - RO
+     - eight 32-bit event counters
+
+Test access
+-----------
+
+The test access port follows IEEE 1149.1 with a 4-bit instruction register and the instructions ``IDCODE`` (0001, captures 0x1D5B0001), ``RUN_BIST`` (0010), ``BIST_RESULT`` (0011) and ``BYPASS``. ``tdo`` is driven low outside Shift-DR and Shift-IR, because the block has no three-state port. A chip-level scan of several TAPs must take that into account.
+
+BIST runs March C- on all 40 memories at once at 800 MHz, 641 cycles for the 64-word memories (design plan, Test). The block closes ``hw_ready`` and drains its traffic before it starts, and opens again at the end. Scan has 16 chains of 2,571 to 2,573 flops, shifted at 100 MHz with ``test_mode`` and ``scan_en`` high (scan shift check on the layout of top-signoff-3). In functional use both are held at 0.
+
+Power
+-----
+
+The block is supplied at 0.7 V from bumps at 50 um pitch over its whole area, VDD and VSS alternating in a checkerboard: 7 by 7 bumps from 5.52 um in the 311.04 um square, 25 for VDD and 24 for VSS, each with a 16 um pad. A pad in the outer row or column reaches 2.48 um past the block edge. In the abstract, VDD and VSS are pins on the M9 straps, which are 1.44 um wide and run north to south, the two nets alternating every 2.5 um at 1.25 um either side of each bump column. The drop analysis feeds each bump at the M9 straps of its own net under its pad, at 213 points for VDD and 198 for VSS, with ideal supplies (floorplan manual, Power grid).
+
+The static drop limit is 3% from the bumps to any cell, at 1.25 times the peak. The peak is every bank in BIST at once, with each memory at its budget (design plan, Power). The limit is split into 2.0% in the block grid and 1.0% in the bank grid. The analysis counts each memory at 1.25 times its budget (3.0, 1.25 and 0.625 mW) and the logic at the activity of the uniform workload. At the top, each bank is a load of 30.35 mW, the power of its own run (bank-signoff-5). Drop at the chip level above the bumps is not included.
+
+.. list-table:: Static drop (estimate, memories by budget)
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - part
+     - VDD
+     - VSS
+     - run
+   * - block grid, worst anywhere (spine ends), limit 2%
+     - 1.70%
+     - 1.70%
+     - top-signoff-3
+   * - block grid, at the supply pins of the worst bank
+     - 0.95% (``u_bank7``)
+     - 0.90% (``u_bank6``)
+     - top-signoff-3
+   * - bank grid, limit 1%
+     - 0.81% (5.65 mV)
+     - 0.61% (4.24 mV)
+     - bank-signoff-5
+   * - bumps to a bank cell, limit 3%
+     - 1.75%
+     - 1.50%
+     - targets check on the layouts of top-signoff-3 and bank-signoff-5
+
+Power was measured in one mode only. Every figure below is an estimate, because the memories have a single typical Liberty, and the activity comes from a simulation without cell delays, which leaves out glitch power.
+
+.. list-table:: Power at TT
+   :header-rows: 1
+   :widths: 28 30 42
+
+   * - mode and activity
+     - power
+     - source
+   * - ``func``, uniform workload (bench run ``workload_uniform``)
+     - 251.6 mW for the block, each bank counted at 30.35 mW
+     - top-signoff-3 (block), bank-signoff-5 (bank)
+   * - ``func``, uniform workload, one bank
+     - 30.35 mW, of which 26.77 mW in the memories
+     - bank-signoff-4, which bank-signoff-5 repeated to the last digit
+   * - ``mbist``
+     - not measured
+     - the design plan budgets 43.2 mW of memory power for the block, before the 1.25 factor
+   * - ``shift``, ``capture``, ``tap``
+     - not measured
+     - 
+   * - idle and reset
+     - not measured
+     - 
+
+Assumptions
+-----------
+
+The block was signed off on these assumptions about its surroundings:
+
+* ``clk`` is 800 MHz in functional use and 100 MHz in scan shift, and the chip's tree balances the neighbours to the block's mean register arrival.
+* ``axi_phase`` comes from the same source as the master's clock and follows it at all times, reset included.
+* ``tck`` is at most 25 MHz and is asynchronous to ``clk``.
+* Each input is driven as a ``BUFx2_ASAP7_75t_R`` drives it, each output sees at most 10 fF, and the neighbours stay within the port budgets, with minimum delays of 0.
+* ``rst_n`` is common to the block and the L1's side of the miss and fill channels and held low across at least three ``clk`` edges with ``clk`` running. ``trst_n`` is low across two ``tck`` edges before ``rst_n`` is released.
+* The L1 keeps the credit and reuse rules of Line requests and fills.
+* Senders on every valid/ready channel hold their payload stable while valid is high and ready is low. A half-wave with an empty mask gives no record, and the receiver must not wait for one.
+* ``test_mode`` and ``scan_en`` are held at 0 in functional use, and ``test_mode`` is static in every mode.
+* The supply is fed at the bumps listed above, and the chip's own drop up to the bumps is budgeted outside the 3%.
+
+Open items
+----------
+
+The register interface takes its first transfer after reset one ``clk`` edge later than the specification gives, on the sixth or seventh edge after ``rst_n`` rises instead of the fifth or sixth, by the phase of ``axi_phase``. The core and register-interface resets rise together after the third edge, and the port's release register in ``dsu_axi_regs`` keeps the ports closed one register-interface edge longer. The AXI handshake holds the master's first write or read until the ready rises, and a master that keeps to AXI loses one edge and no data. The control unit's bench fails its test ``reset_and_first_access`` on this point, and the block's bench, which offers a write from the first register-interface cycle after reset at both phases, passes. Either the specification's sentence or the release register must change, and a change of the RTL needs the block signed off again.
+
+These figures were not measured, or rest on estimates:
+
+* power in every mode but ``func`` on the uniform workload, and the logic's activity during BIST
+* dynamic drop, since only static drop was analysed
+* the insertion of the ``tck`` tree
+* power, drop and every timing path through a memory, which rest on the memories' single typical Liberty, derated by 10% at every corner, and on their power budgets
+* the carry of an event counter from its low to its high 16 bits, which no bench run reaches (testbench manual, Not checked)
