@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff clean
+.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff test-descriptions clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -270,21 +270,48 @@ signoff: $(bank_dir)/final.stamp views $(top_dir)/final.stamp
 	signoff run -j 4 signoff/dsu_top.toml
 	$(MAKE) -k checks
 
-# hand-off views of both levels, the constraints with the files they source
-handoff: $(bank_view_files) $(top_view_files) $(top_dir)/bist.json
+# chain and BIST descriptions for the tester, and their appendix in doc/
+test-descriptions: $(top_dir)/final.stamp $(bank_dir)/final.stamp $(top_dir)/bist.json flow/scripts/write_test_descriptions.py
+	$(PYTHON) flow/scripts/write_test_descriptions.py --top-chains $(top_dir)/chains.json --bank-chains $(bank_dir)/chains.json \
+	  --top-def $(top_dir)/final.def --bank-def $(bank_dir)/final.def --bist $(top_dir)/bist.json \
+	  --constraints constraints/dsu_top --scan-out $(top_dir)/scan_test.json --bist-out $(top_dir)/bist_test.json \
+	  --doc doc/test_descriptions.rst
+
+# Hand-off of both levels. The netlist and parasitics are the sign-off command's
+# export and extraction of the final layout, whose net names belong together.
+# The kit has one RC set, so the three corners' parasitics are one extraction
+# under three names. The timing views must state the clock pin's insertion.
+HANDOFF_RUNS := dsu_bank=bank-signoff-5 dsu_top=top-signoff-3
+handoff_corners := slow:SS typical:TT fast:FF
+
+handoff: $(bank_view_files) $(top_view_files) $(top_dir)/bist.json test-descriptions flow/scripts/write_manifest.py
 	rm -rf $(BUILD)/handoff
 	set -e; for level in bank top; do \
 	  out=$(BUILD)/handoff/dsu_$$level; \
 	  results=$(BUILD)/dsu_$$level/results/asap7/dsu_$$level/base; \
+	  signed=$(BUILD)/signoff/dsu_$$level; \
 	  mkdir -p $$out/constraints; \
 	  cp $$results/6_final.gds $$out/dsu_$$level.gds; \
-	  cp $$results/6_final.v $$out/dsu_$$level.v; \
-	  cp $$results/6_final.spef $$out/dsu_$$level.spef; \
-	  cp $(BUILD)/dsu_$$level/views/dsu_$$level.lef $(BUILD)/dsu_$$level/views/dsu_$${level}_*.lib $$out/; \
+	  cp $$signed/layout/final.v $$out/dsu_$$level.v; \
+	  cp $(BUILD)/dsu_$$level/views/dsu_$$level.lef $$out/; \
+	  for pair in $(handoff_corners); do \
+	    corner=$${pair%:*}; \
+	    lib=$(BUILD)/dsu_$$level/views/dsu_$${level}_$$corner.lib; \
+	    grep -q max_clock_tree_path $$lib && grep -q min_clock_tree_path $$lib \
+	      || { echo "$$lib states no clock insertion"; exit 1; }; \
+	    cp $$lib $$out/; \
+	    cp $$signed/parasitics/$${pair#*:}.spef $$out/dsu_$${level}_$$corner.spef; \
+	  done; \
 	  cp -r constraints/dsu_$$level constraints/variation.sdc $$out/constraints/; \
 	  cp $(BUILD)/dsu_$$level/chains.json $$out/dsu_$${level}_chains.json; \
 	done
 	cp $(top_dir)/bist.json $(BUILD)/handoff/dsu_top/dsu_top_bist.json
+	cp $(top_dir)/scan_test.json $(BUILD)/handoff/dsu_top/dsu_top_scan_test.json
+	cp $(top_dir)/bist_test.json $(BUILD)/handoff/dsu_top/dsu_top_bist_test.json
+	$(PYTHON) flow/scripts/write_manifest.py $(BUILD)/handoff $(foreach run,$(HANDOFF_RUNS),--run $(run)) \
+	  --note "dsu_LEVEL_slow.spef, _typical.spef and _fast.spef are one extraction: the kit has a single RC set" \
+	  --note "constraints/dsu_top/ports.sdc and constraints/dsu_bank/ports.sdc source /opt/signoff/sdc.tcl of the sign-off installation, which is not in this folder" \
+	  -o $(BUILD)/handoff/MANIFEST.json
 
 clean:
 	rm -rf $(bank_dir) $(top_dir) $(BUILD)/handoff

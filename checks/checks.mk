@@ -49,3 +49,18 @@ check-targets:
 
 test-checks:
 	$(PYTHON) -m pytest -q tests/checks
+
+# LEF abstract of each level against its GDS
+.PHONY: check-abstract check-abstract-bank check-abstract-top check-liberty-ports
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+check-abstract: check-abstract-bank check-abstract-top
+
+check-abstract-bank check-abstract-top: check-abstract-%:
+	$(KLAYOUT_PYTHON) checks/abstract/compare_abstract.py --lef $(BUILD)/dsu_$*/views/dsu_$*.lef \
+	  --gds $(BUILD)/dsu_$*/results/asap7/dsu_$*/base/6_final.gds --result $(CHECKS_RESULTS)/abstract_$*.txt
+
+# port slack of the block's Liberty model against the flat block
+check-liberty-ports:
+	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) \
+	  --result $(CHECKS_RESULTS)/liberty_ports.txt --work $(CHECKS_WORK)/liberty_ports

@@ -1,0 +1,201 @@
+#!/usr/bin/env python3
+"""Port slack of the block's Liberty model in a wrapper against that of the flat block, side by side."""
+
+import argparse
+import concurrent.futures
+import os
+import re
+import shlex
+import subprocess
+import sys
+import time
+
+HERE = os.path.dirname(os.path.abspath(__file__))
+ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
+SCRIPT = os.path.join(HERE, "liberty_ports.tcl")
+sys.path.insert(0, os.path.join(ROOT, "checks", "flat_timing"))
+
+from flat_timing import BANKS, CheckError, level_inputs, libraries, tcl_list  # noqa: E402
+
+# two to five ports of each interface, both directions where it has them
+SAMPLE = ("hw_valid", "hw_tag[0]", "hw_resource[319]", "hw_ready",
+          "rec_ready", "rec_valid", "rec_data[0]", "rec_data[281]",
+          "miss_ready", "miss_valid", "miss_addr[47]", "fill_valid", "fill_data[0]", "fill_data[255]", "fill_credit",
+          "axi_awvalid", "axi_wdata[31]", "axi_arvalid", "axi_rvalid", "axi_rdata[0]")
+DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
+
+
+def module_ports(netlist, module):
+    """[(name, direction, width or None)] of a module's declarations, in order."""
+    with open(netlist) as handle:
+        text = handle.read()
+    start = re.search(r"^module\s+%s\b" % re.escape(module), text, re.M)
+    if not start:
+        raise CheckError("%s holds no module %s" % (netlist, module))
+    body = text[start.end():text.index("endmodule", start.end())]
+    ports = []
+    for direction, high, low, name in DECLARATION.findall(body):
+        width = abs(int(high) - int(low)) + 1 if high else None
+        ports.append((name, direction, width, (int(high), int(low)) if high else None))
+    if not ports:
+        raise CheckError("module %s in %s declares no ports" % (module, netlist))
+    return ports
+
+
+def write_wrapper(path, module, ports):
+    lines = ["module %s_wrapper (%s);" % (module, ", ".join(name for name, _, _, _ in ports))]
+    for name, direction, _, bounds in ports:
+        lines.append("  %s %s%s;" % (direction, "[%d:%d] " % bounds if bounds else "", name))
+    lines.append("  %s u_block (%s);" % (module, ", ".join(".%s(%s)" % (name, name) for name, _, _, _ in ports)))
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def sample(ports, chosen):
+    directions = {}
+    for name, direction, width, bounds in ports:
+        if bounds:
+            for bit in range(min(bounds), max(bounds) + 1):
+                directions["%s[%d]" % (name, bit)] = direction
+        else:
+            directions[name] = direction
+    missing = [port for port in chosen if port not in directions]
+    if missing:
+        raise CheckError("the block has no port %s" % ", ".join(missing))
+    return [(port, "in" if directions[port] == "input" else "out") for port in chosen]
+
+
+def run_one(engine, work, name, top, libs, netlists, spef, blocks, sdc, ports):
+    driver = os.path.join(work, name + ".tcl")
+    with open(driver, "w") as handle:
+        handle.write("set top %s\n" % top)
+        handle.write("set libraries %s\n" % tcl_list(libs))
+        handle.write("set netlists %s\n" % tcl_list(netlists))
+        handle.write("set spef {%s}\n" % spef)
+        handle.write("set blocks %s\n" % tcl_list(blocks))
+        handle.write("set sdc {%s}\n" % sdc)
+        handle.write("set ports {%s}\n" % " ".join("{%s} %s" % pair for pair in ports))
+        handle.write("source {%s}\n" % SCRIPT)
+    log = os.path.join(work, name + ".log")
+    command = shlex.split(engine) + ["-exit", "-no_init", "-threads", "1", driver]
+    with open(log, "w") as handle:
+        result = subprocess.run(command, stdout=handle, stderr=subprocess.STDOUT, cwd=work)
+    with open(log) as handle:
+        text = handle.read()
+    if result.returncode != 0 or "PORTS_DONE" not in text:
+        errors = [line for line in text.splitlines() if "ERROR" in line or line.startswith("Error")]
+        raise CheckError("%s: the timing run failed (exit %d, log %s) %s" % (name, result.returncode, log, " ".join(errors[:2])))
+    slack = {}
+    for port, setup, hold in re.findall(r"^PORT (\S+) max (\S+) min (\S+)$", text, re.M):
+        slack[port] = tuple(None if value == "NA" else float(value) for value in (setup, hold))
+    return slack
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder")
+    parser.add_argument("--views", help="folder of dsu_LEVEL_CORNER.lib; the level's views folder without it")
+    parser.add_argument("--level", choices=("bank", "top"), default="top")
+    parser.add_argument("--sdc", help="constraints of both runs; the level's flow constraints without it")
+    parser.add_argument("--port", action="append", default=[], help="one port; the built-in sample without it")
+    parser.add_argument("--corner", action="append", default=[], choices=("slow", "fast"))
+    parser.add_argument("--limit", type=float, default=10.0, help="ps by which the model may be more optimistic")
+    parser.add_argument("--engine", default=os.environ.get("OPENROAD_EXE", "openroad"), help="timing engine")
+    parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--result", required=True)
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+    build = os.path.abspath(args.build)
+    work = os.path.abspath(args.work)
+    top = "dsu_" + args.level
+    views = os.path.abspath(args.views or os.path.join(build, top, "views"))
+    sdc = os.path.abspath(args.sdc or os.path.join(ROOT, "constraints", top, "flow.sdc"))
+    corners = args.corner or ["slow", "fast"]
+
+    start = time.time()
+    rows = []
+    failures = []
+    try:
+        for path in [sdc] + [os.path.join(views, "%s_%s.lib" % (top, corner)) for corner in corners]:
+            if not os.path.isfile(path):
+                raise CheckError("%s is missing" % path)
+        os.makedirs(work, exist_ok=True)
+        netlist = level_inputs(build, args.level, corners[0])[0]
+        ports = module_ports(netlist, top)
+        chosen = sample(ports, args.port or [port for port in SAMPLE if args.level == "top"])
+        wrapper = os.path.join(work, top + "_wrapper.v")
+        write_wrapper(wrapper, top, ports)
+
+        jobs = {}
+        with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
+            for corner in corners:
+                model_libs = libraries(corner) + [os.path.join(views, "%s_%s.lib" % (top, corner))]
+                jobs[corner, "model"] = pool.submit(run_one, args.engine, work, "model_" + corner, top + "_wrapper",
+                                                    model_libs, [wrapper], "", [], sdc, chosen)
+                netlists, blocks = [], []
+                if args.level == "top":
+                    bank_netlist, bank_spef = level_inputs(build, "bank", corner)
+                    netlists.append(bank_netlist)
+                    for instance in BANKS:
+                        blocks += [instance, bank_spef]
+                level_netlist, level_spef = level_inputs(build, args.level, corner)
+                netlists.append(level_netlist)
+                jobs[corner, "flat"] = pool.submit(run_one, args.engine, work, "flat_" + corner, top,
+                                                   libraries(corner), netlists, level_spef, blocks, sdc, chosen)
+            results = {key: job.result() for key, job in jobs.items()}
+        for corner in corners:
+            for port, direction in chosen:
+                model = results[corner, "model"].get(port, (None, None))
+                flat = results[corner, "flat"].get(port, (None, None))
+                rows.append((corner, port, direction, model, flat))
+    except (CheckError, OSError) as error:
+        failures.append("cannot run: %s" % error)
+
+    worst = None
+    for corner, port, direction, model, flat in rows:
+        for index, check in enumerate(("setup", "hold")):
+            if model[index] is None or flat[index] is None:
+                if model[index] != flat[index]:
+                    failures.append("%s %s at %s: %s slack only in the %s" % (
+                        check, port, corner, check, "model" if flat[index] is None else "flat block"))
+                continue
+            difference = model[index] - flat[index]
+            if worst is None or abs(difference) > abs(worst[0]):
+                worst = (difference, check, port, corner)
+            if difference > args.limit:
+                failures.append("%s %s at %s: the model is %.1f ps more optimistic than the flat block" % (
+                    check, port, corner, difference))
+
+    def show(value):
+        return "%10.1f" % value if value is not None else "%10s" % "-"
+
+    text = ["Liberty model of %s against the flat block, %s, %.0f s" % (top, os.path.relpath(sdc, ROOT), time.time() - start)]
+    if rows:
+        text.append("%-6s %-18s %-4s %10s %10s %10s %10s %10s %10s" % (
+            "corner", "port", "dir", "setup lib", "setup flat", "diff", "hold lib", "hold flat", "diff"))
+        for corner, port, direction, model, flat in rows:
+            differences = [model[index] - flat[index] if None not in (model[index], flat[index]) else None for index in (0, 1)]
+            text.append("%-6s %-18s %-4s %s %s %s %s %s %s" % (
+                corner, port, direction, show(model[0]), show(flat[0]), show(differences[0]),
+                show(model[1]), show(flat[1]), show(differences[1])))
+    if worst:
+        text.append("largest difference: %s of %s at %s, model minus flat %.1f ps" % (worst[1], worst[2], worst[3], worst[0]))
+    text += failures
+    if rows and not failures:
+        verdict = "PASS liberty_ports %s: %d ports, the model at most %.1f ps more optimistic than the flat block" % (
+            args.level, len(rows) // len(corners), args.limit)
+    else:
+        verdict = "FAIL liberty_ports %s: %s" % (args.level, failures[0] if failures else "nothing was timed")
+    text.append(verdict)
+    os.makedirs(os.path.dirname(os.path.abspath(args.result)), exist_ok=True)
+    with open(args.result, "w") as handle:
+        handle.write("\n".join(text) + "\n")
+    print("\n".join(text))
+    if any(failure.startswith("cannot run") for failure in failures) or not rows:
+        return 2
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
