@@ -66,10 +66,72 @@ def sample(ports, chosen):
     return [(port, "in" if directions[port] == "input" else "out") for port in chosen]
 
 
-def run_one(engine, work, name, top, libs, netlists, spef, blocks, sdc, ports):
+def group_body(text, start):
+    """The text of the group whose brace follows start."""
+    opening = text.index("{", start)
+    depth = 0
+    for position in range(opening, len(text)):
+        if text[position] == "{":
+            depth += 1
+        elif text[position] == "}":
+            depth -= 1
+            if depth == 0:
+                return text[opening + 1:position]
+    raise CheckError("unbalanced braces after character %d" % start)
+
+
+def numbers(text):
+    return [float(value) for value in re.split(r"[\s,\\\"]+", text) if value]
+
+
+def clock_insertion(library):
+    """{pin: {index, min, max}} of the rising clock_tree_path arcs that a Liberty model states for its clock pins."""
+    with open(library) as handle:
+        text = handle.read()
+    templates = {}
+    for match in re.finditer(r"lu_table_template\s*\(\s*(\w+)\s*\)", text):
+        found = re.search(r"index_1\s*\(([^)]*)\)", group_body(text, match.end()))
+        if found:
+            templates[match.group(1)] = numbers(found.group(1))
+    insertion = {}
+    for match in re.finditer(r"\bpin\s*\(\s*\"?([\w\[\]]+)\"?\s*\)", text):
+        pin = group_body(text, match.end())
+        if "clock_tree_path" not in pin:
+            continue
+        for timing in re.finditer(r"\btiming\s*\(\s*\)", pin):
+            body = group_body(pin, timing.end())
+            kind = re.search(r"timing_type\s*:\s*(min|max)_clock_tree_path", body)
+            table = re.search(r"cell_rise\s*\(\s*(\w+)\s*\)", body)
+            if not kind or not table:
+                continue
+            group = group_body(body, table.end())
+            values = numbers(re.search(r"values\s*\(([^)]*)\)", group).group(1))
+            index = re.search(r"index_1\s*\(([^)]*)\)", group)
+            index = numbers(index.group(1)) if index else templates.get(table.group(1), [0.0])
+            if len(index) != len(values):
+                raise CheckError("%s: the %s_clock_tree_path of pin %s has %d values for %d slews" % (
+                    library, kind.group(1), match.group(1), len(values), len(index)))
+            entry = insertion.setdefault(match.group(1), {"index": index})
+            if entry["index"] != index:
+                raise CheckError("%s: the clock tree paths of pin %s differ in their slews" % (library, match.group(1)))
+            entry[kind.group(1)] = values
+    for pin, entry in insertion.items():
+        if "min" not in entry or "max" not in entry:
+            raise CheckError("%s: pin %s states only a %s_clock_tree_path" % (
+                library, pin, "min" if "min" in entry else "max"))
+    return insertion
+
+
+def run_one(engine, work, name, top, libs, netlists, spef, blocks, sdc, ports, insertion=None):
     driver = os.path.join(work, name + ".tcl")
     with open(driver, "w") as handle:
+        handle.write("set name %s\n" % name)
         handle.write("set top %s\n" % top)
+        if insertion:
+            handle.write("set block_instance u_block\n")
+            handle.write("set insertion {%s}\n" % " ".join("{%s} {index {%s} min {%s} max {%s}}" % (
+                pin, " ".join(map(str, entry["index"])), " ".join(map(str, entry["min"])), " ".join(map(str, entry["max"])))
+                for pin, entry in sorted(insertion.items())))
         handle.write("set libraries %s\n" % tcl_list(libs))
         handle.write("set netlists %s\n" % tcl_list(netlists))
         handle.write("set spef {%s}\n" % spef)
@@ -89,7 +151,10 @@ def run_one(engine, work, name, top, libs, netlists, spef, blocks, sdc, ports):
     slack = {}
     for port, setup, hold in re.findall(r"^PORT (\S+) max (\S+) min (\S+)$", text, re.M):
         slack[port] = tuple(None if value == "NA" else float(value) for value in (setup, hold))
-    return slack
+    clocks = {clock: {"mean": float(mean)} for clock, mean in re.findall(r"^MEAN (\S+) (\S+)$", text, re.M)}
+    for clock, arrival, tree, shift in re.findall(r"^INSERTION (\S+) pin (\S+) tree (\S+) .* shift (\S+)$", text, re.M):
+        clocks.setdefault(clock, {}).update(pin=float(arrival), tree=float(tree), shift=float(shift))
+    return slack, clocks
 
 
 def main():
@@ -115,6 +180,7 @@ def main():
 
     start = time.time()
     rows = []
+    clocks = []
     failures = []
     try:
         for path in [sdc] + [os.path.join(views, "%s_%s.lib" % (top, corner)) for corner in corners]:
@@ -130,9 +196,12 @@ def main():
         jobs = {}
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
             for corner in corners:
-                model_libs = libraries(corner) + [os.path.join(views, "%s_%s.lib" % (top, corner))]
+                model = os.path.join(views, "%s_%s.lib" % (top, corner))
+                insertion = clock_insertion(model)
+                if not insertion:
+                    raise CheckError("%s states no clock_tree_path arcs" % model)
                 jobs[corner, "model"] = pool.submit(run_one, args.engine, work, "model_" + corner, top + "_wrapper",
-                                                    model_libs, [wrapper], "", [], sdc, chosen)
+                                                    libraries(corner) + [model], [wrapper], "", [], sdc, chosen, insertion)
                 netlists, blocks = [], []
                 if args.level == "top":
                     bank_netlist, bank_spef = level_inputs(build, "bank", corner)
@@ -146,9 +215,14 @@ def main():
             results = {key: job.result() for key, job in jobs.items()}
         for corner in corners:
             for port, direction in chosen:
-                model = results[corner, "model"].get(port, (None, None))
-                flat = results[corner, "flat"].get(port, (None, None))
+                model = results[corner, "model"][0].get(port, (None, None))
+                flat = results[corner, "flat"][0].get(port, (None, None))
                 rows.append((corner, port, direction, model, flat))
+            model_clocks = results[corner, "model"][1]
+            flat_clocks = results[corner, "flat"][1]
+            for clock in sorted(model_clocks):
+                if "shift" in model_clocks[clock]:
+                    clocks.append((corner, clock, model_clocks[clock], flat_clocks.get(clock, {}).get("mean")))
     except (CheckError, OSError) as error:
         failures.append("cannot run: %s" % error)
 
@@ -179,6 +253,11 @@ def main():
             text.append("%-6s %-18s %-4s %s %s %s %s %s %s" % (
                 corner, port, direction, show(model[0]), show(flat[0]), show(differences[0]),
                 show(model[1]), show(flat[1]), show(differences[1])))
+    if clocks:
+        text.append("%-6s %-6s %14s %14s %14s %14s" % ("corner", "clock", "model pin", "stated tree", "port shift", "flat mean"))
+        for corner, clock, model, flat in clocks:
+            text.append("%-6s %-6s %14.1f %14.1f %14.1f %s" % (
+                corner, clock, model["pin"], model["tree"], model["shift"], "%14.1f" % flat if flat is not None else "%14s" % "-"))
     if worst:
         text.append("largest difference: %s of %s at %s, model minus flat %.1f ps" % (worst[1], worst[2], worst[3], worst[0]))
     text += failures

@@ -1,4 +1,5 @@
-# Set by the caller: top, libraries, netlists, spef, blocks, sdc, ports (a list of name and direction pairs).
+# Set by the caller: name, top, libraries, netlists, spef, blocks, sdc, ports (a list of name and direction pairs)
+# and, for the model, block_instance and insertion (per clock pin the index, min and max of its clock tree path).
 
 foreach library $libraries {
   read_liberty $library
@@ -18,6 +19,86 @@ foreach {instance parasitics} $blocks {
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
+
+proc table_value {index values slew} {
+  set last [expr {[llength $index] - 1}]
+  if {$slew <= [lindex $index 0]} {
+    return [lindex $values 0]
+  }
+  for {set point 1} {$point <= $last} {incr point} {
+    set upper [lindex $index $point]
+    if {$slew <= $upper} {
+      set lower [lindex $index $point-1]
+      set low [lindex $values $point-1]
+      set high [lindex $values $point]
+      return [expr {$low + ($high - $low) * ($slew - $lower) / ($upper - $lower)}]
+    }
+  }
+  return [lindex $values $last]
+}
+
+# port budgets from the insertion that the model states
+# The budgets count from the mean clock arrival at the block's registers, and the timer leaves the model's
+# clock_tree_path arcs out, so the wrapper moves every budget by the clock pin's arrival plus their mean.
+if {[info exists insertion] && [dict size $insertion]} {
+  set shift {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set pin [get_full_name $source]
+      if {![dict exists $insertion $pin]} {
+        continue
+      }
+      set model_pin [get_pins $block_instance/$pin]
+      set index [dict get $insertion $pin index]
+      set early [table_value $index [dict get $insertion $pin min] [get_property $model_pin slew_min_rise]]
+      set late [table_value $index [dict get $insertion $pin max] [get_property $model_pin slew_max_rise]]
+      set arrival [expr {([get_property $model_pin arrival_min_rise] + [get_property $model_pin arrival_max_rise]) / 2}]
+      set tree [expr {($early + $late) / 2}]
+      dict set shift [get_name $clock] [expr {$arrival + $tree}]
+      puts [format "INSERTION %s pin %.1f tree %.1f early %.1f late %.1f shift %.1f" \
+        [get_name $clock] $arrival $tree $early $late [expr {$arrival + $tree}]]
+    }
+  }
+  set written [file join [pwd] ${name}_delays.sdc]
+  write_sdc -no_timestamp $written
+  set handle [open $written]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set delays {}
+  foreach line $lines {
+    if {[regexp {^(set_(?:input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)$} $line -> command value clock rest]
+        && ![string match *-reference_pin* $rest]} {
+      regexp {(\[get_ports .*\])$} $rest -> target
+      dict lappend delays [list $command $target] [list $value $clock $rest]
+    }
+  }
+
+  # With -add_delay the timer keeps the larger max and the smaller min of a clock, so the shifted delays are set
+  # without it, and a port delayed on several clocks is refused because that would drop the others.
+  dict for {key entries} $delays {
+    lassign $key command target
+    set clocks [lsort -unique [lmap entry $entries { lindex $entry 1 }]]
+    if {[llength $clocks] > 1} {
+      error "$target has $command on [join $clocks {, }]: the check moves the delays of one clock only"
+    }
+    set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+    foreach entry $entries {
+      lassign $entry value clock rest
+      if {![dict exists $shift $clock]} {
+        continue
+      }
+      set rest [string map {"-add_delay " ""} $rest]
+      eval [list $command [expr {$value + $sign * [dict get $shift $clock]}] -clock [get_clocks $clock]] $rest
+    }
+  }
+}
+
+# mean arrival at the registers, where there are any
+foreach clock [all_clocks] {
+  if {[catch {mean_clock_arrival $clock} mean] == 0} {
+    puts [format "MEAN %s %.1f" [get_name $clock] $mean]
+  }
+}
 
 # input ports end at a register, output ports start at one
 foreach {port direction} $ports {

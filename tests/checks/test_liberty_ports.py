@@ -8,3 +8,53 @@ def test_missing_views_fail(engine, tmp_path):
                  "--views", tmp_path, "--result", tmp_path / "result.txt", "--work", tmp_path / "work")
     assert result.returncode == 2, result.stdout + result.stderr
     assert "dsu_top_slow.lib is missing" in result.stdout
+
+
+VIEWS = os.path.join(CASES, "liberty_views")
+
+
+def bank_model(engine, tmp_path, views=VIEWS):
+    return run("liberty_ports/liberty_ports.py", "--engine", engine, "--jobs", 2, "--level", "bank",
+               "--build", os.path.join(CASES, "flat_build"), "--views", views,
+               "--sdc", os.path.join(CASES, "flat_constraints", "dsu_bank", "loose.sdc"),
+               "--port", "data", "--port", "result", "--corner", "slow",
+               "--result", tmp_path / "result.txt", "--work", tmp_path / "work")
+
+
+def edited_model(tmp_path, old, new):
+    with open(os.path.join(VIEWS, "dsu_bank_slow.lib")) as handle:
+        text = handle.read()
+    assert old in text
+    views = tmp_path / "views"
+    views.mkdir()
+    (views / "dsu_bank_slow.lib").write_text(text.replace(old, new))
+    return views
+
+
+def test_matching_model_passes(engine, tmp_path):
+    result = bank_model(engine, tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS liberty_ports bank: 2 ports" in result.stdout
+
+
+def test_fast_output_arc_fails(engine, tmp_path):
+    views = edited_model(tmp_path, 'values("59,59,59")', 'values("20,20,20")')
+    result = bank_model(engine, tmp_path, views)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "setup result at slow: the model is 39.4 ps more optimistic" in result.stdout
+
+
+def test_stated_insertion_moves_the_budgets(engine, tmp_path):
+    views = edited_model(tmp_path, 'max_clock_tree_path;\n        cell_rise(slew) {\n          values("0,0,0")',
+                         'max_clock_tree_path;\n        cell_rise(slew) {\n          values("100,100,100")')
+    result = bank_model(engine, tmp_path, views)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "hold data at slow: the model is 50.0 ps more optimistic" in result.stdout
+    assert "setup result at slow: the model is 50.4 ps more optimistic" in result.stdout
+
+
+def test_model_without_insertion_fails(engine, tmp_path):
+    views = edited_model(tmp_path, "timing_type : max_clock_tree_path;", "timing_type : combinational;")
+    result = bank_model(engine, tmp_path, views)
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "states only a min_clock_tree_path" in result.stdout
