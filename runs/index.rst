@@ -217,3 +217,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 13
      - 0
      - 3,981.9
+   * - `handoff-views <handoff-views.rst>`_
+     - 12-20
+     - both
+     - hand-off views and their checks
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
