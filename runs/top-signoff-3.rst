@@ -9,6 +9,7 @@ The top was rebuilt with the clock trunk, the bank abstract whose pins hold thei
    signoff run -j 4 signoff/dsu_top.toml --record
    make -k checks check-flat-timing-bank
    signoff run -j 8 signoff/dsu_top.toml --only drc --seed 2 --out build/signoff/top-drc-seed2
+   signoff run -j 7 signoff/dsu_top.toml --only drc --seed 3 --out build/signoff/top-drc-seed3
 
 .. code-block:: text
 
@@ -28,7 +29,7 @@ The run took 115 minutes at four threads, most of it in drc. The landing test pa
 Decks
 -----
 
-``drc`` ran the flow's KLayout deck, 258 rules, to its end on 205 of the die's 1,024 windows of 10 um, which the command draws, and found no marker outside the rules that stock blocks break too (243,203 markers in 16 such rules, not judged). The markers that the windows show in M2.A.1, M4.W.5 and GCUT.AUX.1 lie where a window cuts a shape, and the command does not count them. A second draw of 205 windows (``--seed 2``) on the same layout passed as well, with 248,533 markers in the same 16 stock rules and none in any other. ``lvs`` traced the GDS's metal and vias to every pin: no open among 32,831 nets, no short, every port labelled, every n-well tapped. The banks are traced to their pins and not inside, since the bank's own run covers them, and the top's wires reach every bank pin on M3 and on M5.
+``drc`` ran the flow's KLayout deck, 258 rules, to its end on 205 of the die's 1,024 windows of 10 um, which the command draws, and found no marker outside the rules that stock blocks break too (243,203 markers in 16 such rules, not judged). The markers that the windows show in M2.A.1, M4.W.5 and GCUT.AUX.1 lie where a window cuts a shape, and the command does not count them. Two further draws of 205 windows each on the same layout (``--seed 2`` and ``--seed 3``, eight and seven threads) passed as well, with 248,533 and 250,507 markers in stock rules and none in any other rule. The three draws may overlap, so together they cover at most 615 of the 1,024 windows. ``lvs`` traced the GDS's metal and vias to every pin: no open among 32,831 nets, no short, every port labelled, every n-well tapped. The banks are traced to their pins and not inside, since the bank's own run covers them, and the top's wires reach every bank pin on M3 and on M5.
 
 Results
 -------
