@@ -252,9 +252,8 @@ unit:
 	bash tests/unit/bank/run.sh
 	bash tests/unit/bankdp/run.sh
 	bash tests/unit/spine/run.sh
+	bash tests/unit/control/run.sh
 
-# The control unit's bench fails one test, reset_and_first_access, which the
-# pending list gives with its cause, so it stays out of the landing test.
 unit-control:
 	bash tests/unit/control/run.sh
 

@@ -213,10 +213,8 @@ After ``rst_n`` rises, the block counts ``clk`` edges as follows:
      - the core is held in reset through the third edge
    * - 4
      - ``hw_ready`` can first be high in the cycle that ends at this edge. A half-wave offered in the first cycle is accepted, looked up as a miss and served.
-   * - 5 or 6
-     - the register interface's first transfer as specified, by the phase of ``axi_phase``
    * - 6 or 7
-     - the register interface's first transfer as built (see Open items)
+     - the register interface's first transfer, on the first register-interface edge from the sixth on
 
 Line requests and fills
 -----------------------
@@ -357,8 +355,6 @@ The block was signed off on these assumptions about its surroundings:
 
 Open items
 ----------
-
-The register interface takes its first transfer after reset one ``clk`` edge later than the specification gives, on the sixth or seventh edge after ``rst_n`` rises instead of the fifth or sixth, by the phase of ``axi_phase``. The core and register-interface resets rise together after the third edge, and the port's release register in ``dsu_axi_regs`` keeps the ports closed one register-interface edge longer. The AXI handshake holds the master's first write or read until the ready rises, and a master that keeps to AXI loses one edge and no data. The control unit's bench fails its test ``reset_and_first_access`` on this point, and the block's bench, which offers a write from the first register-interface cycle after reset at both phases, passes. Either the specification's sentence or the release register must change, and a change of the RTL needs the block signed off again.
 
 These figures were not measured, or rest on estimates:
 

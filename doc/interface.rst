@@ -570,7 +570,7 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` low, o
 Resets
 ------
 
-``rst_n`` is asynchronous in its assertion. From the moment it is low, ``hw_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``fill_credit``, ``rec_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are low, and ``fill_valid`` is ignored. The DSU stays in reset through the third rising edge of ``clk`` after ``rst_n`` rises, and ``hw_ready`` can first be high in the cycle that ends at the fourth. The register interface takes its first transfer on the fifth or sixth edge, by the phase of ``axi_phase``. It then has no half-wave, partition, record or line request in flight, nothing cached, bases and counters at zero, no BIST result, and the traffic state idle. The register-interface clock keeps running through reset, and its phase follows ``axi_phase`` at all times. A half-wave offered in the first cycle after reset is accepted, looked up as a miss, and served normally. A RUN_BIST request made before or during an ``rst_n`` reset is discarded: the TAP must pass through Run-Test/Idle again.
+``rst_n`` is asynchronous in its assertion. From the moment it is low, ``hw_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``fill_credit``, ``rec_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are low, and ``fill_valid`` is ignored. The DSU stays in reset through the third rising edge of ``clk`` after ``rst_n`` rises, and ``hw_ready`` can first be high in the cycle that ends at the fourth. The register interface takes its first transfer on the first register-interface edge from the sixth on, which is the sixth or the seventh by the phase of ``axi_phase``. Its ports open one register-interface edge after its registers leave reset, so that no port accepts a transfer while the registers behind it are still in reset. It then has no half-wave, partition, record or line request in flight, nothing cached, bases and counters at zero, no BIST result, and the traffic state idle. The register-interface clock keeps running through reset, and its phase follows ``axi_phase`` at all times. A half-wave offered in the first cycle after reset is accepted, looked up as a miss, and served normally. A RUN_BIST request made before or during an ``rst_n`` reset is discarded: the TAP must pass through Run-Test/Idle again.
 
 ``trst_n`` resets the TAP alone. It is sampled on ``tck``, so it must stay low across at least one rising edge of ``tck``; the TAP is then in Test-Logic-Reset from the second rising edge. This departs from the asynchronous TRST of IEEE 1149.1, which the embedded TAP does not need. At power-up, ``trst_n`` must be held low across at least two rising edges of ``tck`` before ``rst_n`` is released, because a TAP left in a random state could otherwise request BIST as the core leaves reset. A BIST that is running goes on, and its results stay readable. Traffic, registers and the cache are not affected.
 

@@ -112,11 +112,17 @@ for test in reset_and_first_access register_access counters invalidate invalidat
   simulate "$test" pass "$here/files.f" +test=$test
 done
 
-# the bench must fail on a core released a cycle early and on a drain counted too short
+# the bench must fail on a core released a cycle early, on register-interface ports opened
+# before their flops leave reset, and on a drain counted too short
 if variant early_release rtl/spine/dsu_clock_reset.sv -e 's/assign core_rst_n = test_mode ? rst_n : core_released;/assign core_rst_n = test_mode ? rst_n : core_synchronized;/'; then
   simulate early_release "core out of reset in the cycle that ends at the third edge" "$work/early_release/files.f" +test=reset_and_first_access
 else
   record early_release "edit matched nothing"
+fi
+if variant no_release rtl/spine/dsu_axi_regs.sv -e 's/assign enable = port_rst_n \& released;/assign enable = port_rst_n;/'; then
+  simulate no_release "first transfers after reset on edges" "$work/no_release/files.f" +test=reset_and_first_access
+else
+  record no_release "edit matched nothing"
 fi
 if variant short_drain rtl/spine/dsu_traffic_ctrl.sv -e "s/DRAIN_CYCLES = 3'd5;/DRAIN_CYCLES = 3'd2;/"; then
   simulate short_drain "invalidate clear with work in flight" "$work/short_drain/files.f" +test=invalidate_closing_cycle

@@ -483,16 +483,21 @@ module tb_control;
     logic [31:0] data;
     int          write_edge;
     int          read_edge;
+    int          open_edge;
     for (int phase = 0; phase < 2; phase++) begin
       apply_reset(phase[0]);
       // write and read offered in the first cycle after reset, which ends at the fourth edge
       write_edge = 0;
       read_edge = 0;
+      open_edge = 0;
       fork
         axi_write(RESOURCE_BASE_LO, 32'hFFFF_FFE0, 4'hF, 0, 0, response);
         axi_read(ID, data, response);
         for (int edge_number = 4; edge_number <= 12 && (write_edge == 0 || read_edge == 0); edge_number++) begin
           @(posedge clk);
+          if (axi_phase && edge_number >= 6 && open_edge == 0) begin
+            open_edge = edge_number;
+          end
           if (axi_phase && axi_awvalid && axi_awready && write_edge == 0) begin
             write_edge = edge_number;
           end
@@ -501,8 +506,10 @@ module tb_control;
           end
         end
       join
-      check((write_edge == 5 || write_edge == 6) && read_edge == write_edge,
-            $sformatf("first transfers after reset on edges %0d (write) and %0d (read), not the fifth or sixth", write_edge, read_edge));
+      // the first register-interface edge from the sixth on, which is the sixth or the seventh by the phase
+      check(open_edge != 0 && write_edge == open_edge && read_edge == open_edge,
+            $sformatf("first transfers after reset on edges %0d (write) and %0d (read), not on edge %0d",
+                      write_edge, read_edge, open_edge));
       check(data === 32'h0D5B_0100, $sformatf("first read after reset gave 0x%08h", data));
       read_expect(RESOURCE_BASE_LO, 32'hFFFF_FFE0, OKAY, "first write after reset");
       read_expect(STATUS, 32'h0000_0010, OKAY, "status after reset");
