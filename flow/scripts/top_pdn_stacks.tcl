@@ -160,3 +160,4 @@ foreach net [$block getNets] {
 puts "grid: $removed via and pad shapes removed in the spine, $kept kept"
 
 source [file join [file dirname [info script]] top_clock_row.tcl]
+source [file join [file dirname [info script]] top_unread_pins.tcl]
