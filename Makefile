@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff test-descriptions clean
+.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release test-descriptions clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -186,6 +186,25 @@ $(eval $(call views,bank))
 $(eval $(call views,top))
 
 top_view_files := $(top_dir)/views/dsu_top.lef $(foreach corner,slow fast typical,$(top_dir)/views/dsu_top_$(corner).lib)
+
+# Hand-off models, one session a corner like the views, but with the sign-off
+# command's extraction, which the hand-off ships and flat timing reads. The
+# views above stay as they are, because the top's flow reads the bank's.
+define handoff_models
+$$($(1)_dir)/handoff_views/dsu_$(1)_%.lib: $$($(1)_dir)/views/dsu_$(1)_%.lib $(BUILD)/signoff/dsu_$(1)/layout/final.v
+	rm -rf $$($(1)_dir)/handoff_views/$$*
+	mkdir -p $$($(1)_dir)/handoff_views/$$*
+	ln -s $$($(1)_results)/6_final.odb $$($(1)_dir)/handoff_views/$$*/6_final.odb
+	ln -s $(BUILD)/signoff/dsu_$(1)/parasitics/$$(subst slow,SS,$$(subst typical,TT,$$(subst fast,FF,$$*))).spef \
+	  $$($(1)_dir)/handoff_views/$$*/6_final.spef
+	cp $$($(1)_dir)/views/$$*/6_final.sdc $$($(1)_dir)/handoff_views/$$*/6_final.sdc
+	$$(call flow,$(1)) do-generate_abstract CORNERS=$$* RESULTS_DIR=$$($(1)_dir)/handoff_views/$$* \
+	  LOG_DIR=$$($(1)_dir)/handoff_views/$$* REPORTS_DIR=$$($(1)_dir)/handoff_views/$$* > $$($(1)_dir)/handoff_views/$$*.log 2>&1
+	cp $$($(1)_dir)/handoff_views/$$*/dsu_$(1)_$$*.lib $$@
+endef
+$(eval $(call handoff_models,bank))
+$(eval $(call handoff_models,top))
+handoff_model_files := $(foreach level,bank top,$(foreach corner,slow fast typical,$(BUILD)/dsu_$(level)/handoff_views/dsu_$(level)_$(corner).lib))
 views: $(bank_view_files)
 
 # memory BIST description from the final layouts of both levels
@@ -264,9 +283,12 @@ sim:
 	bash tb/run.sh
 
 # everything to GDS at both levels, then sign-off
+# A release run adds --release, which allows no open item at either level.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_ARGS ?=
 signoff: $(bank_dir)/final.stamp views $(top_dir)/final.stamp
-	signoff run -j 4 signoff/dsu_bank.toml
-	signoff run -j 4 signoff/dsu_top.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_bank.toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_top.toml
 	$(MAKE) -k checks
 
 # chain and BIST descriptions for the tester, and their appendix in doc/
@@ -279,11 +301,11 @@ test-descriptions: $(top_dir)/final.stamp $(bank_dir)/final.stamp $(top_dir)/bis
 # Hand-off of both levels. The netlist and parasitics are the sign-off command's
 # export and extraction of the final layout, whose net names belong together.
 # The kit has one RC set, so the three corners' parasitics are one extraction
-# under three names. The timing views must state the clock pin's insertion.
-HANDOFF_RUNS := dsu_bank=bank-signoff-5 dsu_top=top-signoff-3
+# under three names. The timing models must state the clock pin's insertion.
+HANDOFF_RUNS ?= dsu_bank=bank-signoff-5 dsu_top=top-signoff-3
 handoff_corners := slow:SS typical:TT fast:FF
 
-handoff: $(bank_view_files) $(top_view_files) $(top_dir)/bist.json test-descriptions flow/scripts/write_manifest.py
+handoff: $(bank_view_files) $(top_view_files) $(handoff_model_files) $(top_dir)/bist.json test-descriptions flow/scripts/write_manifest.py
 	rm -rf $(BUILD)/handoff
 	set -e; for level in bank top; do \
 	  out=$(BUILD)/handoff/dsu_$$level; \
@@ -295,7 +317,7 @@ handoff: $(bank_view_files) $(top_view_files) $(top_dir)/bist.json test-descript
 	  cp $(BUILD)/dsu_$$level/views/dsu_$$level.lef $$out/; \
 	  for pair in $(handoff_corners); do \
 	    corner=$${pair%:*}; \
-	    lib=$(BUILD)/dsu_$$level/views/dsu_$${level}_$$corner.lib; \
+	    lib=$(BUILD)/dsu_$$level/handoff_views/dsu_$${level}_$$corner.lib; \
 	    grep -q max_clock_tree_path $$lib && grep -q min_clock_tree_path $$lib \
 	      || { echo "$$lib states no clock insertion"; exit 1; }; \
 	    cp $$lib $$out/; \
@@ -311,6 +333,13 @@ handoff: $(bank_view_files) $(top_view_files) $(top_dir)/bist.json test-descript
 	  --note "dsu_LEVEL_slow.spef, _typical.spef and _fast.spef are one extraction: the kit has a single RC set" \
 	  --note "constraints/dsu_top/ports.sdc and constraints/dsu_bank/ports.sdc source /opt/signoff/sdc.tcl of the sign-off installation, which is not in this folder" \
 	  -o $(BUILD)/handoff/MANIFEST.json
+
+# everything a release holds, from committed files: both levels signed off,
+# the project's checks, the hand-off views and their two checks
+release:
+	$(MAKE) signoff
+	$(MAKE) handoff
+	$(MAKE) -k check-abstract check-liberty-ports
 
 clean:
 	rm -rf $(bank_dir) $(top_dir) $(BUILD)/handoff

@@ -10,7 +10,13 @@ Outline and views
 
 The block is routed on M1 to M7. M8 and M9 carry only the power grid, which covers the whole block, so no layer is left free for chip wiring across it. The banks sit at x = 11.664, 85.968, 160.272 and 234.576 um, the south row at y = 0 and the north row at y = 181.44 um, with the spine between y = 129.60 and 181.44 um (floorplan manual, Block outline).
 
-``make handoff`` collects the views of both levels under ``build/handoff``: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, parasitics, the constraints of every mode, the scan chain description and, for the block, the BIST description. The parasitics in the hand-off are those of the flow. The clock figures in this manual were measured with the sign-off command's own extraction.
+``make handoff`` collects the views of both levels under ``build/handoff``: GDS, LEF, Liberty at the slow, typical and fast corners, netlist, parasitics, the constraints of every mode, the scan chain description and, for the block, the BIST description. The netlist and parasitics are the sign-off command's export and extraction of the final layout, and the Liberty models are written from them. The clock figures in this manual were measured with the same extraction.
+
+The Liberty models were written one corner at a time with the block's constraints, on-chip variation included. The setup and hold arcs of every input therefore hold the 5% derate (0.95 early, 1.05 late) of the block's own data and clock paths, and the clock-to-output and combinational arcs hold none. The chip applies its derate to the instance as to any cell, with ``-cell_delay`` and ``-net_delay``, and must not apply it with ``-cell_check``, which would count the block's variation twice.
+
+The clock insertion is stated as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``tck``, which the timing engine does not add to the arrival at the pin. Where the block is timed against its port budgets rather than against its neighbours, each budget counts from the pin's arrival plus the mean of the two arcs at the pin's transition, derated as the chip derates its clock paths: late for input maximum and output minimum delays, early for input minimum and output maximum delays. For ``clk`` with the 5% derate this gives 357.6 and 397.6 ps at SS and 218.9 and 243.0 ps at FF, on the layout of top-signoff-3.
+
+Every north input (all inputs but ``hw_*`` and ``rec_*``) reaches its first cell through about 140 um of M7. The model holds that wire as a lumped pin capacitance and reads up to 22 ps more hold slack than flat timing of the block at SS, and 15 ps at FF, on the layout of top-signoff-3. Hold on the north inputs must therefore be met with 20 ps of margin, for example with a minimum input delay 20 ps below the neighbour's. Setup on the north inputs and both checks on the west and east ports need no margin. The Liberty ports check compares the models, used this way, with flat timing of the block (checks manual, Hand-off views).
 
 Ports
 -----

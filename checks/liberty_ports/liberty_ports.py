@@ -22,6 +22,9 @@ SAMPLE = ("hw_valid", "hw_tag[0]", "hw_resource[319]", "hw_ready",
           "rec_ready", "rec_valid", "rec_data[0]", "rec_data[281]",
           "miss_ready", "miss_valid", "miss_addr[47]", "fill_valid", "fill_data[0]", "fill_data[255]", "fill_credit",
           "axi_awvalid", "axi_wdata[31]", "axi_arvalid", "axi_rvalid", "axi_rdata[0]")
+# The integration manual asks for this much more hold on the north inputs (every input but hw_* and rec_*),
+# because the model lumps their long port wires into the pin's capacitance. It is taken off the model's slack.
+NORTH_HOLD_MARGIN = 20.0
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
 
 
@@ -64,6 +67,12 @@ def sample(ports, chosen):
     if missing:
         raise CheckError("the block has no port %s" % ", ".join(missing))
     return [(port, "in" if directions[port] == "input" else "out") for port in chosen]
+
+
+def hold_margin(level, port, direction):
+    if level == "top" and direction == "in" and not port.startswith(("hw_", "rec_")):
+        return NORTH_HOLD_MARGIN
+    return 0.0
 
 
 def group_body(text, start):
@@ -152,15 +161,17 @@ def run_one(engine, work, name, top, libs, netlists, spef, blocks, sdc, ports, i
     for port, setup, hold in re.findall(r"^PORT (\S+) max (\S+) min (\S+)$", text, re.M):
         slack[port] = tuple(None if value == "NA" else float(value) for value in (setup, hold))
     clocks = {clock: {"mean": float(mean)} for clock, mean in re.findall(r"^MEAN (\S+) (\S+)$", text, re.M)}
-    for clock, arrival, tree, shift in re.findall(r"^INSERTION (\S+) pin (\S+) tree (\S+) .* shift (\S+)$", text, re.M):
-        clocks.setdefault(clock, {}).update(pin=float(arrival), tree=float(tree), shift=float(shift))
+    pattern = r"^INSERTION (\S+) pin \S+ \S+ tree (\S+) .* derate (\S+) (\S+) shift (\S+) (\S+)$"
+    for clock, tree, early, late, first, last in re.findall(pattern, text, re.M):
+        clocks.setdefault(clock, {}).update(tree=float(tree), derate=(float(early), float(late)),
+                                            early=float(first), late=float(last))
     return slack, clocks
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--build", default=os.path.join(ROOT, "build"), help="build folder")
-    parser.add_argument("--views", help="folder of dsu_LEVEL_CORNER.lib; the level's views folder without it")
+    parser.add_argument("--views", help="folder of dsu_LEVEL_CORNER.lib; the level's hand-off folder without it")
     parser.add_argument("--level", choices=("bank", "top"), default="top")
     parser.add_argument("--sdc", help="constraints of both runs; the level's flow constraints without it")
     parser.add_argument("--port", action="append", default=[], help="one port; the built-in sample without it")
@@ -174,7 +185,7 @@ def main():
     build = os.path.abspath(args.build)
     work = os.path.abspath(args.work)
     top = "dsu_" + args.level
-    views = os.path.abspath(args.views or os.path.join(build, top, "views"))
+    views = os.path.abspath(args.views or os.path.join(build, "handoff", top))
     sdc = os.path.abspath(args.sdc or os.path.join(ROOT, "constraints", top, "flow.sdc"))
     corners = args.corner or ["slow", "fast"]
 
@@ -216,12 +227,15 @@ def main():
         for corner in corners:
             for port, direction in chosen:
                 model = results[corner, "model"][0].get(port, (None, None))
+                margin = hold_margin(args.level, port, direction)
+                if margin and model[1] is not None:
+                    model = (model[0], model[1] - margin)
                 flat = results[corner, "flat"][0].get(port, (None, None))
                 rows.append((corner, port, direction, model, flat))
             model_clocks = results[corner, "model"][1]
             flat_clocks = results[corner, "flat"][1]
             for clock in sorted(model_clocks):
-                if "shift" in model_clocks[clock]:
+                if "tree" in model_clocks[clock]:
                     clocks.append((corner, clock, model_clocks[clock], flat_clocks.get(clock, {}).get("mean")))
     except (CheckError, OSError) as error:
         failures.append("cannot run: %s" % error)
@@ -254,10 +268,16 @@ def main():
                 corner, port, direction, show(model[0]), show(flat[0]), show(differences[0]),
                 show(model[1]), show(flat[1]), show(differences[1])))
     if clocks:
-        text.append("%-6s %-6s %14s %14s %14s %14s" % ("corner", "clock", "model pin", "stated tree", "port shift", "flat mean"))
+        text.append("%-6s %-6s %12s %12s %12s %12s %12s" % (
+            "corner", "clock", "stated tree", "derate", "early shift", "late shift", "flat mean"))
         for corner, clock, model, flat in clocks:
-            text.append("%-6s %-6s %14.1f %14.1f %14.1f %s" % (
-                corner, clock, model["pin"], model["tree"], model["shift"], "%14.1f" % flat if flat is not None else "%14s" % "-"))
+            text.append("%-6s %-6s %12.1f %12s %12.1f %12.1f %s" % (
+                corner, clock, model["tree"], "%.3f/%.3f" % model["derate"], model["early"], model["late"],
+                "%12.1f" % flat if flat is not None else "%12s" % "-"))
+    margined = sorted({port for _, port, direction, _, _ in rows if hold_margin(args.level, port, direction)})
+    if margined:
+        text.append("hold lib of %s: the model's slack less the %.1f ps margin of the north inputs" % (
+            ", ".join(margined), NORTH_HOLD_MARGIN))
     if worst:
         text.append("largest difference: %s of %s at %s, model minus flat %.1f ps" % (worst[1], worst[2], worst[3], worst[0]))
     text += failures

@@ -40,7 +40,31 @@ proc table_value {index values slew} {
 # port budgets from the insertion that the model states
 # The budgets count from the mean clock arrival at the block's registers, and the timer leaves the model's
 # clock_tree_path arcs out, so the wrapper moves every budget by the clock pin's arrival plus their mean.
+# The flat run derates the clock path to its reference register like any other, so the insertion is made late
+# for input max and output min delays and early for the other two, by the design's own clock derate.
 if {[info exists insertion] && [dict size $insertion]} {
+  set written [file join [pwd] ${name}_delays.sdc]
+  write_sdc -no_timestamp $written
+  set handle [open $written]
+  set lines [split [read $handle] "\n"]
+  close $handle
+
+  # design-wide clock derate
+  set derate {early 1.0 late 1.0}
+  set seen {}
+  foreach line $lines {
+    if {![regexp {^set_timing_derate (.*) ([0-9.]+)$} $line -> options factor] || [string match {*\[*} $options]
+        || [regexp -- {-data|-cell_check} $options]} {
+      continue
+    }
+    set side [expr {[string match *-early* $options] ? "early" : "late"}]
+    if {[dict exists $seen $side] && [dict get $seen $side] != $factor} {
+      error "the design has $side clock derates of [dict get $seen $side] and $factor: the check applies one"
+    }
+    dict set seen $side $factor
+    dict set derate $side $factor
+  }
+
   set shift {}
   foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
@@ -52,18 +76,16 @@ if {[info exists insertion] && [dict size $insertion]} {
       set index [dict get $insertion $pin index]
       set early [table_value $index [dict get $insertion $pin min] [get_property $model_pin slew_min_rise]]
       set late [table_value $index [dict get $insertion $pin max] [get_property $model_pin slew_max_rise]]
-      set arrival [expr {([get_property $model_pin arrival_min_rise] + [get_property $model_pin arrival_max_rise]) / 2}]
       set tree [expr {($early + $late) / 2}]
-      dict set shift [get_name $clock] [expr {$arrival + $tree}]
-      puts [format "INSERTION %s pin %.1f tree %.1f early %.1f late %.1f shift %.1f" \
-        [get_name $clock] $arrival $tree $early $late [expr {$arrival + $tree}]]
+      set first [expr {[get_property $model_pin arrival_min_rise] + [dict get $derate early] * $tree}]
+      set last [expr {[get_property $model_pin arrival_max_rise] + [dict get $derate late] * $tree}]
+      dict set shift [get_name $clock] [dict create early $first late $last]
+      puts [format "INSERTION %s pin %.1f %.1f tree %.1f early %.1f late %.1f derate %.3f %.3f shift %.1f %.1f" \
+        [get_name $clock] [get_property $model_pin arrival_min_rise] [get_property $model_pin arrival_max_rise] \
+        $tree $early $late [dict get $derate early] [dict get $derate late] $first $last]
     }
   }
-  set written [file join [pwd] ${name}_delays.sdc]
-  write_sdc -no_timestamp $written
-  set handle [open $written]
-  set lines [split [read $handle] "\n"]
-  close $handle
+
   set delays {}
   foreach line $lines {
     if {[regexp {^(set_(?:input|output)_delay) (\S+) -clock \[get_clocks \{(\S+)\}\] (.*)$} $line -> command value clock rest]
@@ -75,20 +97,32 @@ if {[info exists insertion] && [dict size $insertion]} {
 
   # With -add_delay the timer keeps the larger max and the smaller min of a clock, so the shifted delays are set
   # without it, and a port delayed on several clocks is refused because that would drop the others.
+  # A delay written without -min or -max is set once for each, since the two move apart.
   dict for {key entries} $delays {
     lassign $key command target
     set clocks [lsort -unique [lmap entry $entries { lindex $entry 1 }]]
     if {[llength $clocks] > 1} {
       error "$target has $command on [join $clocks {, }]: the check moves the delays of one clock only"
     }
-    set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
     foreach entry $entries {
       lassign $entry value clock rest
       if {![dict exists $shift $clock]} {
         continue
       }
       set rest [string map {"-add_delay " ""} $rest]
-      eval [list $command [expr {$value + $sign * [dict get $shift $clock]}] -clock [get_clocks $clock]] $rest
+      set sides [regexp -all -inline -- {-max|-min} $rest]
+      if {![llength $sides]} {
+        set sides {-max -min}
+      }
+      foreach side $sides {
+        set options [string map {"-max " "" "-min " ""} $rest]
+        if {$command eq "set_input_delay"} {
+          set moved [expr {$value + [dict get $shift $clock [expr {$side eq "-max" ? "late" : "early"}]]}]
+        } else {
+          set moved [expr {$value - [dict get $shift $clock [expr {$side eq "-max" ? "early" : "late"}]]}]
+        }
+        eval [list $command $moved -clock [get_clocks $clock] $side] $options
+      }
     }
   }
 }

@@ -1,6 +1,7 @@
 import os
+import sys
 
-from check_runner import CASES, run
+from check_runner import CASES, ROOT, run
 
 
 def test_missing_views_fail(engine, tmp_path):
@@ -58,3 +59,27 @@ def test_model_without_insertion_fails(engine, tmp_path):
     result = bank_model(engine, tmp_path, views)
     assert result.returncode == 2, result.stdout + result.stderr
     assert "states only a min_clock_tree_path" in result.stdout
+
+
+def test_insertion_is_derated_like_the_flat_reference(engine, tmp_path):
+    views = edited_model(tmp_path, 'values("0,0,0")', 'values("100,100,100")')
+    result = run("liberty_ports/liberty_ports.py", "--engine", engine, "--jobs", 2, "--level", "bank",
+                 "--build", os.path.join(CASES, "flat_build"), "--views", views,
+                 "--sdc", os.path.join(CASES, "flat_constraints", "dsu_bank", "derated.sdc"),
+                 "--port", "data", "--port", "result", "--corner", "slow",
+                 "--result", tmp_path / "result.txt", "--work", tmp_path / "work")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "0.900/1.100         90.0        110.0" in result.stdout
+    assert "hold data at slow: the model is 90.0 ps more optimistic" in result.stdout
+    assert "setup result at slow: the model is 90.5 ps more optimistic" in result.stdout
+
+
+def test_north_inputs_carry_the_hold_margin():
+    sys.path.insert(0, os.path.join(ROOT, "checks", "liberty_ports"))
+    import liberty_ports
+    assert liberty_ports.hold_margin("top", "fill_data[0]", "in") == 20.0
+    assert liberty_ports.hold_margin("top", "axi_awvalid", "in") == 20.0
+    assert liberty_ports.hold_margin("top", "hw_valid", "in") == 0.0
+    assert liberty_ports.hold_margin("top", "rec_ready", "in") == 0.0
+    assert liberty_ports.hold_margin("top", "miss_valid", "out") == 0.0
+    assert liberty_ports.hold_margin("bank", "data", "in") == 0.0
