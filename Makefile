@@ -336,9 +336,10 @@ handoff: $(bank_view_files) $(top_view_files) $(handoff_model_files) $(top_dir)/
 
 # everything a release holds, from committed files: both levels signed off,
 # the project's checks, the hand-off views and their two checks
+RELEASE ?= release-1.0
 release:
 	$(MAKE) signoff
-	$(MAKE) handoff
+	$(MAKE) handoff HANDOFF_RUNS="dsu_bank=$(RELEASE) dsu_top=$(RELEASE)"
 	$(MAKE) -k check-abstract check-liberty-ports
 
 clean:
