@@ -53,6 +53,15 @@ module bankdp_ram_check (
     model_addr = bist_active ? bist_addr : addr;
     model_wdata = bist_active ? {WIDTH{bist_wbit}} : wdata;
     observation_model = model_wdata ^ WIDTH'({model_ce, model_we, model_addr});
+    if (!bist_active && !(ce && !we)) begin
+      if (u_wrapper.u_macro.ce_in === 1'b0 || u_wrapper.u_macro.we_in === 1'b1) begin
+        passed++;
+      end else begin
+        failed++;
+        $error("%m: macro read enable (ce %b, we %b) with no read asked and BIST idle",
+               u_wrapper.u_macro.ce_in, u_wrapper.u_macro.we_in);
+      end
+    end
     if (model_ce && model_we) begin
       contents[model_addr] = model_wdata;
     end else if (model_ce) begin

@@ -73,6 +73,14 @@ module bankdp_regfile_check #(
     model_wdata = bist_active ? {WIDTH{bist_wbit}} : wdata;
     model_wmask = bist_active ? {WIDTH{1'b1}} : wmask;
     observation_model = model_wdata ^ model_wmask ^ WIDTH'({model_ren, model_raddr, model_wen, model_waddr});
+    if (!bist_active && !ren) begin
+      if (g_wrapper.u_wrapper.u_macro.ren_in === 1'b0) begin
+        passed++;
+      end else begin
+        failed++;
+        $error("%m: macro read enable %b with no read asked and BIST idle", g_wrapper.u_wrapper.u_macro.ren_in);
+      end
+    end
     if (model_ren) begin
       macro_model = contents[model_raddr];
     end

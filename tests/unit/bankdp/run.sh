@@ -71,6 +71,22 @@ simulate() {
   fi
 }
 
+# variant NAME FILE SED...: the wrapper file list with FILE replaced by an edited copy
+variant() {
+  local name=$1
+  local file=$2
+  shift 2
+  mkdir -p "$work/$name/$(dirname "$file")"
+  sed "$@" "$file" > "$work/$name/$file"
+  if cmp -s "$file" "$work/$name/$file"; then
+    echo "the edit for $name matched nothing" > "$work/$name.log"
+    return 1
+  fi
+  sed -e "s#^\.\./\.\./\.\./$file\$#$work/$name/$file#" \
+      -e "s#^\.\./\.\./\.\./#$root/#" \
+      -e "s#^\([a-z_]*\.sv\)\$#$here/\1#" "$here/wrappers.f" > "$work/$name/wrappers.f"
+}
+
 # golden vectors are current
 check vectors_generate python3 "$here/decoder_golden.py" --output "$work/decoder_vectors.hex"
 check vectors_current cmp "$work/decoder_vectors.hex" tests/cases/decoder_vectors.hex
@@ -112,6 +128,15 @@ PYTHON
 simulate decoder_bad_vector fail $simulator -F "$here/decoder.f" --top tb_bank_decoder +vectors="$work/decoder_vectors_bad.hex"
 simulate bist_missed_fault fail $bist +stuck_bank=2 +stuck_memory=desc +stuck_bit=7 +stuck_value=1 +expect_clean
 simulate wrappers_stuck_bit fail $simulator -F "$here/wrappers.f" --top tb_mem_wrappers +stuck_memory=smp_lo +stuck_bit=5 +stuck_value=1
+
+# a tag register file whose macro reads in every cycle must fail on the read enable check
+# itself, not only on the data it then returns
+if variant wrappers_ren_high rtl/bank/mem_rf_32x46.sv -e "s/\.ren_in    (macro_ren),/.ren_in    (1'b1),/"; then
+  simulate wrappers_ren_high fail $simulator -F "$work/wrappers_ren_high/wrappers.f" --top tb_mem_wrappers
+  check wrappers_ren_high_reason grep -q "macro read enable 1 with no read asked" "$work/wrappers_ren_high.log"
+else
+  record wrappers_ren_high "edit matched nothing"
+fi
 
 # the same benches in Verilator
 if [ "$with_verilator" = 1 ]; then

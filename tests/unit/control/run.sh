@@ -106,14 +106,15 @@ lint() {
 check lint lint "$work/lint.warnings"
 
 # each test in a run of its own
-for test in reset_and_first_access register_access counters invalidate invalidate_against_traffic \
+for test in reset_and_first_access register_access counters counter_carries invalidate invalidate_against_traffic \
             invalidate_closing_cycle tap bist bist_and_invalidate trst_during_bist reset_during_bist \
             reset_mid_transfer; do
   simulate "$test" pass "$here/files.f" +test=$test
 done
 
 # the bench must fail on a core released a cycle early, on register-interface ports opened
-# before their flops leave reset, and on a drain counted too short
+# before their flops leave reset, on a drain counted too short, and on a counter whose low
+# half never carries
 if variant early_release rtl/spine/dsu_clock_reset.sv -e 's/assign core_rst_n = test_mode ? rst_n : core_released;/assign core_rst_n = test_mode ? rst_n : core_synchronized;/'; then
   simulate early_release "core out of reset in the cycle that ends at the third edge" "$work/early_release/files.f" +test=reset_and_first_access
 else
@@ -128,6 +129,12 @@ if variant short_drain rtl/spine/dsu_traffic_ctrl.sv -e "s/DRAIN_CYCLES = 3'd5;/
   simulate short_drain "invalidate clear with work in flight" "$work/short_drain/files.f" +test=invalidate_closing_cycle
 else
   record short_drain "edit matched nothing"
+fi
+if variant no_carry rtl/spine/dsu_event_counters.sv \
+     -e "s/low_full\[index\] <= low\[index\] == 16'hFFFE;/low_full[index] <= (low[index] \\& (index == 4 ? 16'hFFFD : 16'hFFFF)) == 16'hFFFE;/"; then
+  simulate no_carry "counter 4 across the carry" "$work/no_carry/files.f" +test=counter_carries
+else
+  record no_carry "edit matched nothing"
 fi
 
 echo "control: $passed passed, $failed failed"

@@ -692,6 +692,60 @@ module tb_control;
     end
   endtask
 
+  // every event held for the given cycles, then dropped one per cycle from counter 7
+  // down, which leaves counter k at cycles + 7 - k
+  task automatic hold_events(input int cycles);
+    @(posedge clk);
+    #0.1;
+    events = 8'hFF;
+    repeat (cycles) @(posedge clk);
+    for (int index = 7; index >= 0; index--) begin
+      #0.1;
+      events[index] = 1'b0;
+      if (index > 0) begin
+        @(posedge clk);
+      end
+    end
+  endtask
+
+  task automatic pulse_events();
+    @(posedge clk);
+    #0.1;
+    events = 8'hFF;
+    @(posedge clk);
+    #0.1;
+    events = 8'h00;
+  endtask
+
+  task automatic read_counters(input logic [31:0] first, input string message);
+    for (int index = 0; index < 8; index++) begin
+      read_expect(HALFWAVE_COUNT + 12'(4 * index), first - 32'(index), OKAY, $sformatf("counter %0d %s", index, message));
+    end
+  endtask
+
+  task automatic test_counter_carries();
+    apply_reset(1'b1);
+
+    // single events across the carry
+    // the counters stand one event apart, so each crosses at a step of its own and a
+    // carry that lands in the wrong counter is seen
+    hold_events(32'h0000_FFF6);
+    read_counters(32'h0000_FFFD, "below the carry");
+    for (int step = 1; step <= 12; step++) begin
+      pulse_events();
+      read_counters(32'h0000_FFFD + 32'(step), "across the carry");
+    end
+
+    // events held through the carry
+    write_expect(COMMAND, 32'h2, 4'h1, OKAY, "counter clear");
+    repeat (2) @(posedge clk);
+    for (int index = 0; index < 8; index++) begin
+      read_expect(HALFWAVE_COUNT + 12'(4 * index), 32'd0, OKAY, $sformatf("counter %0d after clear", index));
+    end
+    hold_events(32'h0001_0000);
+    read_counters(32'h0001_0007, "with events held through the carry");
+  endtask
+
   task automatic test_invalidate();
     logic [31:0] data;
     logic [1:0]  response;
@@ -1103,6 +1157,7 @@ module tb_control;
     if (test == "all" || test == "reset_and_first_access") test_reset_and_first_access();
     if (test == "all" || test == "register_access") test_register_access();
     if (test == "all" || test == "counters") test_counters();
+    if (test == "all" || test == "counter_carries") test_counter_carries();
     if (test == "all" || test == "invalidate") test_invalidate();
     if (test == "all" || test == "invalidate_against_traffic") test_invalidate_against_traffic();
     if (test == "all" || test == "invalidate_closing_cycle") test_invalidate_closing_cycle();
