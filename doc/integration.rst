@@ -3,7 +3,7 @@ Integration manual
 
 The DSU is placed once in each compute unit, 96 times per GPU, as the hard block ``dsu_top``. It is a square of 311.04 x 311.04 um in ASAP7 that holds a spine running west to east and eight copies of the hardened bank ``dsu_bank``, four north and four south of it. Half-waves arrive on the west edge from the shader's issue stage, which abuts the block. Records leave on the east edge for the texture addresser. Every other port stands on the north edge, which faces the L1 across the compute unit and carries the clock, resets, register interface and test ports. The south edge has no pins. The block runs at 800 MHz on ``clk`` and was signed off at SS (0.63 V, 100 C) for setup and at FF for hold, in the modes ``func``, ``capture``, ``shift``, ``mbist`` and ``tap``.
 
-Port behaviour, record formats and register bits are defined in the interface specification and are not repeated here. Measured figures come from the final layouts of runs top-signoff-3 (the block) and bank-signoff-5 (the bank), both of which ended in SIGNOFF PASS, and from the project's checks on those layouts.
+Port behaviour, record formats and register bits are defined in the interface specification and are not repeated here. Measured figures come from the final layouts of runs top-signoff-3 (the block) and bank-signoff-5 (the bank), both of which ended in SIGNOFF PASS, and from the project's checks on those layouts. The release run of release 1.0 (release-1.0) rebuilt both layouts from a clean clone, with the same netlists and extraction, and gave the same figures.
 
 Outline and views
 -----------------
@@ -14,9 +14,9 @@ The block is routed on M1 to M7. M8 and M9 carry only the power grid, which cove
 
 The Liberty models were written one corner at a time with the block's constraints, on-chip variation included. The setup and hold arcs of every input therefore hold the 5% derate (0.95 early, 1.05 late) of the block's own data and clock paths, and the clock-to-output and combinational arcs hold none. The chip applies its derate to the instance as to any cell, with ``-cell_delay`` and ``-net_delay``, and must not apply it with ``-cell_check``, which would count the block's variation twice.
 
-The clock insertion is stated as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``tck``, which the timing engine does not add to the arrival at the pin. Where the block is timed against its port budgets rather than against its neighbours, each budget counts from the pin's arrival plus the mean of the two arcs at the pin's transition, derated as the chip derates its clock paths: late for input maximum and output minimum delays, early for input minimum and output maximum delays. For ``clk`` with the 5% derate this gives 357.6 and 397.6 ps at SS and 218.9 and 243.0 ps at FF, on the layout of top-signoff-3.
+The clock insertion is stated as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``tck``, which the timing engine does not add to the arrival at the pin. Where the block is timed against its port budgets rather than against its neighbours, each budget counts from the pin's arrival plus the mean of the two arcs at the pin's transition, derated as the chip derates its clock paths: late for input maximum and output minimum delays, early for input minimum and output maximum delays. For ``clk`` with the 5% derate this gives 357.6 and 397.6 ps at SS and 218.9 and 243.0 ps at FF (Liberty ports check, release-1.0).
 
-Every north input (all inputs but ``hw_*`` and ``rec_*``) reaches its first cell through about 140 um of M7. The model holds that wire as a lumped pin capacitance and reads up to 22 ps more hold slack than flat timing of the block at SS, and 15 ps at FF, on the layout of top-signoff-3. Hold on the north inputs must therefore be met with 20 ps of margin, for example with a minimum input delay 20 ps below the neighbour's. Setup on the north inputs and both checks on the west and east ports need no margin. The Liberty ports check compares the models, used this way, with flat timing of the block (checks manual, Hand-off views).
+Every north input (all inputs but ``hw_*`` and ``rec_*``) reaches its first cell through about 140 um of M7. The model holds that wire as a lumped pin capacitance and reads up to 22 ps more hold slack than flat timing of the block at SS, and 15 ps at FF, over all 325 timed north inputs on the layout of top-signoff-3. Hold on the north inputs must therefore be met with 20 ps of margin, for example with a minimum input delay 20 ps below the neighbour's. Setup on the north inputs and both checks on the west and east ports need no margin. The Liberty ports check compares the models, used this way, with flat timing of the block (checks manual, Hand-off views).
 
 Ports
 -----

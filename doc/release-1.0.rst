@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 is the DSU as it is handed over for integration and production test: the block ``dsu_top`` with its eight copies of the hardened bank ``dsu_bank``, signed off at both levels, with the views, constraints and descriptions that the chip team and the tester need. The release is the commit tagged ``v1.0``. It was rebuilt from a clean clone of that commit with an empty ``build/`` and signed off there, and that run is the release run, whose record is release-1.0 in the runs table.
+Release 1.0 is the DSU as it is handed over for integration and production test: the block ``dsu_top`` with its eight copies of the hardened bank ``dsu_bank``, signed off at both levels, with the views, constraints and descriptions that the chip team and the tester need. The release is the commit tagged ``v1.0``. It was rebuilt from a clean clone of that commit (ec75b0e) with an empty ``build/`` and signed off there with the release bars. That run is the release run, whose record is release-1.0 in the runs table.
 
 Contents
 --------
@@ -49,7 +49,34 @@ This rebuilds both levels from the RTL to GDS, signs each off with the release b
 Verdicts
 --------
 
-The verdicts and figures of the release run are in its record, release-1.0 in the runs table.
+The release run began at 17:05 on 2026-12-20 and took 134 minutes on 15 cores. Its record, release-1.0 in the runs table, gives each step's time and the figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - check
+     - verdict
+   * - sign-off of ``dsu_bank`` with the release bars
+     - SIGNOFF PASS, 29 checks passed, none left out; setup +55.4 ps, hold +9.9 ps
+   * - sign-off of ``dsu_top`` with the release bars
+     - SIGNOFF PASS, 30 checks passed, none left out; setup +75.2 ps, hold +15.9 ps; the figures equal those of the runs table
+   * - flat timing of the block with its eight banks, every mode
+     - PASS, setup +68.8 ps at SS, hold +9.9 ps at FF
+   * - targets that the command does not measure
+     - PASS, 15 of 15
+   * - scan shift through every chain, final netlists
+     - PASS, 2 chains in the bank, 16 in the block
+   * - no control output unknown after reset, RTL and final netlists
+     - PASS
+   * - abstract against GDS, both levels
+     - PASS
+   * - timing model against the flat block, 20 ports at SS and FF
+     - PASS, the model at most 9.2 ps more optimistic, against 10 ps
+   * - landing test on the same commit, fresh clone, empty ``HOME``
+     - PASS, 41 minutes
+
+No bar of the release is unmet, and no item is pending.
 
 Known limits
 ------------
@@ -59,5 +86,5 @@ These items are not defects of the release, but its user must know them:
 * The sign-off command checks the block's GDS against the kit's deck on 205 of its 1,024 windows of 10 um, drawn at random. Two further draws passed on top-signoff-3, whose GDS differs from this one only by the four pin shapes.
 * Power and drop rest on the memories' single typical Liberty, derated by 10% at every corner, and on their power budgets. Power was measured in ``func`` only.
 * The insertion of the ``tck`` tree is given by the timing models and no run of its own.
-* The block's testbench leaves two mutants of the sign-off command alive at the top and one at the bank, each listed with its reason in the testbench manual.
+* The block's testbench leaves two mutants of the sign-off command alive at the top and one at the bank, because none of the three shows at the block's ports. Each is caught by a unit bench of the release and listed in the testbench manual (Not checked).
 * The timing models are compared with flat timing of the block at 20 sample ports per corner (checks manual, Hand-off views). The bank's models are not compared with a flat bank, and the typical models with nothing.

@@ -227,3 +227,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - 
+   * - `release-1.0 <release-1.0.rst>`_ (bank)
+     - 12-20
+     - bank
+     - SIGNOFF PASS, release bars, clean clone
+     - +55.4
+     - 0
+     - +9.9
+     - 48
+     - 0
+     - 2,928.7
+   * - `release-1.0 <release-1.0.rst>`_ (block)
+     - 12-20
+     - top
+     - SIGNOFF PASS, release bars, clean clone
+     - +75.2
+     - 0
+     - +15.9
+     - 13
+     - 0
+     - 3,981.9
