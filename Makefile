@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release test-descriptions clean
+.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -333,6 +333,38 @@ handoff: $(bank_view_files) $(top_view_files) $(handoff_model_files) $(top_dir)/
 	  --note "dsu_LEVEL_slow.spef, _typical.spef and _fast.spef are one extraction: the kit has a single RC set" \
 	  --note "constraints/dsu_top/ports.sdc and constraints/dsu_bank/ports.sdc source /opt/signoff/sdc.tcl of the sign-off installation, which is not in this folder" \
 	  -o $(BUILD)/handoff/MANIFEST.json
+
+# Power in the other modes, by the sign-off command's power check on copies of the
+# configurations that differ only in their [power] table. The windows are those of
+# the bench's tap_bist run: March C- in every bank from 10,177 to 10,978 ns, and the
+# TAP shifting with the core idle from 3,800 to 9,600 ns. The bank has no tap mode,
+# and func has the same clocks. Both targets read a signed-off build (make signoff).
+power_runs := dsu_top:mbist:mbist:10180:10975:power,ir dsu_top:tap:tap:3800:9600:power \
+  dsu_bank:mbist:mbist:10180:10975:power,ir dsu_bank:idle:func:3800:9600:power
+power-modes:
+	mkdir -p $(BUILD)/power-modes
+	set -e; for run in $(power_runs); do \
+	  set -- $$(echo $$run | tr : ' '); level=$$1; name=$$2; mode=$$3; start=$$4; end=$$5; checks=$$6; \
+	  $(PYTHON) flow/scripts/power_mode_config.py signoff/$$level.toml $(BUILD)/power-modes/$${level}_$$name.toml \
+	    --name $$level-power-$$name --mode $$mode --workload test=tap_bist --from-ns $$start --to-ns $$end; \
+	  signoff run -j 4 $(BUILD)/power-modes/$${level}_$$name.toml --only $$checks --out $(BUILD)/power-modes/$$level-$$name \
+	    > $(BUILD)/power-modes/$$level-$$name.log 2>&1 || { tail -20 $(BUILD)/power-modes/$$level-$$name.log; exit 1; }; \
+	  grep -E "^(PASS|FAIL)|power_mw|drop/" $(BUILD)/power-modes/$$level-$$name.log; \
+	done
+
+# vectorless estimates of shift at 100 MHz and capture at 800 MHz, which no bench run covers;
+# the block is the top's own cells plus eight banks
+scan_power = POWER_LIBS="$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_TT_nldm_*) $(MACRO_LIBS) $(3)" \
+  POWER_NETLIST=$(BUILD)/signoff/dsu_$(1)/layout/final.v POWER_TOP=dsu_$(1) \
+  POWER_SPEF=$(BUILD)/signoff/dsu_$(1)/parasitics/TT.spef POWER_PERIOD_NS=$(4) POWER_SCAN_EN=$(5) POWER_FLOP_ACTIVITY=0.5 \
+  $(OPENROAD_EXE) -exit -no_init -threads 4 flow/scripts/scan_power.tcl > $(BUILD)/power-modes/scan_$(1)_$(2).log 2>&1
+scan-power:
+	mkdir -p $(BUILD)/power-modes
+	$(call scan_power,bank,shift,,10,1)
+	$(call scan_power,bank,capture,,1.25,0)
+	$(call scan_power,top,shift,$(bank_views)/dsu_bank_typical.lib,10,1)
+	$(call scan_power,top,capture,$(bank_views)/dsu_bank_typical.lib,1.25,0)
+	grep -H "^Total\|^Macro\|^Sequential\|^Combinational\|^Clock" $(BUILD)/power-modes/scan_*.log
 
 # everything a release holds, from committed files: both levels signed off,
 # the project's checks, the hand-off views and their two checks

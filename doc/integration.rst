@@ -319,30 +319,90 @@ The static drop limit is 3% from the bumps to any cell, at 1.25 times the peak. 
      - 1.50%
      - targets check on the layouts of top-signoff-3 and bank-signoff-5
 
-Power was measured in one mode only. Every figure below is an estimate, because the memories have a single typical Liberty, and the activity comes from a simulation without cell delays, which leaves out glitch power.
+Power was measured at TT with the sign-off command's power check, which takes its activity from a bench run on the final netlist and its parasitics from extraction. A block run counts each bank at the fixed figure of the bank's own run, so each block figure in another mode is the spine of a block run plus eight times a bank run in the same mode and window (``make power-modes``, run power-modes). Every bank runs the same March C- and sees the same idle traffic, so the eight banks are taken as equal. The figures are estimates, because the memories have a single typical Liberty and the activity comes from a simulation without cell delays, which leaves out glitch power.
 
-.. list-table:: Power at TT
+The memory Liberty charges a fixed energy on every clock edge, whether the memory is accessed or not, and each bank run adds the memory budgets at 1.25 times (3.0, 1.25 and 0.625 mW, 6.75 mW a bank). The memory power is therefore nearly the same in every mode that runs ``clk`` at 800 MHz, and the modes differ only in their logic. The bank has no ``tap`` mode, so its idle figure was taken in mode ``func``, which has the same clocks.
+
+.. list-table:: Power at TT, measured
    :header-rows: 1
-   :widths: 28 30 42
+   :widths: 12 30 10 10 10 10 18
 
-   * - mode and activity
-     - power
-     - source
-   * - ``func``, uniform workload (bench run ``workload_uniform``)
-     - 251.6 mW for the block, each bank counted at 30.35 mW
-     - top-signoff-3 (block), bank-signoff-5 (bank)
-   * - ``func``, uniform workload, one bank
-     - 30.35 mW, of which 26.77 mW in the memories
-     - bank-signoff-4, which bank-signoff-5 repeated to the last digit
+   * - mode
+     - bench run and window
+     - block
+     - memories
+     - logic
+     - clock
+     - run
+   * - ``func``
+     - ``workload_uniform``, whole run
+     - 251.6 mW
+     - 214.2 mW
+     - 26.5 mW
+     - 11.0 mW
+     - release-1.0
    * - ``mbist``
-     - not measured
-     - the design plan budgets 43.2 mW of memory power for the block, before the 1.25 factor
-   * - ``shift``, ``capture``, ``tap``
-     - not measured
-     - 
-   * - idle and reset
-     - not measured
-     - 
+     - ``tap_bist``, 10,180 to 10,975 ns (first ``RUN_BIST``, all eight banks in March C-)
+     - 246.4 mW
+     - 214.6 mW
+     - 21.5 mW
+     - 10.3 mW
+     - power-modes
+   * - ``tap``, also idle
+     - ``tap_bist``, 3,800 to 9,600 ns (the TAP shifts ``IDCODE``, ``BYPASS`` and ``BIST_RESULT``, no traffic)
+     - 245.3 mW
+     - 214.1 mW
+     - 20.9 mW
+     - 10.3 mW
+     - power-modes
+
+The spine draws 8.8 mW in ``func`` and 5.9 mW in both ``mbist`` and ``tap``. A bank draws 30.35 mW in ``func``, 30.06 mW in ``mbist`` and 29.92 mW when idle.
+
+The static drop was also measured at the BIST peak with the activity of the ``mbist`` window. The block run loads each bank with its ``func`` figure of 30.35 mW, which is above its 30.06 mW in BIST.
+
+.. list-table:: Static drop in ``mbist``
+   :header-rows: 1
+   :widths: 40 18 18 24
+
+   * - part
+     - VDD
+     - VSS
+     - run
+   * - block grid, worst anywhere, limit 2%
+     - 1.62% (11.3 mV)
+     - 1.52% (10.6 mV)
+     - power-modes
+   * - bank grid, limit 1%
+     - 0.81% (5.66 mV)
+     - 0.61% (4.25 mV)
+     - power-modes
+
+The bench has no scan run, so the sign-off command cannot measure ``shift`` or ``capture``. The figures below are vectorless estimates from the static timer on the sign-off netlists and extraction (``make scan-power``, run power-modes). Every scan flop output and every ``scan_in`` port toggles once in two clock cycles (activity 0.5, duty 0.5), all other inputs are held, ``test_mode`` is high, and ``scan_en`` is high for shift and low for capture. The memories are counted by their Liberty alone, without the budgets of 6.75 mW a bank, which would add 54 mW for the block. The capture figure is the power of capture cycles at that activity, not an average over a pattern, which shift dominates. The timer groups the clock tree differently from the sign-off check, so only the totals compare with the measured table.
+
+.. list-table:: Power at TT, scan estimate
+   :header-rows: 1
+   :widths: 14 26 15 15 15 15
+
+   * - mode
+     - clock
+     - block
+     - memories
+     - logic
+     - clock tree
+   * - ``shift``
+     - ``clk`` at 100 MHz
+     - 43.1 mW
+     - 24.6 mW
+     - 17.0 mW
+     - 1.4 mW
+   * - ``capture``
+     - ``clk`` at 800 MHz
+     - 308.1 mW
+     - 160.7 mW
+     - 136.0 mW
+     - 11.4 mW
+
+Power in reset was not measured, and no drop was analysed in ``tap``, ``shift`` or ``capture``.
 
 Assumptions
 -----------
@@ -364,7 +424,7 @@ Open items
 
 These figures were not measured, or rest on estimates:
 
-* power in every mode but ``func`` on the uniform workload, and the logic's activity during BIST
+* power in ``shift`` and ``capture``, which are vectorless estimates, and power in reset, which was not measured
 * dynamic drop, since only static drop was analysed
 * the insertion of the ``tck`` tree
 * power, drop and every timing path through a memory, which rest on the memories' single typical Liberty, derated by 10% at every corner, and on their power budgets

@@ -247,3 +247,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 13
      - 0
      - 3,981.9
+   * - `power-modes <power-modes.rst>`_
+     - 12-20
+     - both
+     - power in mbist, tap, shift and capture
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
