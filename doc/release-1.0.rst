@@ -83,7 +83,7 @@ Known limits
 
 These items are not defects of the release, but its user must know them:
 
-* The sign-off command checks the block's GDS against the kit's deck on 205 of its 1,024 windows of 10 um, drawn at random. Two further draws passed on top-signoff-3, whose GDS differs from this one only by the four pin shapes.
+* The sign-off command checks the block's GDS against the kit's deck on 205 of its 1,024 windows of 10 um, drawn at random. Two further draws passed on the release GDS (``--seed 4`` and ``5``), and two more on top-signoff-3, whose GDS differs from this one only by the four pin shapes. The draws may overlap, and no run covers every window.
 * Power and drop rest on the memories' single typical Liberty, derated by 10% at every corner, and on their power budgets. The release measured power in ``func``. Power in ``mbist`` and ``tap`` and the drop at the BIST peak were measured on the release build after the tag with the sign-off command's power check (run power-modes, ``make power-modes``), and ``shift`` and ``capture`` are vectorless estimates (``make scan-power``).
 * The insertion of the ``tck`` tree is given by the timing models and no run of its own.
 * The block's testbench leaves two mutants of the sign-off command alive at the top and one at the bank, because none of the three shows at the block's ports. Each is caught by a unit bench of the release and listed in the testbench manual (Not checked).

@@ -131,4 +131,16 @@ The largest optimism of the model is 9.2 ps, in the hold of ``hw_resource[319]``
 Not covered
 -----------
 
-``drc`` ran the deck on 205 of the block's 1,024 windows of 10 um and on 36 of the bank's 91, which the command draws. Further draws on this GDS are recorded below as they finish. Power and drop rest on the memories' typical Liberty and their budgets. The bank's models were not compared with a flat bank, and the typical models with nothing.
+``drc`` ran the deck on 205 of the block's 1,024 windows of 10 um and on 36 of the bank's 91, which the command draws. After the release run, two further draws on the block's release GDS passed, side by side at seven threads each in 59 minutes:
+
+.. code-block:: text
+
+   signoff run -j 7 signoff/dsu_top.toml --only drc --seed 4 --out build/signoff/top-drc-seed4
+   PASS  drc          3 of 3 items passed, 3508 s
+           note: the deck ran on 205 of the die's 1024 windows; --seed draws others
+           note: 249676 markers lie in 16 rules that stock blocks break too, and are not judged
+   signoff run -j 7 signoff/dsu_top.toml --only drc --seed 5 --out build/signoff/top-drc-seed5
+   PASS  drc          3 of 3 items passed, 3563 s
+           note: 247593 markers lie in 15 rules that stock blocks break too, and are not judged
+
+The three draws may overlap, so together they cover at most 615 of the 1,024 windows. Power and drop rest on the memories' typical Liberty and their budgets. The bank's models were not compared with a flat bank, and the typical models with nothing.
