@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
+.PHONY: eco eco-signoff all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -109,7 +109,7 @@ $(1)-final: $$($(1)_dir)/final.stamp
 $$($(1)_dir)/floorplan.inputs: flow/$(1)/config.mk flow/scripts/scan_insert.tcl $(wildcard flow/scripts/$(1)_*.tcl) FORCE
 	@$$(inputs)
 
-$$($(1)_dir)/place.inputs: flow/scripts/scan_stitch.tcl flow/scripts/write_chains.py FORCE
+$$($(1)_dir)/place.inputs: flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/scripts/write_chains.py FORCE
 	@$$(inputs)
 
 $$($(1)_dir)/cts.inputs: flow/scripts/post_cts.tcl FORCE
@@ -221,6 +221,10 @@ pictures: $(bank_dir)/final.stamp $(top_dir)/final.stamp $(bank_views)/dsu_bank.
 	$(call picture,$(bank_dir)/final.def,bank_layout.png)
 	$(call picture,$(top_dir)/final.def,top_layout.png,$(bank_views)/dsu_bank.lef)
 	$(call picture,$(top_dir)/final.def,top_clock.png,$(bank_views)/dsu_bank.lef,PICTURE_CLOCK=1)
+	$(KLAYOUT_PYTHON) flow/scripts/spare_picture.py --def $(bank_dir)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
+	  --width 300 -o $(BUILD)/pictures/bank_spares.png
+	$(KLAYOUT_PYTHON) flow/scripts/spare_picture.py --def $(top_dir)/final.def $(addprefix --lef ,$(PICTURE_LEFS) $(bank_views)/dsu_bank.lef) \
+	  --width 600 -o $(BUILD)/pictures/top_spares.png
 
 # equivalence of a layout netlist against the RTL
 equivalence: $(bank_dir)/final.stamp $(top_dir)/final.stamp
@@ -334,6 +338,42 @@ handoff: $(bank_view_files) $(top_view_files) $(handoff_model_files) $(top_dir)/
 	  --note "constraints/dsu_top/ports.sdc and constraints/dsu_bank/ports.sdc source /opt/signoff/sdc.tcl of the sign-off installation, which is not in this folder" \
 	  -o $(BUILD)/handoff/MANIFEST.json
 
+# Metal-only change of a routed level (floorplan manual, Metal-only changes): the patch wires spare cells
+# into the base layout, a flow variant of its own takes the result through the final report and the GDS,
+# and the variant's sign-off configuration freezes the base layers, pins and outline of the base layout.
+ECO_LEVEL ?= top
+ECO_VARIANT ?= eco
+ECO_PATCH ?= flow/eco/$(ECO_LEVEL)_rehearsal.patch
+ECO_CHECKS ?= frozen,equiv,rtl,lvs,routing,slack,drc
+eco_dir = $(BUILD)/dsu_$(ECO_LEVEL)/$(ECO_VARIANT)
+eco_results = $(BUILD)/dsu_$(ECO_LEVEL)/results/asap7/dsu_$(ECO_LEVEL)/$(ECO_VARIANT)
+eco_layers_top = M7
+eco_layers_bank = M6
+
+eco: $(BUILD)/dsu_$(ECO_LEVEL)/final.stamp $(ECO_PATCH) flow/scripts/eco.tcl flow/scripts/variant_config.py
+	rm -rf $(eco_dir) $(eco_results)
+	mkdir -p $(eco_dir) $(eco_results)
+	ECO_START=$($(ECO_LEVEL)_results)/6_final.odb ECO_PATCH=$(ECO_PATCH) ECO_OUT=$(eco_results) \
+	  ECO_SIGNAL_LAYERS=M2-$(eco_layers_$(ECO_LEVEL)) ECO_CLOCK_LAYERS=M4-$(eco_layers_$(ECO_LEVEL)) ECO_LAYER_ADJUSTMENT=0.25 \
+	  ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=$(eco_layers_$(ECO_LEVEL)) \
+	  ECO_FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))" \
+	  $(PNR_CMD) flow/scripts/eco.tcl > $(eco_dir)/eco.log 2>&1 || (tail -20 $(eco_dir)/eco.log; exit 1)
+	grep "^eco:" $(eco_dir)/eco.log
+	cp $($(ECO_LEVEL)_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
+	cp $($(ECO_LEVEL)_results)/6_final.sdc $(eco_results)/6_final.sdc
+	/usr/bin/time -f "eco: final report and GDS %e s" $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	  DESIGN_CONFIG=$(ROOT)/flow/$(ECO_LEVEL)/config.mk WORK_HOME=$(BUILD)/dsu_$(ECO_LEVEL) FLOW_VARIANT=$(ECO_VARIANT) \
+	  do-6_report do-gds > $(eco_dir)/finish.log 2>&1 || (tail -20 $(eco_dir)/finish.log; exit 1)
+	tail -1 $(eco_dir)/finish.log
+	$(call write_layout,$(eco_results)/6_final.odb,$(eco_dir)/final)
+	$(PYTHON) flow/scripts/variant_config.py signoff/dsu_$(ECO_LEVEL).toml $(eco_dir)/signoff.toml \
+	  --name dsu_$(ECO_LEVEL)-$(ECO_VARIANT) --def $(eco_dir)/final.def --gds $(eco_results)/6_final.gds \
+	  --start $($(ECO_LEVEL)_results)/6_final.odb --keep base_layers,pins,outline,pin_order,ports,placement,logic \
+	  --reason "metal-only change: spare cells wired in, no base layer, pin or outline may change"
+
+eco-signoff:
+	signoff run -j $(SIGNOFF_JOBS) $(eco_dir)/signoff.toml --only $(ECO_CHECKS) --out $(BUILD)/signoff/dsu_$(ECO_LEVEL)-$(ECO_VARIANT)
+
 # Power in the other modes, by the sign-off command's power check on copies of the
 # configurations that differ only in their [power] table. The windows are those of
 # the bench's tap_bist run: March C- in every bank from 10,177 to 10,978 ns, and the
@@ -367,12 +407,16 @@ scan-power:
 	grep -H "^Total\|^Macro\|^Sequential\|^Combinational\|^Clock" $(BUILD)/power-modes/scan_*.log
 
 # everything a release holds, from committed files: both levels signed off,
-# the project's checks, the hand-off views and their two checks
-RELEASE ?= release-1.0
+# the project's checks, the hand-off views, their checks and the pictures
+# The targets check runs again once the hand-off models exist, to compare the tck tree with them. The
+# bank's model comparison is a listed miss (checks manual), so its failure does not stop the release.
+RELEASE ?= release-1.1
 release:
 	$(MAKE) signoff
 	$(MAKE) handoff HANDOFF_RUNS="dsu_bank=$(RELEASE) dsu_top=$(RELEASE)"
-	$(MAKE) -k check-abstract check-liberty-ports
+	$(MAKE) -k check-abstract check-liberty-ports check-targets check-floorplan
+	-$(MAKE) check-liberty-ports-bank
+	$(MAKE) pictures
 
 clean:
 	rm -rf $(bank_dir) $(top_dir) $(BUILD)/handoff

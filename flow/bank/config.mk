@@ -36,7 +36,12 @@ export PDN_TCL = $(scripts)/bank_pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.62
-export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(scripts)/post_global_place.tcl
+# spare groups on a grid over the rows (floorplan manual, Spare cells)
+export SPARE_VT = R
+export SPARE_PITCH_X = 16
+# bottom, top and row pitch of each band, um: one band over the whole bank
+export SPARE_BANDS = 0 129.6 16
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1

@@ -37,7 +37,12 @@ export PRE_FINAL_REPORT_TCL = $(scripts)/top_layer_rc.tcl
 # which leaves a port straight on logic. Both are kept from doing so.
 export PLACE_DENSITY = 0.60
 export GPL_KEEP_OVERFLOW = 0
-export POST_GLOBAL_PLACE_TCL = $(scripts)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(scripts)/post_global_place.tcl
+# spare groups on a grid over the rows (floorplan manual, Spare cells)
+export SPARE_VT = R
+export SPARE_PITCH_X = 28.28
+# bottom, top and row pitch of each band, um: south banks and channels, then the spine
+export SPARE_BANDS = 0 129.6 32.4 129.6 181.44 25.92
 
 # clock tree
 # The trunk and H-tree to the bank clock pins are built by script, and the tree builder adds the

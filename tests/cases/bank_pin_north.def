@@ -4,7 +4,15 @@ BUSBITCHARS "[]" ;
 DESIGN dsu_bank ;
 UNITS DISTANCE MICRONS 1000 ;
 DIEAREA ( 0 0 ) ( 72576 145080 ) ;
-ROW ROW_0 asap7sc7p5t 972 1080 N DO 1308 BY 529 STEP 54 270 ;
+ROW ROW_0 asap7sc7p5t 36234 1080 N DO 463 BY 112 STEP 54 270 ;
+ROW ROW_1 asap7sc7p5t 36234 31320 N DO 655 BY 24 STEP 54 270 ;
+ROW ROW_2 asap7sc7p5t 36234 37800 N DO 505 BY 45 STEP 54 270 ;
+ROW ROW_3 asap7sc7p5t 972 49950 N DO 1158 BY 29 STEP 54 270 ;
+ROW ROW_4 asap7sc7p5t 11340 57780 N DO 966 BY 4 STEP 54 270 ;
+ROW ROW_5 asap7sc7p5t 11340 58860 N DO 1116 BY 116 STEP 54 270 ;
+ROW ROW_6 asap7sc7p5t 972 90180 N DO 1308 BY 28 STEP 54 270 ;
+ROW ROW_7 asap7sc7p5t 9072 97740 N DO 1158 BY 78 STEP 54 270 ;
+ROW ROW_8 asap7sc7p5t 972 118800 N DO 1308 BY 93 STEP 54 270 ;
 COMPONENTS 112 ;
     - u_desc fakeram7_64x256 + FIXED ( 972 1080 ) FN ;
     - u_smp_lo fakeregfile_64x64 + FIXED ( 972 60000 ) FN ;
