@@ -64,3 +64,9 @@ check-abstract-bank check-abstract-top: check-abstract-%:
 check-liberty-ports:
 	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) \
 	  --result $(CHECKS_RESULTS)/liberty_ports.txt --work $(CHECKS_WORK)/liberty_ports
+
+# the same for the bank's model against the flat bank
+.PHONY: check-liberty-ports-bank
+check-liberty-ports-bank:
+	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level bank --build $(BUILD) \
+	  --result $(CHECKS_RESULTS)/liberty_ports_bank.txt --work $(CHECKS_WORK)/liberty_ports_bank

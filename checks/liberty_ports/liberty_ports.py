@@ -18,10 +18,19 @@ sys.path.insert(0, os.path.join(ROOT, "checks", "flat_timing"))
 from flat_timing import BANKS, CheckError, level_inputs, libraries, tcl_list  # noqa: E402
 
 # two to five ports of each interface, both directions where it has them
-SAMPLE = ("hw_valid", "hw_tag[0]", "hw_resource[319]", "hw_ready",
-          "rec_ready", "rec_valid", "rec_data[0]", "rec_data[281]",
-          "miss_ready", "miss_valid", "miss_addr[47]", "fill_valid", "fill_data[0]", "fill_data[255]", "fill_credit",
-          "axi_awvalid", "axi_wdata[31]", "axi_arvalid", "axi_rvalid", "axi_rdata[0]")
+SAMPLES = {
+    "top": ("hw_valid", "hw_tag[0]", "hw_resource[319]", "hw_ready",
+            "rec_ready", "rec_valid", "rec_data[0]", "rec_data[281]",
+            "miss_ready", "miss_valid", "miss_addr[47]", "fill_valid", "fill_data[0]", "fill_data[255]", "fill_credit",
+            "axi_awvalid", "axi_wdata[31]", "axi_arvalid", "axi_rvalid", "axi_rdata[0]"),
+    "bank": ("req_valid", "req_tag[0]", "req_resource[19]", "req_credit",
+             "rec_take", "rec_announce", "rec_data[0]", "rec_data[281]",
+             "miss_credit", "miss_valid", "miss_handle[19]", "miss_index[0]",
+             "fill_valid", "fill_index[1]", "fill_data[0]", "fill_data[255]", "fill_dropped",
+             "inv_clear", "inv_idle",
+             "bist_start", "bist_busy", "bist_fail[4]",
+             "scan_en", "scan_in[0]", "scan_out[1]"),
+}
 # The integration manual asks for this much more hold on the north inputs (every input but hw_* and rec_*),
 # because the model lumps their long port wires into the pin's capacitance. It is taken off the model's slack.
 NORTH_HOLD_MARGIN = 20.0
@@ -188,6 +197,7 @@ def main():
     views = os.path.abspath(args.views or os.path.join(build, "handoff", top))
     sdc = os.path.abspath(args.sdc or os.path.join(ROOT, "constraints", top, "flow.sdc"))
     corners = args.corner or ["slow", "fast"]
+    flat_label = "flat block" if args.level == "top" else "flat bank"
 
     start = time.time()
     rows = []
@@ -200,7 +210,7 @@ def main():
         os.makedirs(work, exist_ok=True)
         netlist = level_inputs(build, args.level, corners[0])[0]
         ports = module_ports(netlist, top)
-        chosen = sample(ports, args.port or [port for port in SAMPLE if args.level == "top"])
+        chosen = sample(ports, args.port or SAMPLES[args.level])
         wrapper = os.path.join(work, top + "_wrapper.v")
         write_wrapper(wrapper, top, ports)
 
@@ -246,19 +256,19 @@ def main():
             if model[index] is None or flat[index] is None:
                 if model[index] != flat[index]:
                     failures.append("%s %s at %s: %s slack only in the %s" % (
-                        check, port, corner, check, "model" if flat[index] is None else "flat block"))
+                        check, port, corner, check, "model" if flat[index] is None else flat_label))
                 continue
             difference = model[index] - flat[index]
             if worst is None or abs(difference) > abs(worst[0]):
                 worst = (difference, check, port, corner)
             if difference > args.limit:
-                failures.append("%s %s at %s: the model is %.1f ps more optimistic than the flat block" % (
-                    check, port, corner, difference))
+                failures.append("%s %s at %s: the model is %.1f ps more optimistic than the %s" % (
+                    check, port, corner, difference, flat_label))
 
     def show(value):
         return "%10.1f" % value if value is not None else "%10s" % "-"
 
-    text = ["Liberty model of %s against the flat block, %s, %.0f s" % (top, os.path.relpath(sdc, ROOT), time.time() - start)]
+    text = ["Liberty model of %s against the %s, %s, %.0f s" % (top, flat_label, os.path.relpath(sdc, ROOT), time.time() - start)]
     if rows:
         text.append("%-6s %-18s %-4s %10s %10s %10s %10s %10s %10s" % (
             "corner", "port", "dir", "setup lib", "setup flat", "diff", "hold lib", "hold flat", "diff"))
@@ -282,8 +292,8 @@ def main():
         text.append("largest difference: %s of %s at %s, model minus flat %.1f ps" % (worst[1], worst[2], worst[3], worst[0]))
     text += failures
     if rows and not failures:
-        verdict = "PASS liberty_ports %s: %d ports, the model at most %.1f ps more optimistic than the flat block" % (
-            args.level, len(rows) // len(corners), args.limit)
+        verdict = "PASS liberty_ports %s: %d ports, the model at most %.1f ps more optimistic than the %s" % (
+            args.level, len(rows) // len(corners), args.limit, flat_label)
     else:
         verdict = "FAIL liberty_ports %s: %s" % (args.level, failures[0] if failures else "nothing was timed")
     text.append(verdict)

@@ -1,5 +1,5 @@
-# Set by the caller: top, sdc, lefs, libraries, netlists, spef and blocks
-# (a list of instance and parasitics pairs).
+# Set by the caller: top, sdc, lefs, libraries, netlists, spef, blocks (a list of instance and parasitics pairs)
+# and clocks, and for the test clock's tree test_clock and test_paths.
 
 foreach lef $lefs {
   read_lef $lef
@@ -35,7 +35,7 @@ foreach pin [get_pins -quiet u_bank*/clk] {
   }
 }
 
-foreach clock {clk axi_clk} {
+foreach clock $clocks {
   if {[llength [get_clocks -quiet $clock]] == 0} {
     continue
   }
@@ -81,6 +81,52 @@ foreach clock {clk axi_clk} {
   }
   if {$own_count > 0} {
     puts [format "OWN %s %d %.2f %.2f" $clock $own_count $own_low $own_high]
+  }
+}
+
+# test clock tree, registers on either edge
+# The port's arrival property leaves out the delay of its driver model, which every arrival behind the port
+# includes. So the arrivals are printed from the clock edge, and the port's is read from a path report's clock path.
+if {[info exists test_clock] && [llength [get_clocks -quiet $test_clock]]} {
+  set port [get_ports $test_clock]
+  puts [format "TEST_PORT %s %.3f %.3f" $test_clock [get_property $port slew_min_rise] [get_property $port slew_max_rise]]
+  report_checks -from [all_registers -rise_clock $test_clock -edge_triggered] -path_delay max -unconstrained \
+    -format json -digits 6 > $test_paths
+
+  set count 0
+  set total 0.0
+  set low ""
+  set high ""
+  foreach pin [all_registers -clock $test_clock -clock_pins] {
+    set cell [$pin instance]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]} {
+      continue
+    }
+    # a rising edge at the port reaches a pin behind an inversion as a fall, so the earlier arrival is its delay
+    set arrivals {}
+    foreach property {arrival_max_rise arrival_max_fall} {
+      set value [get_property $pin $property]
+      if {$value ne "" && $value ne "NA"} {
+        lappend arrivals $value
+      }
+    }
+    if {![llength $arrivals]} {
+      continue
+    }
+    set arrival [tcl::mathfunc::min {*}$arrivals]
+    if {$low eq "" || $arrival < $low} {
+      set low $arrival
+      set first [get_full_name $pin]
+    }
+    if {$high eq "" || $arrival > $high} {
+      set high $arrival
+      set last [get_full_name $pin]
+    }
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+  if {$count > 0} {
+    puts [format "TEST_CLOCK %s %d %.3f %.3f %.3f %s %s" $test_clock $count $low $high [expr {$total / $count}] $first $last]
   }
 }
 puts "CLOCK_DONE"

@@ -14,7 +14,11 @@ import time
 HERE = os.path.dirname(os.path.abspath(__file__))
 ROOT = os.path.abspath(os.path.join(HERE, "..", ".."))
 sys.path.insert(0, os.path.join(HERE, "..", "flat_timing"))
+sys.path.insert(0, os.path.join(HERE, "..", "liberty_ports"))
 import flat_timing  # noqa: E402
+import liberty_ports  # noqa: E402
+
+CORNERS = flat_timing.CORNER_CODES
 
 # the specification's limits
 BANK_INSERTION_PS = 350
@@ -54,8 +58,15 @@ class Table:
         self.rows.append((target, level, "-", limit, "FAIL", reason))
         self.unread += 1
 
+    def figure(self, target, level, measured, note, problem=None):
+        self.rows.append((target, level, measured, "none", "FAIL" if problem else "figure", problem or note))
+        self.unread += bool(problem)
+
+    def targets(self):
+        return [row for row in self.rows if row[4] != "figure"]
+
     def failures(self):
-        return [row for row in self.rows if row[4] != "pass"]
+        return [row for row in self.targets() if row[4] != "pass"]
 
     def text(self):
         header = ("target", "level", "measured", "limit", "verdict", "note")
@@ -74,41 +85,50 @@ def level_file(build, level, name):
 
 # clock insertion and skew
 
-def clock_latencies(engine, work, build, level, constraints):
-    """{clock: (registers, lowest, highest)} at the slow corner, in ps from the clk port."""
+def clock_latencies(engine, work, build, level, constraints, corner="slow", clocks=("clk", "axi_clk")):
+    """{clock: (registers, lowest, highest)} in ps from the clk port, and at the top "tck": (registers, lowest,
+    highest, mean, early and late slew at the port, the port's arrival), in ps from the port behind its driver."""
     netlists = []
     blocks = []
-    if level == "top":
-        bank_netlist, bank_spef = flat_timing.level_inputs(build, "bank", "slow")
-        netlists.append(bank_netlist)
-        for index in range(BANKS):
-            blocks += ["u_bank%d" % index, bank_spef]
     try:
-        netlist, spef = flat_timing.level_inputs(build, level, "slow")
+        if level == "top":
+            bank_netlist, bank_spef = flat_timing.level_inputs(build, "bank", corner)
+            netlists.append(bank_netlist)
+            for index in range(BANKS):
+                blocks += ["u_bank%d" % index, bank_spef]
+        netlist, spef = flat_timing.level_inputs(build, level, corner)
     except flat_timing.CheckError as error:
         raise Missing(str(error))
     netlists.append(netlist)
 
     os.makedirs(work, exist_ok=True)
-    driver = os.path.join(work, "clock_%s.tcl" % level)
+    name = "clock_%s_%s" % (level, corner)
+    paths = os.path.join(work, name + "_paths.json")
+    driver = os.path.join(work, name + ".tcl")
     with open(driver, "w") as handle:
         handle.write("set top dsu_%s\n" % level)
         handle.write("set sdc {%s}\n" % os.path.join(constraints, "dsu_" + level, "func.sdc"))
         handle.write("set lefs %s\n" % flat_timing.tcl_list(flat_timing.lefs()))
-        handle.write("set libraries %s\n" % flat_timing.tcl_list(flat_timing.libraries("slow")))
+        handle.write("set libraries %s\n" % flat_timing.tcl_list(flat_timing.libraries(corner)))
         handle.write("set netlists %s\n" % flat_timing.tcl_list(netlists))
         handle.write("set spef {%s}\n" % spef)
         handle.write("set blocks %s\n" % flat_timing.tcl_list(blocks))
+        handle.write("set clocks {%s}\n" % " ".join(clocks))
+        if level == "top":
+            handle.write("set test_clock tck\nset test_paths {%s}\n" % paths)
         handle.write("source {%s}\n" % os.path.join(HERE, "clock_tree.tcl"))
-    log = os.path.join(work, "clock_%s.log" % level)
+    if os.path.exists(paths):
+        os.remove(paths)
+    log = os.path.join(work, name + ".log")
     with open(log, "w") as handle:
         result = subprocess.run(shlex.split(engine) + ["-exit", "-no_init", "-threads", "1", driver],
                                 stdout=handle, stderr=subprocess.STDOUT, cwd=work)
     with open(log) as handle:
         text = handle.read()
     if result.returncode != 0 or "CLOCK_DONE" not in text:
-        raise RuntimeError("the clock tree run of dsu_%s failed (exit %d, log %s)" % (level, result.returncode, log))
-    found = {}
+        raise RuntimeError("the clock tree run of dsu_%s at %s failed (exit %d, log %s)" % (
+            level, CORNERS[corner], result.returncode, log))
+    found = {"netlist": netlist}
     for clock, count, low, high in re.findall(r"^CLOCK (\S+) (\d+) (\S+) (\S+)", text, re.M):
         found[clock] = (int(count), float(low), float(high))
     for clock, count, low, high in re.findall(r"^OWN (\S+) (\d+) (\S+) (\S+)", text, re.M):
@@ -116,7 +136,57 @@ def clock_latencies(engine, work, build, level, constraints):
     pins = [float(value) for value in re.findall(r"^BANK_PIN \S+ (\S+)", text, re.M)]
     if pins:
         found["bank pins"] = (len(pins), min(pins), max(pins))
+    test = re.search(r"^TEST_CLOCK tck (\d+) (\S+) (\S+) (\S+)", text, re.M)
+    slews = re.search(r"^TEST_PORT tck (\S+) (\S+)", text, re.M)
+    if test and slews:
+        port = port_arrival(paths, "tck")
+        count, low, high, mean = int(test.group(1)), float(test.group(2)), float(test.group(3)), float(test.group(4))
+        found["tck"] = (count, low - port, high - port, mean - port, float(slews.group(1)), float(slews.group(2)), port)
     return found
+
+
+def port_arrival(path, clock):
+    """Late arrival (ps) of a rising edge at a clock's port, from the clock path of a JSON path report."""
+    try:
+        with open(path) as handle:
+            report = json.load(handle)
+    except (OSError, ValueError) as error:
+        raise RuntimeError("no path report of %s: %s" % (clock, error))
+    for check in report.get("checks", []):
+        points = check.get("source_clock_path") or []
+        if check.get("source_clock") == clock and check.get("source_clock_edge") == "rise" \
+                and points and points[0].get("pin") == clock:
+            return float(points[0]["arrival"]) * 1e12
+    raise RuntimeError("%s holds no path launched by a rising %s from its port" % (path, clock))
+
+
+def table_value(index, values, slew):
+    if slew <= index[0]:
+        return values[0]
+    for point in range(1, len(index)):
+        if slew <= index[point]:
+            lower, upper = index[point - 1], index[point]
+            return values[point - 1] + (values[point] - values[point - 1]) * (slew - lower) / (upper - lower)
+    return values[-1]
+
+
+def model_tree(build, corner, slews, layout):
+    """(min, max) clock tree path of tck that the top's hand-off model states at the port's transition,
+    or a reason why the comparison was not made."""
+    model = os.path.join(build, "dsu_top", "handoff_views", "dsu_top_%s.lib" % corner)
+    label = os.path.relpath(model, build)
+    if not os.path.isfile(model):
+        return None, "not compared with the model, %s is missing" % label
+    if os.path.getmtime(model) < os.path.getmtime(layout):
+        return None, "not compared with the model, %s is older than the layout" % label
+    try:
+        entry = liberty_ports.clock_insertion(model).get("tck")
+    except (flat_timing.CheckError, AttributeError, ValueError) as error:
+        raise Missing("%s can't be read: %s" % (label, error))
+    if entry is None:
+        raise Missing("%s states no clock_tree_path arcs on tck" % label)
+    return (table_value(entry["index"], entry["min"], slews[0]),
+            table_value(entry["index"], entry["max"], slews[1])), label
 
 
 def check_clocks(table, engine, work, build, levels, constraints):
@@ -133,6 +203,11 @@ def check_clocks(table, engine, work, build, levels, constraints):
     if "top" in levels:
         try:
             found = clock_latencies(engine, work, build, "top", constraints)
+        except (Missing, RuntimeError) as error:
+            found = error
+        try:
+            if isinstance(found, Exception):
+                raise found
             count, low, high = found["clk"]
             pins, pin_low, pin_high = found["bank pins"]
             own, own_low, own_high = found["own clk"]
@@ -150,6 +225,42 @@ def check_clocks(table, engine, work, build, levels, constraints):
             table.missing("insertion, block clk pin to flop (ps)", "top", BLOCK_INSERTION_PS, str(error))
             table.missing("skew across the block (ps)", "top", BLOCK_SKEW_PS, str(error))
             table.missing("insertion, clk pin to axi_clk flop (ps)", "top", AXI_INSERTION_PS, str(error))
+        check_test_clock(table, build, "slow", found)
+        try:
+            found = clock_latencies(engine, work, build, "top", constraints, "fast", clocks=())
+        except (Missing, RuntimeError) as error:
+            found = error
+        check_test_clock(table, build, "fast", found)
+
+
+def check_test_clock(table, build, corner, found):
+    """The tck tree at a corner as figures, beside the insertion that the hand-off model states."""
+    insertion = "insertion, tck pin to flop at %s (ps)" % CORNERS[corner]
+    skew = "skew of the tck tree at %s (ps)" % CORNERS[corner]
+    try:
+        if isinstance(found, Exception):
+            raise found
+        if "tck" not in found:
+            raise Missing("no register on tck was timed")
+    except (Missing, RuntimeError) as error:
+        table.missing(insertion, "top", "none", str(error))
+        table.missing(skew, "top", "none", str(error))
+        return
+    count, low, high, mean, slew_min, slew_max, port = found["tck"]
+    note = "%d flops, mean %.1f" % (count, mean)
+    problem = None
+    try:
+        model, source = model_tree(build, corner, (slew_min, slew_max), found["netlist"])
+        if model:
+            note += ", %s states min_clock_tree_path %.1f and max_clock_tree_path %.1f at the pin's %.1f ps transition" % (
+                source, model[0], model[1], slew_max)
+        else:
+            note += ", " + source
+    except Missing as error:
+        problem = str(error)
+    note += ", the %.1f ps of the port's driver model left out" % port
+    table.figure(insertion, "top", "%.1f to %.1f" % (low, high), note, problem)
+    table.figure(skew, "top", "%.1f" % (high - low), "%d flops" % count)
 
 
 # static drop along the whole path, bumps to a bank cell
@@ -419,10 +530,12 @@ def main():
         check_drop(table, args.signoff or os.path.join(args.build, "signoff"))
 
     failures = table.failures()
-    text = ["targets on the final layouts of %s, slow corner for the clocks, %.0f s" % (" and ".join(levels), time.time() - start)]
+    text = ["targets on the final layouts of %s, slow corner for the clock targets, %.0f s" % (
+        " and ".join(levels), time.time() - start)]
     text += table.text()
+    targets = table.targets()
     verdict = "%s targets %s: %d of %d met" % ("FAIL" if failures else "PASS", "+".join(levels),
-                                              len(table.rows) - len(failures), len(table.rows))
+                                              len(targets) - len(failures), len(targets))
     text.append(verdict)
     os.makedirs(os.path.dirname(os.path.abspath(args.result)), exist_ok=True)
     with open(args.result, "w") as handle:

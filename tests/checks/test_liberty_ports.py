@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 from check_runner import CASES, ROOT, run
@@ -43,6 +44,43 @@ def test_fast_output_arc_fails(engine, tmp_path):
     result = bank_model(engine, tmp_path, views)
     assert result.returncode == 1, result.stdout + result.stderr
     assert "setup result at slow: the model is 39.4 ps more optimistic" in result.stdout
+
+
+def test_fast_hold_arc_fails(engine, tmp_path):
+    views = edited_model(tmp_path, 'values("16,16,16")', 'values("4,4,4")')
+    result = bank_model(engine, tmp_path, views)
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert "hold data at slow: the model is 12.0 ps more optimistic than the flat bank" in result.stdout
+    assert "FAIL liberty_ports bank" in result.stdout
+
+
+def test_bank_sample_needs_the_bank_ports(engine, tmp_path):
+    result = run("liberty_ports/liberty_ports.py", "--engine", engine, "--level", "bank",
+                 "--build", os.path.join(CASES, "flat_build"), "--views", VIEWS,
+                 "--sdc", os.path.join(CASES, "flat_constraints", "dsu_bank", "loose.sdc"), "--corner", "slow",
+                 "--result", tmp_path / "result.txt", "--work", tmp_path / "work")
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "cannot run: the block has no port req_valid" in result.stdout
+
+
+def test_bank_sample_covers_every_interface():
+    sys.path.insert(0, os.path.join(ROOT, "checks", "liberty_ports"))
+    import liberty_ports
+    with open(os.path.join(ROOT, "rtl", "bank", "dsu_bank.sv")) as handle:
+        declarations = re.findall(r"^\s*(input|output)\s+logic\s+(?:\[(\d+):0\]\s+)?(\w+)\s*,?\s*$", handle.read(), re.M)
+    ports = {name: (direction, int(high) if high else None) for direction, high, name in declarations}
+    interfaces = {}
+    for name, (direction, _) in ports.items():
+        interfaces.setdefault(name.split("_")[0], set()).add(direction)
+    sampled = {}
+    for port in liberty_ports.SAMPLES["bank"]:
+        name, bit = re.match(r"(\w+)(?:\[(\d+)\])?$", port).groups()
+        assert name in ports, port
+        assert (bit is None) == (ports[name][1] is None) and (bit is None or int(bit) <= ports[name][1]), port
+        sampled.setdefault(name.split("_")[0], []).append(ports[name][0])
+    for interface in ("req", "rec", "miss", "fill", "inv", "bist", "scan"):
+        assert 2 <= len(sampled.get(interface, [])) <= 5, interface
+        assert set(sampled[interface]) == interfaces[interface], interface
 
 
 def test_stated_insertion_moves_the_budgets(engine, tmp_path):
