@@ -176,11 +176,13 @@ $$($(1)_dir)/views/dsu_$(1)_%.lib: $$($(1)_dir)/final.stamp
 # included, so the router at the level above finds no access to them. This
 # one keeps the exact shapes within a micron of the edge, and each pin then
 # takes back the stub of its own wire that was written as an obstruction.
-$$($(1)_dir)/views/dsu_$(1).lef: $$($(1)_dir)/final.stamp flow/scripts/abstract_pins.py
+# The via cuts within that micron are added from the GDS, which the writer leaves out.
+$$($(1)_dir)/views/dsu_$(1).lef: $$($(1)_dir)/final.stamp flow/scripts/abstract_pins.py flow/scripts/abstract_cuts.py
 	mkdir -p $$(@D)
 	printf 'read_db %s\nwrite_abstract_lef -bloat_factor 0 -edge_detail 1 %s\n' $$($(1)_results)/6_final.odb $$(@D)/dsu_$(1)_edge.lef > $$(@D)/lef.tcl
 	$$(PNR_CMD) $$(@D)/lef.tcl > $$(@D)/lef.log 2>&1
-	$$(PYTHON) flow/scripts/abstract_pins.py $$(@D)/dsu_$(1)_edge.lef -o $$@
+	$$(PYTHON) flow/scripts/abstract_pins.py $$(@D)/dsu_$(1)_edge.lef -o $$(@D)/dsu_$(1)_pins.lef
+	$$(KLAYOUT_PYTHON) flow/scripts/abstract_cuts.py $$(@D)/dsu_$(1)_pins.lef --gds $$($(1)_results)/6_final.gds -o $$@
 endef
 $(eval $(call views,bank))
 $(eval $(call views,top))
