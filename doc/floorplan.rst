@@ -340,6 +340,176 @@ The targets check measures on the final layout at SS, from the arrival at the ``
      - 256.8 at most, 16.8 skew
      - 350, 80
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells, so that a late fix can be made in metal alone. A fix of this kind usually adds an inverter or a gate to a control term, retimes a signal by a flop, or buffers a net, so every group holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 10 66
+
+   * - cell
+     - count
+     - use
+   * - ``INVx2``, ``INVx4``
+     - 2, 1
+     - inverting a term, inverter pairs as delay or to split a load
+   * - ``BUFx2``, ``BUFx4``
+     - 1, 1
+     - repeating or isolating a net, hold delay
+   * - ``NAND2x1``, ``NOR2x1``
+     - 2, 2
+     - qualifying or adding a term in either polarity
+   * - ``AND2x2``, ``OR2x2``
+     - 1, 1
+     - the same without an inverter, with more drive
+   * - ``AOI21x1``, ``OAI21x1``
+     - 1, 1
+     - a term with an override, as in a set or clear of a state bit
+   * - ``AOI22x1``, ``OAI22x1``
+     - 1, 1
+     - a two-way select, since the kit has no multiplexer
+   * - ``XOR2x1``
+     - 1
+     - a polarity fix or a compare bit
+   * - ``SDFHx1``
+     - 2
+     - a register added to a state machine or a retiming stage, with a scan pin so that it can join a chain
+   * - ``TIELOx1``, ``TIEHIx1``
+     - 1, 1
+     - the group's own constants
+
+All are RVT, like the bulk of the logic, and none is a cell that the flow bars (the ``x1p*`` and ``xp*`` drives). A group has 20 cells and 2.42 um2. The inputs of the NAND, AND and OAI cells are tied high, all others low, so that every output rests at a known level. Outputs are left open. The two flip-flops are clocked by ``clk`` and left free, so that the tree builder hangs them on its leaves like any other register. A fix that uses one then needs no clock wire of its own and lands on a balanced leaf, and the tree builder, which stops on a sink that is dont_touch, is not disturbed. Their data, scan and enable inputs are tied low. The gates, buffers and tie cells are dont_touch, so that no repair step resizes or removes them. Spares are made after the scan chains are stitched and stay out of them. Since nothing reads them, the sign-off command's equivalence and RTL checks and the project's own equivalence run pass with them in the netlist, as with fill, and need no entry for them. With its 56 spare flops the bank's clock power rose from 1.13 to 1.16 mW, of 30.4 mW in all (bank sign-off, release-1.0 and release-1.1).
+
+``flow/scripts/spares.tcl`` places the groups after global placement, on a grid over the die. The column pitch (``SPARE_PITCH_X``) is the same over the die, and the row pitch is set for bands of the outline (``SPARE_BANDS``). A grid point that falls outside the rows moves to the nearest row point if that is within half a pitch, and is dropped if it then lies within half a pitch of another group. Each group is laid out in two rows of cells around its point, and the legalizer then moves each cell to a free site nearby. The floorplan check (``make check-floorplan``) measures the placed groups: the mix and ties of every group, the share of the logic cell area (placed core cells other than spares, fill, decap, tap and tie cells), and the farthest point of the rows from the centre of a group, sampled at least every micron.
+
+.. list-table:: Spare groups of the placed layouts (floorplan check, release-1.1)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - level
+     - grid pitch, um
+     - groups
+     - spare area, um2 (share of logic)
+     - farthest row point from a group, um
+   * - ``dsu_bank``
+     - 16.2 x 16.2
+     - 28
+     - 67.8 (2.46%)
+     - 13.6
+   * - ``dsu_top``
+     - 28.28 x 25.92 (spine), 28.28 x 32.4 (south)
+     - 42
+     - 101.7 (2.78%)
+     - 19.1
+
+.. list-table:: Spare inventory by kind (cells and um2), from the group mix and the group counts above
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - cell
+     - ``dsu_bank`` cells
+     - ``dsu_bank`` area
+     - ``dsu_top`` cells
+     - ``dsu_top`` area
+   * - ``INVx2``
+     - 56
+     - 3.27
+     - 84
+     - 4.90
+   * - ``INVx4``
+     - 28
+     - 2.45
+     - 42
+     - 3.67
+   * - ``BUFx2``
+     - 28
+     - 2.04
+     - 42
+     - 3.06
+   * - ``BUFx4``
+     - 28
+     - 2.86
+     - 42
+     - 4.29
+   * - ``NAND2x1``
+     - 56
+     - 4.90
+     - 84
+     - 7.35
+   * - ``NOR2x1``
+     - 56
+     - 4.90
+     - 84
+     - 7.35
+   * - ``AND2x2``
+     - 28
+     - 2.45
+     - 42
+     - 3.67
+   * - ``OR2x2``
+     - 28
+     - 2.45
+     - 42
+     - 3.67
+   * - ``AOI21x1``
+     - 28
+     - 3.27
+     - 42
+     - 4.90
+   * - ``OAI21x1``
+     - 28
+     - 3.27
+     - 42
+     - 4.90
+   * - ``AOI22x1``
+     - 28
+     - 4.08
+     - 42
+     - 6.12
+   * - ``OAI22x1``
+     - 28
+     - 4.08
+     - 42
+     - 6.12
+   * - ``XOR2x1``
+     - 28
+     - 4.90
+     - 42
+     - 7.35
+   * - ``SDFHx1``
+     - 56
+     - 20.41
+     - 84
+     - 30.62
+   * - ``TIELOx1``
+     - 28
+     - 1.22
+     - 42
+     - 1.84
+   * - ``TIEHIx1``
+     - 28
+     - 1.22
+     - 42
+     - 1.84
+   * - all
+     - 560
+     - 67.8
+     - 840
+     - 101.7
+
+In the bank the grid gives four columns of groups in the logic between the macro columns and in the bands between the memories, and the groups nearest the macros stand just outside their halos. Every point of the bank's rows lies within 14 um of a group. In the spine the grid gives two rows of eleven groups, 25.92 um apart, so that the farthest point lies within 20 um. The south channels and end columns, whose rows hold clock and repeater buffers, are a band of their own with a row pitch of 32.4 um. Each gets four groups, one for each grid row, so that every point of them lies within about 17 um of a group. North of the spine there are no rows and no spares. The plan is generic. It serves fixes in the spine's ordering, register-interface and miss logic and in the banks' replay and queue control, wherever they lie, and is not built for any one change.
+
+Spare cells are counted apart from the logic. The size figures of synthesis and the cell counts in the README are logic cells. Spares add 560 cells a bank and 840 at the top, 5,320 over the block with its eight banks, and the sign-off command's placed cell area includes them. The pictures ``runs/bank_spares.png`` and ``runs/top_spares.png`` mark each group in red over the outline and the macros.
+
+Metal-only changes
+------------------
+
+A change after the base layers are fixed is made on the routed database of either level by ``make eco`` (``ECO_LEVEL`` of ``top`` or ``bank``, ``ECO_PATCH`` and ``ECO_VARIANT``). The patch names new nets, the pins to move onto a net (``connect INST PIN NET``) and the pins to take off their nets (``cut INST PIN``). ``flow/scripts/eco.tcl`` starts incremental global routing from the routed layout, applies the patch (releasing the used spares and their tie nets from dont_touch), removes the wiring of every net whose pins changed, the spares' tie nets included, and routes them again globally and then in detail. Fill is placed again where gaps opened, and since a metal-only change opens none, the stage stops if any cell was added, moved, resized or removed. The result is written as the fill database of a flow variant of its own, and the flow's final report and GDS merge then give the variant's layout, extraction and netlist, beside the base layout, which is left as it was.
+
+The variant's sign-off configuration is the level's own with the variant's DEF and GDS and a ``[frozen]`` table, written by ``flow/scripts/variant_config.py``. It keeps the base layers, placement, pins, pin order, ports, outline and logic of the base layout, where logic allows only the kinds of change that such a fix makes (inverter pairs, buffers, sizes). A change of function needs the new RTL's netlist as ``files.synth``, and ``logic`` then has to leave the table. ``make eco-signoff`` runs the checks that a metal-only change needs, ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``routing``, ``slack`` and ``drc`` by default (``ECO_CHECKS``).
+
 Flow steps
 ----------
 
@@ -368,6 +538,12 @@ Flow steps
    * - ``top_layer_rc.tcl``
      - ``PRE_FINAL_REPORT_TCL``
      - before the final drop analysis
+   * - ``post_global_place.tcl`` (``scan_stitch.tcl``, then ``spares.tcl``)
+     - ``POST_GLOBAL_PLACE_TCL``
+     - after global placement
+   * - ``eco.tcl``
+     - ``make eco``
+     - on the routed database, for a metal-only change
 
 The flow needs a first outline before the floorplan script replaces it, so ``CORE_UTILIZATION`` (53 in the bank), ``CORE_ASPECT_RATIO`` and a ``CORE_MARGIN`` of 0 stay set. In the bank, ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y`` are 1.08, so that the rows are cut at the halo. At the top the halos are placement blockages set by the floorplan script, which also removes the rows north of the spine. Pins are fixed by their scripts, and the pin placer leaves them alone.
 

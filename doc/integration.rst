@@ -18,6 +18,8 @@ The clock insertion is stated as ``min_clock_tree_path`` and ``max_clock_tree_pa
 
 Every north input (all inputs but ``hw_*`` and ``rec_*``) reaches its first cell through about 140 um of M7. The model holds that wire as a lumped pin capacitance and reads up to 22 ps more hold slack than flat timing of the block at SS, and 15 ps at FF, over all 325 timed north inputs on the layout of top-signoff-3. Hold on the north inputs must therefore be met with 20 ps of margin, for example with a minimum input delay 20 ps below the neighbour's. Setup on the north inputs and both checks on the west and east ports need no margin. The Liberty ports check compares the models, used this way, with flat timing of the block (checks manual, Hand-off views).
 
+The bank's models are compared with flat timing of the bank in the same way, at 25 ports, two to five of each interface (``req_*``, ``rec_*``, ``miss_*``, ``fill_*``, ``inv_*``, ``bist_*`` and ``scan_*``) in both directions. On release-1.0 the bank model reads up to 10.7 ps more setup slack (``bist_start``) and 16.4 ps more hold slack (``inv_clear``) than the flat bank at SS, above the check's 10 ps, and at most 4.7 and 7.8 ps more at FF. About 11 ps of the SS difference is common to every input, because the flat bank counts its input budgets from a register behind a clock gate, without the reconvergence credit that its output paths receive. Inside the block the banks' ports are timed flat by the flat timing check, so this gap concerns only a user who places the bank elsewhere by its models, who must then allow 17 ps of hold margin on the bank's inputs.
+
 Ports
 -----
 
@@ -172,7 +174,37 @@ The chip's tree should bring the neighbours' registers to the mean arrival of th
 
 The flat timing check times the block with its full constraints and reads later means than the sign-off command, so figures from the two sources must not be mixed. Within one source, the block's mean lies 10.5 ps after the top's own at SS and 5.1 ps at FF. That is inside the 20 ps of hold margin to which the flow repairs, and flat timing of the whole block passes in every mode with setup +68.8 ps at SS and hold +9.9 ps at FF (top-signoff-3).
 
-The register-interface master's clock should be balanced to the register-interface registers, which the clock reaches 367.4 to 369.9 ps after the ``clk`` pin at SS (targets check, top-signoff-3), through the clock gate and the tree behind it. Its ports are timed from the mean arrival of those registers. The ``tck`` tree was built by the flow's tree builder, and no run records its insertion. The ``tms``, ``tdi`` and ``tdo`` budgets count from the mean arrival of the ``tck`` registers.
+The register-interface master's clock should be balanced to the register-interface registers, which the clock reaches 367.4 to 369.9 ps after the ``clk`` pin at SS (targets check, top-signoff-3), through the clock gate and the tree behind it. Its ports are timed from the mean arrival of those registers. The ``tms``, ``tdi`` and ``tdo`` budgets count from the mean arrival of the ``tck`` registers.
+
+The ``tck`` tree reaches 58 registers, 5 of which take the falling edge. The targets check measured it on the layout of release-1.0 at SS and FF, with the sign-off command's extraction and without derates. Its insertion counts from the ``tck`` pin, so the delay of the constraints' driver model at the port (60.5 ps at SS, 21.1 ps at FF) is left out. The same run read the arcs of the hand-off models at the pin's transition, which is 169.5 ps at SS and 71.8 ps at FF:
+
+.. list-table:: Insertion of the ``tck`` tree from the ``tck`` pin (targets check, release-1.0)
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - figure
+     - SS (ps)
+     - FF (ps)
+   * - earliest register
+     - 107.6
+     - 67.8
+   * - latest register
+     - 114.3
+     - 72.3
+   * - mean
+     - 109.8
+     - 69.8
+   * - skew
+     - 6.7
+     - 4.5
+   * - ``min_clock_tree_path`` stated by the model
+     - 100.9
+     - 63.6
+   * - ``max_clock_tree_path`` stated by the model
+     - 110.3
+     - 69.3
+
+The models state 4.0 to 6.7 ps less insertion than the layout gives at SS, and 3.0 to 4.2 ps less at FF.
 
 Register-interface phase
 ------------------------
@@ -426,6 +458,6 @@ These figures were not measured, or rest on estimates:
 
 * power in ``shift`` and ``capture``, which are vectorless estimates, and power in reset, which was not measured
 * dynamic drop, since only static drop was analysed
-* the insertion of the ``tck`` tree
+* the ``tck`` insertion that the hand-off models state, which lies below the insertion measured on the layout (see Clocks)
 * power, drop and every timing path through a memory, which rest on the memories' single typical Liberty, derated by 10% at every corner, and on their power budgets
 * the carry of an event counter from its low to its high 16 bits, which no bench run reaches (testbench manual, Not checked)

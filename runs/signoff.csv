@@ -2,31 +2,31 @@ name,figure,value
 dsu_bank,bench_hit_latency_cycles,11
 dsu_bank,bench_hit_stream_cycles,1034
 dsu_bank,bench_peel_stream_cycles,1034
-dsu_bank,cell_area_um2,2928.68
+dsu_bank,cell_area_um2,3024.91
 dsu_bank,core_area_um2,8398.08
 dsu_bank,die_area_um2,8398.08
 dsu_bank,excepted_endpoints,0
 dsu_bank,exceptions,8
-dsu_bank,hold_slack_ns,0.009912
+dsu_bank,hold_slack_ns,0.009398
 dsu_bank,period_ns,1.25
-dsu_bank,power_mw,30.3474
-dsu_bank,setup_slack_ns,0.055389
+dsu_bank,power_mw,30.434
+dsu_bank,setup_slack_ns,0.048947
 dsu_bank,synth_cells,14878
 dsu_bank,timed_endpoints,41016
-dsu_bank,wire_length_um,134174
+dsu_bank,wire_length_um,136727
 dsu_top,bench_hit_latency_cycles,11
 dsu_top,bench_hit_stream_cycles,1034
 dsu_top,bench_peel_stream_cycles,1034
-dsu_top,cell_area_um2,3981.91
+dsu_top,cell_area_um2,4224.72
 dsu_top,core_area_um2,96745.9
 dsu_top,die_area_um2,96745.9
 dsu_top,excepted_endpoints,21761
 dsu_top,exceptions,23
-dsu_top,hold_slack_ns,0.015901
+dsu_top,hold_slack_ns,0.008269
 dsu_top,max_delays_ns,19.9375
 dsu_top,period_ns,1.25
-dsu_top,power_mw,251.628
-dsu_top,setup_slack_ns,0.075217
-dsu_top,synth_cells,21398
+dsu_top,power_mw,9.19428
+dsu_top,setup_slack_ns,0.062634
+dsu_top,synth_cells,21521
 dsu_top,timed_endpoints,55513
-dsu_top,wire_length_um,554063
+dsu_top,wire_length_um,568055
