@@ -370,7 +370,7 @@ eco: $(BUILD)/dsu_$(ECO_LEVEL)/final.stamp $(ECO_PATCH) flow/scripts/eco.tcl flo
 	$(call write_layout,$(eco_results)/6_final.odb,$(eco_dir)/final)
 	$(PYTHON) flow/scripts/variant_config.py signoff/dsu_$(ECO_LEVEL).toml $(eco_dir)/signoff.toml \
 	  --name dsu_$(ECO_LEVEL)-$(ECO_VARIANT) --def $(eco_dir)/final.def --gds $(eco_results)/6_final.gds \
-	  --start $($(ECO_LEVEL)_results)/6_final.odb --keep base_layers,pins,outline,pin_order,ports,placement,logic \
+	  --start $(BUILD)/dsu_$(ECO_LEVEL)/final.def --keep base_layers,pins,outline,pin_order,ports,placement,logic \
 	  --reason "metal-only change: spare cells wired in, no base layer, pin or outline may change"
 
 eco-signoff:
