@@ -25,7 +25,7 @@ dsu_top,exceptions,23
 dsu_top,hold_slack_ns,0.008269
 dsu_top,max_delays_ns,19.9375
 dsu_top,period_ns,1.25
-dsu_top,power_mw,9.19428
+dsu_top,power_mw,252.804
 dsu_top,setup_slack_ns,0.062634
 dsu_top,synth_cells,21521
 dsu_top,timed_endpoints,55513
