@@ -115,6 +115,8 @@ The pin order follows the data flow from west to east. Pins whose port matches n
      - 284
      - 41.0 to 72.3, beside the free lower part of the east column, where the decoder and output queue sit
 
+The bank's abstract, from which the top is routed, keeps the exact metal within a micron of the bank's edge. Each pin takes back the stub of its own wire, which the abstract writer leaves as an obstruction, and the via cuts within that micron are added from the bank's GDS, since the writer leaves cuts out: a cut under a pin goes into that pin's port, and the other V4 and V5 cuts become obstructions. Without the cuts, the top's router dropped a V5 via onto a north bank's M5 pin 32 nm from the bank's own V5 under it, against the 33 nm that the deck asks for. V2 and V3 cuts away from the pins are left out, because their spacing rules depend on the track and an obstruction would overstate them.
+
 Block outline
 -------------
 
@@ -292,7 +294,7 @@ The clock is distributed by a trunk of fixed buffers that ``flow/scripts/top_clo
      - BUFx16f, SLVT
      - spine centre line, under the bank clock pins of the column
      - two bank clock pins 26 um north and south, and the column's delay line
-   * - delay line (4 cells a column)
+   * - delay line (3 cells a column)
      - BUFx4, RVT
      - from the column buffer towards the centre of the column's spine registers
      - the spine tap
@@ -307,7 +309,7 @@ The clock is distributed by a trunk of fixed buffers that ``flow/scripts/top_clo
 
 The spine's registers go to the column whose bank clock pins are nearest in x. The trunk buffers are the same for every bank and register up to the column buffer, so their threshold voltage moves every arrival alike, and SLVT cells keep that common part short. The delay lines, the spine trees and the bank's own tree are RVT, so that they track one another from corner to corner. The trunk nets have a non-default rule of twice the width and twice the spacing and are routed on M6 and M7. On the final layout of run top-signoff-3 each of them, 54 to 172 um long, runs at least 97% of its length on those two layers, and the wire from the pin to the pin buffer is 0.8 um. The pin buffer needs a row in the middle channel, where there are no other rows (see Block outline). The floorplan script adds one row at the top of the channel, which spans the channel so that both supply straps there cross its rails, and the grid step fills it with the pin buffer and fixed decap cells, so that no other cell can be placed there.
 
-The plan aims at about 145 ps at the bank clock pins at SS, which puts the banks' registers, 241 to 259 ps behind their pins, at about 385 to 405 ps, and at the spine's and the register interface's registers in the same window, under the 420 ps that the register interface allows. The number of cells in the delay lines is set in ``flow/top/config.mk`` from the arrivals that the trunk gave without them: four cells a column put the spine's registers within 15 ps of the banks' mean, and three cells ahead of the clock gate put the register interface there too, since the gate and its own tree follow.
+The plan aims at about 145 ps at the bank clock pins at SS, which puts the banks' registers, 241 to 259 ps behind their pins, at about 385 to 405 ps, and at the spine's and the register interface's registers in the same window, under the 420 ps that the register interface allows. The number of cells in the delay lines is set in ``flow/top/config.mk`` from the arrivals that the trunk gave without them: four cells a column put the spine's registers within 15 ps of the banks' mean, and three cells ahead of the clock gate put the register interface there too, since the gate and its own tree follow. The spare flops (see Spare cells) added a level to the spine's trees, which then put the spine's registers 30 ps after the block's mean at SS and 14 ps at FF, and flat timing of the block missed hold by 0.7 ps at FF. The lines were therefore cut to three cells a column, which brings the two means within 3.0 ps at SS and 0.3 ps at FF (flat timing check on the flow's extraction, working build of commit f827d7f).
 
 The targets check measures on the final layout at SS, from the arrival at the ``clk`` port, with the parasitics that the sign-off command extracted:
 
@@ -508,7 +510,7 @@ Metal-only changes
 
 A change after the base layers are fixed is made on the routed database of either level by ``make eco`` (``ECO_LEVEL`` of ``top`` or ``bank``, ``ECO_PATCH`` and ``ECO_VARIANT``). The patch names new nets, the pins to move onto a net (``connect INST PIN NET``) and the pins to take off their nets (``cut INST PIN``). ``flow/scripts/eco.tcl`` starts incremental global routing from the routed layout, applies the patch (releasing the used spares and their tie nets from dont_touch), removes the wiring of every net whose pins changed, the spares' tie nets included, and routes them again globally and then in detail. Fill is placed again where gaps opened, and since a metal-only change opens none, the stage stops if any cell was added, moved, resized or removed. The result is written as the fill database of a flow variant of its own, and the flow's final report and GDS merge then give the variant's layout, extraction and netlist, beside the base layout, which is left as it was.
 
-The variant's sign-off configuration is the level's own with the variant's DEF and GDS and a ``[frozen]`` table, written by ``flow/scripts/variant_config.py``. It keeps the base layers, placement, pins, pin order, ports, outline and logic of the base layout, where logic allows only the kinds of change that such a fix makes (inverter pairs, buffers, sizes). A change of function needs the new RTL's netlist as ``files.synth``, and ``logic`` then has to leave the table. ``make eco-signoff`` runs the checks that a metal-only change needs, ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``routing``, ``slack`` and ``drc`` by default (``ECO_CHECKS``).
+The variant's sign-off configuration is the level's own with the variant's DEF and GDS and a ``[frozen]`` table, written by ``flow/scripts/variant_config.py``. The table starts from the base layout's DEF, since the sign-off command's reader can't open the router's database, and keeps the base layers, placement, pins, pin order, ports, outline and logic of the base layout, where logic allows only the kinds of change that such a fix makes (inverter pairs, buffers, sizes). A change of function needs the new RTL's netlist as ``files.synth``, and ``logic`` then has to leave the table. ``make eco-signoff`` runs the checks that a metal-only change needs, ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``routing``, ``slack`` and ``drc`` by default (``ECO_CHECKS``).
 
 Flow steps
 ----------
