@@ -257,3 +257,43 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - 
+   * - `release-1.1 <release-1.1.rst>`_ (candidate, block)
+     - 12-21
+     - top
+     - 29 checks passed, record failed; flat hold -0.7 ps
+     - +46.3
+     - 0
+     - +15.8
+     - 27
+     - 0
+     - 4,254.2
+   * - `release-1.1 <release-1.1.rst>`_ (bank)
+     - 12-21
+     - bank
+     - SIGNOFF PASS, release bars, clean clone
+     - +48.9
+     - 0
+     - +9.4
+     - 58
+     - 0
+     - 3,024.9
+   * - `release-1.1 <release-1.1.rst>`_ (block)
+     - 12-21
+     - top
+     - 29 of 30 checks passed, record failed: setup moved 26.5 ps
+     - +89.1
+     - 0
+     - +15.1
+     - 17
+     - 0
+     - 4,152.5
+   * - `top-eco-rehearsal <top-eco-rehearsal.rst>`_
+     - 12-21
+     - top
+     - metal-only variant: frozen, equiv, rtl, lvs, routing, slack pass; drc not run
+     - +89.1
+     - 0
+     - +15.1
+     - 
+     - 
+     - 

@@ -1,0 +1,160 @@
+Release 1.1 from a clean clone, not signed off
+==============================================
+
+Commit f827d7f was cloned into an empty folder with ``build/`` linked to another empty folder, and rebuilt and signed off there with the release bars:
+
+.. code-block:: text
+
+   git clone <repository> release && cd release && ln -s <empty folder> build
+   make release SIGNOFF_ARGS=--release SIGNOFF_JOBS=12
+
+Nothing was reused from earlier builds. ``signoff/pending`` was empty, so ``--release`` allowed no open item at either level. The bank was signed off. The block passed 29 of its 30 checks, ``drc`` included, and failed ``record`` alone, so release 1.1 is not made and not tagged.
+
+.. list-table:: Steps and times (15 cores, the landing test and the rehearsal's checks running beside it for the first 40 minutes)
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - step
+     - started
+     - minutes
+   * - bank: synthesis to GDS
+     - 02:46
+     - 2
+   * - bank views and cut abstract, top: synthesis to GDS
+     - 02:48
+     - 5
+   * - sign-off of ``dsu_bank``, twelve threads
+     - 02:53
+     - 14
+   * - sign-off of ``dsu_top``, twelve threads; ``drc`` took 52 minutes of it
+     - 03:07
+     - 52
+   * - whole run, to the block's verdict
+     - 02:46
+     - 73
+
+Verdicts
+--------
+
+.. code-block:: text
+
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS dsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   PASS  drc          3 of 3 items passed, 3105 s
+           note: the deck ran on 205 of the die's 1024 windows; --seed draws others
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        4 of 4 items passed, 0 s
+   FAIL  record       17 of 18 items passed, 0 s
+           fail setup_slack_ns: 0.08908, recorded as 0.062634 (within 0.025)
+   SIGNOFF FAIL dsu_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+
+The block's setup slack improved by 26.5 ps against the runs table, 1.5 ps more than ``record`` allows. The table's figure came from the block's working-build run before the delay lines were cut to three cells, and was not renewed after that change moved it: the delay lines put the spine's registers earlier, which gives the capture paths into them more time. The runs table has since been renewed from this run's build with ``--record`` (see Afterwards), so a rerun of the release can compare against the figures of this layout.
+
+The block's layout is that of the working build from which the metal-only change was rehearsed: the two final DEFs are equal byte for byte.
+
+Figures against release 1.0
+---------------------------
+
+The project's checks ran on this build after the block's verdict (``make -k checks`` and the hand-off steps of ``make release``, by hand):
+
+.. code-block:: text
+
+   PASS scan_shift bank: 2 chains of 2320 to 2321 flops
+   PASS scan_shift top: 16 chains of 2571 to 2573 flops
+   PASS reset_x rtl: no control output unknown after reset
+   PASS reset_x netlist: no control output unknown after reset
+   PASS flat_timing top: worst setup 63.4 ps, worst hold 9.4 ps over 10 runs
+   PASS targets bank+top: 15 of 15 met
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - figure
+     - release-1.0
+     - release-1.1
+   * - bank setup and hold slack, every mode
+     - +55.4, +9.9 ps
+     - +48.9, +9.4 ps
+   * - bank placed cells, cell area
+     - 17,680, 2,928.7 um2
+     - 18,454, 3,024.9 um2
+   * - bank clock insertion and skew, SS (targets)
+     - 256.8, 16.8 ps
+     - 257.2, 25.4 ps
+   * - bank power on the uniform workload (estimate)
+     - 30.35 mW
+     - 30.43 mW
+   * - block setup and hold slack, every mode
+     - +75.2, +15.9 ps
+     - +89.1, +15.1 ps
+   * - flat timing of the block, setup and hold
+     - +68.8, +9.9 ps
+     - +63.4, +9.4 ps
+   * - block placed cells, cell area (the top's own)
+     - 29,393, 3,981.9 um2
+     - 30,732, 4,152.5 um2
+   * - clock insertion to any flop, skew across the block, SS (targets)
+     - 402.4, 35.1 ps
+     - 404.4, 34.8 ps
+   * - insertion to the register-interface flops, SS (targets)
+     - 369.9 ps
+     - 371.3 ps
+   * - block power on the uniform workload (estimate)
+     - 251.6 mW
+     - 252.7 mW
+   * - static drop at the top, VDD and VSS (estimate)
+     - 1.70%, 1.70%
+     - 1.73%, 1.45%
+   * - static drop from the bumps to a bank cell (targets, estimate)
+     - 1.75%, 1.50%
+     - 1.76%, 1.51%
+   * - first global route of the block: edges over capacity, of them on M4 and M6
+     - 13, one on M4
+     - 17, none
+   * - ``tck`` insertion at SS and FF (targets)
+     - 107.6 to 114.3, 67.8 to 72.3 ps
+     - 107.4 to 112.7, 68.1 to 70.1 ps
+   * - spare cells, bank and top
+     - none
+     - 560 and 840 cells, 67.8 and 101.7 um2
+
+The bank's setup slack moved by more than the run-to-run noise, from +55.4 to +48.9 ps. Its worst path is still the input path from ``req_valid`` into the request FIFO, 74 um from the pin, which now ends at the count register instead of an entry register, as the placement moved around the spare groups. The block's setup slack rose from +75.2 to +89.1 ps with the shorter delay lines, and its placed cells by 1,339, of which 840 are spares. The bank's skew rose from 16.8 to 25.4 ps with its 56 spare flops, within the 80 ps target.
+
+The release candidate
+---------------------
+
+Before this run, commit 5f5d967 was rebuilt the same way from a clean clone (started 00:49, twelve threads for the sign-off beside other runs). It did not become the release, for two reasons:
+
+* The block's ``record`` check failed on one figure, ``power_mw``: the runs table held 9.19 mW, written by the block's working-build run with spares, whose ``levels`` check had failed and which therefore counted no bank. Every other figure was within 2%, and the other 29 checks passed. The power and levels checks were run again on the candidate's build with ``--record`` (252.8 mW), and the runs table was corrected (commit c5a526b).
+* The flat timing check of the block missed hold at FF by 0.7 ps (``func``, ``mbist``, ``tap``) and 0.3 ps (``capture``, ``shift``), on the path from the north input ``fill_data[230]`` to ``u_fill_path.bank_fill_data[230]``. The register's clock arrived 53 ps after the reference of the port budgets. The spare flops had added a level to the spine's trees, so that the mean arrival of the spine's own registers lay 30.5 ps after the block's at SS and 13.9 ps at FF (10.5 and 5.1 ps in release 1.0). The delay lines ahead of the spine's trees were cut from four cells a column to three (commit f827d7f), which brought the two means within 3.0 and 0.3 ps and flat hold to +9.4 ps on the flow's extraction.
+
+.. code-block:: text
+
+   SIGNOFF PASS dsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   FAIL  record       17 of 18 items passed, 0 s
+           fail power_mw: 252.8, recorded as 9.1943 (within 0.184)
+   SIGNOFF FAIL dsu_top (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, rebuilt, faults
+   FAIL flat_timing top: capture at fast: hold slack -0.3 ps
+   PASS targets bank+top: 15 of 15 met
+
+The candidate's run was stopped after the project's checks, while its hand-off was being checked.
+
+Working-build runs before the candidate
+---------------------------------------
+
+The bank with spares was signed off in the working tree (SIGNOFF PASS, 28 checks and ``record`` written; setup +48.9 ps, hold +9.4 ps). Its first run had failed ``structure`` and ``constrained``, because the spare flops' clock pins were left unconnected: the spare script took only pins of use SIGNAL, and a flop's CLK is of use CLOCK. The block's first run with spares failed two checks:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 4421 s
+           fail rule/V5.S.1-2-3: 1 of 'Min. spacing between V5 : 33nm' at (206.65, 181.55) in dsu_top; stock blocks have none
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail dsu_bank: no run of its own has judged this GDS; see 'signoff help levels'
+
+The drc marker lay between the top's V5 via on the M5 pin ``rec_data[103]`` of ``u_bank2`` and the bank's own V5 under that pin, 32 nm apart, which the abstract did not show. The abstracts now carry the cuts within a micron of their edge (commit 2f14bf9). A probe of every V4 and V5 cut of the whole block, outside the sign-off command, found four V5 pairs closer than 33 nm before that change and none after. The ``levels`` failure came from running the block's sign-off while the bank's was still running: the bank report that the block's run found had been written by an earlier bank run on another GDS. The release runs the two in order.
+
+Afterwards
+----------
+
+The block's figures in the runs table were renewed from this run's build with ``signoff run signoff/dsu_top.toml --only slack,placement,routing,power,size,levels --record``, which passed (placement, size, slack, power, routing, levels) and wrote setup +89.1 ps, hold +15.1 ps, cell area 4,152.5 um2, wire length 561,633 um and power 252.7 mW. The hand-off of this build and its checks were started after the verdict and had not ended when the session's work was committed, so the ``tck`` comparison with the models and the bank's model comparison have no figures from release 1.1. The integration manual keeps those of release 1.0.
