@@ -157,4 +157,14 @@ The drc marker lay between the top's V5 via on the M5 pin ``rec_data[103]`` of `
 Afterwards
 ----------
 
-The block's figures in the runs table were renewed from this run's build with ``signoff run signoff/dsu_top.toml --only slack,placement,routing,power,size,levels --record``, which passed (placement, size, slack, power, routing, levels) and wrote setup +89.1 ps, hold +15.1 ps, cell area 4,152.5 um2, wire length 561,633 um and power 252.7 mW. The hand-off of this build and its checks were started after the verdict and had not ended when the session's work was committed, so the ``tck`` comparison with the models and the bank's model comparison have no figures from release 1.1. The integration manual keeps those of release 1.0.
+The block's figures in the runs table were renewed from this run's build with ``signoff run signoff/dsu_top.toml --only slack,placement,routing,power,size,levels --record``, which passed (placement, size, slack, power, routing, levels) and wrote setup +89.1 ps, hold +15.1 ps, cell area 4,152.5 um2, wire length 561,633 um and power 252.7 mW. ``make handoff`` and the checks of the hand-off views then ran on this build:
+
+.. code-block:: text
+
+   PASS abstract dsu_bank: every pin shape on labelled metal, all metal within 1 um of the edge covered
+   PASS abstract dsu_top: every pin shape on labelled metal, all metal within 1 um of the edge covered
+   FAIL liberty_ports top: hold hw_valid at slow: the model is 15.0 ps more optimistic than the flat block
+   PASS targets bank+top: 15 of 15 met
+   FAIL liberty_ports bank: hold req_valid at slow: the model is 11.6 ps more optimistic than the flat bank
+
+The block's model is now up to 15.0 ps more optimistic than the flat block on the hold of ``hw_valid`` at SS, against 9.2 ps on release 1.0 and the 10 ps limit. This is a new miss of 1.1 and is open; its cause was not analysed in this session. The bank's comparison fails as on release 1.0, a listed miss. The ``tck`` tree measured 107.4 to 112.7 ps at SS against 99.4 and 108.7 ps stated by the model, and 68.1 to 70.1 ps at FF against 63.2 and 67.1 ps. The integration manual still gives the release-1.0 figures of both comparisons.
