@@ -160,9 +160,24 @@ bank: bank-final
 top: top-final
 
 # Views, one session for each corner, from constraints without driving cells,
-# so that the clock port's driver is not counted into every arc.
+# so that the clock port's driver is not counted into every arc. A Liberty
+# input pin lumps the wire behind it into its capacitance, which makes the
+# port driver outside slower and the model's hold optimistic: model_margin.py
+# times the specification's port driver into the extracted network and into
+# the model's pin, and raises each pin's hold constraints by the difference.
+# model_corner names the flow's corner in the extraction's terms.
+model_corner = $(subst slow,SS,$(subst typical,TT,$(subst fast,FF,$(1))))
+# Arguments: level, corner, model (raised in place), netlist, parasitics, table.
+model_margin = $(PYTHON) flow/scripts/model_margin.py --engine "$(OPENROAD_EXE)" --top dsu_$(1) --corner $(2) \
+  --model $(3) --netlist $(4) --spef $(5) $(if $(filter top,$(1)),--lib $(bank_views)/dsu_bank_$(2).lib) \
+  --table $(6) --work $(dir $(3))margin_$(2) > $(dir $(3))margin_$(2).log 2>&1 \
+  || (cat $(dir $(3))margin_$(2).log; exit 1)
+
 define views
-$$($(1)_dir)/views/dsu_$(1)_%.lib: $$($(1)_dir)/final.stamp
+$$($(1)_dir)/views.inputs: flow/scripts/model_margin.py FORCE
+	@$$(inputs)
+
+$$($(1)_dir)/views/dsu_$(1)_%.lib: $$($(1)_dir)/final.stamp $$($(1)_dir)/views.inputs $(if $(filter top,$(1)),$(bank_views)/dsu_bank_%.lib)
 	rm -rf $$($(1)_dir)/views/$$*
 	mkdir -p $$($(1)_dir)/views/$$*
 	ln -s $$($(1)_results)/6_final.odb $$($(1)_dir)/views/$$*/6_final.odb
@@ -170,7 +185,9 @@ $$($(1)_dir)/views/dsu_$(1)_%.lib: $$($(1)_dir)/final.stamp
 	grep -v '^ *set_driving_cell' $$($(1)_results)/6_final.sdc > $$($(1)_dir)/views/$$*/6_final.sdc
 	$$(call flow,$(1)) do-generate_abstract CORNERS=$$* RESULTS_DIR=$$($(1)_dir)/views/$$* \
 	  LOG_DIR=$$($(1)_dir)/views/$$* REPORTS_DIR=$$($(1)_dir)/views/$$* > $$($(1)_dir)/views/$$*.log 2>&1
-	cp $$($(1)_dir)/views/$$*/dsu_$(1)_$$*.lib $$@
+	cp $$($(1)_dir)/views/$$*/dsu_$(1)_$$*.lib $$@.written
+	$$(call model_margin,$(1),$$*,$$@.written,$$($(1)_dir)/final.v,$$($(1)_results)/6_final.spef,$$(@:.lib=_margin.txt))
+	mv $$@.written $$@
 
 # The stock abstract blocks every used layer over the whole block, pins
 # included, so the router at the level above finds no access to them. This
@@ -193,16 +210,18 @@ top_view_files := $(top_dir)/views/dsu_top.lef $(foreach corner,slow fast typica
 # command's extraction, which the hand-off ships and flat timing reads. The
 # views above stay as they are, because the top's flow reads the bank's.
 define handoff_models
-$$($(1)_dir)/handoff_views/dsu_$(1)_%.lib: $$($(1)_dir)/views/dsu_$(1)_%.lib $(BUILD)/signoff/dsu_$(1)/layout/final.v
+$$($(1)_dir)/handoff_views/dsu_$(1)_%.lib: $$($(1)_dir)/views/dsu_$(1)_%.lib $(BUILD)/signoff/dsu_$(1)/layout/final.v $$($(1)_dir)/views.inputs
 	rm -rf $$($(1)_dir)/handoff_views/$$*
 	mkdir -p $$($(1)_dir)/handoff_views/$$*
 	ln -s $$($(1)_results)/6_final.odb $$($(1)_dir)/handoff_views/$$*/6_final.odb
-	ln -s $(BUILD)/signoff/dsu_$(1)/parasitics/$$(subst slow,SS,$$(subst typical,TT,$$(subst fast,FF,$$*))).spef \
+	ln -s $(BUILD)/signoff/dsu_$(1)/parasitics/$$(call model_corner,$$*).spef \
 	  $$($(1)_dir)/handoff_views/$$*/6_final.spef
 	cp $$($(1)_dir)/views/$$*/6_final.sdc $$($(1)_dir)/handoff_views/$$*/6_final.sdc
 	$$(call flow,$(1)) do-generate_abstract CORNERS=$$* RESULTS_DIR=$$($(1)_dir)/handoff_views/$$* \
 	  LOG_DIR=$$($(1)_dir)/handoff_views/$$* REPORTS_DIR=$$($(1)_dir)/handoff_views/$$* > $$($(1)_dir)/handoff_views/$$*.log 2>&1
-	cp $$($(1)_dir)/handoff_views/$$*/dsu_$(1)_$$*.lib $$@
+	cp $$($(1)_dir)/handoff_views/$$*/dsu_$(1)_$$*.lib $$@.written
+	$$(call model_margin,$(1),$$*,$$@.written,$(BUILD)/signoff/dsu_$(1)/layout/final.v,$(BUILD)/signoff/dsu_$(1)/parasitics/$$(call model_corner,$$*).spef,$$(@:.lib=_margin.txt))
+	mv $$@.written $$@
 endef
 $(eval $(call handoff_models,bank))
 $(eval $(call handoff_models,top))
@@ -326,7 +345,8 @@ handoff: $(bank_view_files) $(top_view_files) $(handoff_model_files) $(top_dir)/
 	    lib=$(BUILD)/dsu_$$level/handoff_views/dsu_$${level}_$$corner.lib; \
 	    grep -q max_clock_tree_path $$lib && grep -q min_clock_tree_path $$lib \
 	      || { echo "$$lib states no clock insertion"; exit 1; }; \
-	    cp $$lib $$out/; \
+	    grep -q 'lumped wire margin' $$lib || { echo "$$lib carries no lumped wire margin"; exit 1; }; \
+	    cp $$lib $${lib%.lib}_margin.txt $$out/; \
 	    cp $$signed/parasitics/$${pair#*:}.spef $$out/dsu_$${level}_$$corner.spef; \
 	  done; \
 	  cp -r constraints/dsu_$$level constraints/variation.sdc $$out/constraints/; \
@@ -410,14 +430,13 @@ scan-power:
 
 # everything a release holds, from committed files: both levels signed off,
 # the project's checks, the hand-off views, their checks and the pictures
-# The targets check runs again once the hand-off models exist, to compare the tck tree with them. The
-# bank's model comparison is a listed miss (checks manual), so its failure does not stop the release.
+# The targets check runs again once the hand-off models exist, to compare the tck tree with them.
+# Any failed check stops the release, once all of them have run.
 RELEASE ?= release-1.1
 release:
 	$(MAKE) signoff
 	$(MAKE) handoff HANDOFF_RUNS="dsu_bank=$(RELEASE) dsu_top=$(RELEASE)"
-	$(MAKE) -k check-abstract check-liberty-ports check-targets check-floorplan
-	-$(MAKE) check-liberty-ports-bank
+	$(MAKE) -k check-abstract check-liberty-ports check-liberty-ports-bank check-targets check-floorplan
 	$(MAKE) pictures
 
 clean:

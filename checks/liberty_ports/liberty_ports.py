@@ -31,9 +31,6 @@ SAMPLES = {
              "bist_start", "bist_busy", "bist_fail[4]",
              "scan_en", "scan_in[0]", "scan_out[1]"),
 }
-# The integration manual asks for this much more hold on the north inputs (every input but hw_* and rec_*),
-# because the model lumps their long port wires into the pin's capacitance. It is taken off the model's slack.
-NORTH_HOLD_MARGIN = 20.0
 DECLARATION = re.compile(r"^\s*(input|output|inout)\s+(?:\[(\d+):(\d+)\]\s+)?(\w+)\s*;", re.M)
 
 
@@ -76,12 +73,6 @@ def sample(ports, chosen):
     if missing:
         raise CheckError("the block has no port %s" % ", ".join(missing))
     return [(port, "in" if directions[port] == "input" else "out") for port in chosen]
-
-
-def hold_margin(level, port, direction):
-    if level == "top" and direction == "in" and not port.startswith(("hw_", "rec_")):
-        return NORTH_HOLD_MARGIN
-    return 0.0
 
 
 def group_body(text, start):
@@ -140,13 +131,17 @@ def clock_insertion(library):
     return insertion
 
 
-def run_one(engine, work, name, top, libs, netlists, spef, blocks, sdc, ports, insertion=None):
+def run_one(engine, work, name, top, libs, netlists, spef, blocks, sdc, ports, insertion=None, reference=None, groups="all"):
     driver = os.path.join(work, name + ".tcl")
     with open(driver, "w") as handle:
         handle.write("set name %s\n" % name)
+        handle.write("set groups %s\n" % groups)
         handle.write("set top %s\n" % top)
-        if insertion:
+        if reference is not None:
             handle.write("set block_instance u_block\n")
+            handle.write("set model_reference {%s}\n" % " ".join("{%s} {%s}" % (port, " ".join(
+                "{%s} {%r %r}" % (clock, early, late) for clock, (early, late) in sorted(clocks.items())))
+                for port, clocks in sorted(reference.items())))
             handle.write("set insertion {%s}\n" % " ".join("{%s} {index {%s} min {%s} max {%s}}" % (
                 pin, " ".join(map(str, entry["index"])), " ".join(map(str, entry["min"])), " ".join(map(str, entry["max"])))
                 for pin, entry in sorted(insertion.items())))
@@ -167,14 +162,22 @@ def run_one(engine, work, name, top, libs, netlists, spef, blocks, sdc, ports, i
         errors = [line for line in text.splitlines() if "ERROR" in line or line.startswith("Error")]
         raise CheckError("%s: the timing run failed (exit %d, log %s) %s" % (name, result.returncode, log, " ".join(errors[:2])))
     slack = {}
-    for port, setup, hold in re.findall(r"^PORT (\S+) max (\S+) min (\S+)$", text, re.M):
-        slack[port] = tuple(None if value == "NA" else float(value) for value in (setup, hold))
+    for port, side, group, value in re.findall(r"^PATH (\S+) (max|min) (\S+) (\S+)$", text, re.M):
+        entry = slack.setdefault((port, group), [None, None])
+        index = 0 if side == "max" else 1
+        entry[index] = float(value) if entry[index] is None else min(entry[index], float(value))
     clocks = {clock: {"mean": float(mean)} for clock, mean in re.findall(r"^MEAN (\S+) (\S+)$", text, re.M)}
-    pattern = r"^INSERTION (\S+) pin \S+ \S+ tree (\S+) .* derate (\S+) (\S+) shift (\S+) (\S+)$"
-    for clock, tree, early, late, first, last in re.findall(pattern, text, re.M):
-        clocks.setdefault(clock, {}).update(tree=float(tree), derate=(float(early), float(late)),
-                                            early=float(first), late=float(last))
-    return slack, clocks
+    pattern = r"^INSERTION (\S+) pin (\S+) (\S+) stated (\S+) (\S+)$"
+    for clock, first, last, early, late in re.findall(pattern, text, re.M):
+        clocks.setdefault(clock, {}).update(pin=(float(first), float(last)), stated=(float(early), float(late)))
+    pins = {pin: (float(early), float(late)) for pin, early, late in re.findall(r"^REFERENCE (\S+) (\S+) (\S+)$", text, re.M)}
+    reference = {}
+    for port, clock, pin in re.findall(r"^PORTREF (\S+) (\S+) (\S+)$", text, re.M):
+        if pin not in pins:
+            raise CheckError("%s: port %s counts from %s, whose arrival was not printed (log %s)" % (name, port, pin, log))
+        reference.setdefault(port, {})[clock] = pins[pin]
+        clocks.setdefault(clock, {}).setdefault("reference", {})[pin] = pins[pin]
+    return slack, clocks, reference
 
 
 def main():
@@ -214,15 +217,10 @@ def main():
         wrapper = os.path.join(work, top + "_wrapper.v")
         write_wrapper(wrapper, top, ports)
 
-        jobs = {}
+        # The flat run first: the model's run takes the arrivals of the registers that the flat delays count from.
+        flat_jobs, model_jobs = {}, {}
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
             for corner in corners:
-                model = os.path.join(views, "%s_%s.lib" % (top, corner))
-                insertion = clock_insertion(model)
-                if not insertion:
-                    raise CheckError("%s states no clock_tree_path arcs" % model)
-                jobs[corner, "model"] = pool.submit(run_one, args.engine, work, "model_" + corner, top + "_wrapper",
-                                                    libraries(corner) + [model], [wrapper], "", [], sdc, chosen, insertion)
                 netlists, blocks = [], []
                 if args.level == "top":
                     bank_netlist, bank_spef = level_inputs(build, "bank", corner)
@@ -231,69 +229,82 @@ def main():
                         blocks += [instance, bank_spef]
                 level_netlist, level_spef = level_inputs(build, args.level, corner)
                 netlists.append(level_netlist)
-                jobs[corner, "flat"] = pool.submit(run_one, args.engine, work, "flat_" + corner, top,
-                                                   libraries(corner), netlists, level_spef, blocks, sdc, chosen)
-            results = {key: job.result() for key, job in jobs.items()}
+                flat_jobs[corner] = pool.submit(run_one, args.engine, work, "flat_" + corner, top,
+                                                libraries(corner), netlists, level_spef, blocks, sdc, chosen)
+            flat = {corner: job.result() for corner, job in flat_jobs.items()}
+            for corner in corners:
+                model = os.path.join(views, "%s_%s.lib" % (top, corner))
+                insertion = clock_insertion(model)
+                if not insertion:
+                    raise CheckError("%s states no clock_tree_path arcs" % model)
+                # Clocked paths with the delays moved, and the bounds that ignore clock latency without.
+                model_jobs[corner] = pool.submit(run_one, args.engine, work, "model_" + corner, top + "_wrapper",
+                                                 libraries(corner) + [model], [wrapper], "", [], sdc, chosen,
+                                                 insertion, flat[corner][2], "clock")
+                model_jobs[corner, "other"] = pool.submit(run_one, args.engine, work, "model_%s_other" % corner,
+                                                          top + "_wrapper", libraries(corner) + [model], [wrapper], "",
+                                                          [], sdc, chosen, groups="other")
+            models = {key: job.result() for key, job in model_jobs.items()}
         for corner in corners:
+            model_slack = dict(models[corner][0])
+            model_slack.update(models[corner, "other"][0])
             for port, direction in chosen:
-                model = results[corner, "model"][0].get(port, (None, None))
-                margin = hold_margin(args.level, port, direction)
-                if margin and model[1] is not None:
-                    model = (model[0], model[1] - margin)
-                flat = results[corner, "flat"][0].get(port, (None, None))
-                rows.append((corner, port, direction, model, flat))
-            model_clocks = results[corner, "model"][1]
-            flat_clocks = results[corner, "flat"][1]
-            for clock in sorted(model_clocks):
-                if "tree" in model_clocks[clock]:
-                    clocks.append((corner, clock, model_clocks[clock], flat_clocks.get(clock, {}).get("mean")))
+                groups = sorted({group for (name, group) in list(model_slack) + list(flat[corner][0]) if name == port})
+                for group in groups:
+                    rows.append((corner, port, direction, group, tuple(model_slack.get((port, group), (None, None))),
+                                 tuple(flat[corner][0].get((port, group), (None, None)))))
+            model_clocks = models[corner][1]
+            flat_clocks = flat[corner][1]
+            for clock in sorted(flat_clocks):
+                for pin, (early, late) in sorted(flat_clocks[clock].get("reference", {}).items()):
+                    clocks.append((corner, clock, pin, early, late, flat_clocks[clock].get("mean"),
+                                   model_clocks.get(clock, {}).get("pin"), model_clocks.get(clock, {}).get("stated")))
     except (CheckError, OSError) as error:
         failures.append("cannot run: %s" % error)
 
     worst = None
-    for corner, port, direction, model, flat in rows:
+    for corner, port, direction, group, model, flat in rows:
         for index, check in enumerate(("setup", "hold")):
             if model[index] is None or flat[index] is None:
                 if model[index] != flat[index]:
-                    failures.append("%s %s at %s: %s slack only in the %s" % (
-                        check, port, corner, check, "model" if flat[index] is None else flat_label))
+                    failures.append("%s %s (%s) at %s: %s slack only in the %s" % (
+                        check, port, group, corner, check, "model" if flat[index] is None else flat_label))
                 continue
             difference = model[index] - flat[index]
             if worst is None or abs(difference) > abs(worst[0]):
-                worst = (difference, check, port, corner)
+                worst = (difference, check, "%s (%s)" % (port, group), corner)
             if difference > args.limit:
-                failures.append("%s %s at %s: the model is %.1f ps more optimistic than the %s" % (
-                    check, port, corner, difference, flat_label))
+                failures.append("%s %s (%s) at %s: the model is %.1f ps more optimistic than the %s" % (
+                    check, port, group, corner, difference, flat_label))
 
     def show(value):
         return "%10.1f" % value if value is not None else "%10s" % "-"
 
     text = ["Liberty model of %s against the %s, %s, %.0f s" % (top, flat_label, os.path.relpath(sdc, ROOT), time.time() - start)]
     if rows:
-        text.append("%-6s %-18s %-4s %10s %10s %10s %10s %10s %10s" % (
-            "corner", "port", "dir", "setup lib", "setup flat", "diff", "hold lib", "hold flat", "diff"))
-        for corner, port, direction, model, flat in rows:
+        text.append("%-6s %-18s %-4s %-10s %10s %10s %10s %10s %10s %10s" % (
+            "corner", "port", "dir", "group", "setup lib", "setup flat", "diff", "hold lib", "hold flat", "diff"))
+        for corner, port, direction, group, model, flat in rows:
             differences = [model[index] - flat[index] if None not in (model[index], flat[index]) else None for index in (0, 1)]
-            text.append("%-6s %-18s %-4s %s %s %s %s %s %s" % (
-                corner, port, direction, show(model[0]), show(flat[0]), show(differences[0]),
+            text.append("%-6s %-18s %-4s %-10s %s %s %s %s %s %s" % (
+                corner, port, direction, group, show(model[0]), show(flat[0]), show(differences[0]),
                 show(model[1]), show(flat[1]), show(differences[1])))
     if clocks:
-        text.append("%-6s %-6s %12s %12s %12s %12s %12s" % (
-            "corner", "clock", "stated tree", "derate", "early shift", "late shift", "flat mean"))
-        for corner, clock, model, flat in clocks:
-            text.append("%-6s %-6s %12.1f %12s %12.1f %12.1f %s" % (
-                corner, clock, model["tree"], "%.3f/%.3f" % model["derate"], model["early"], model["late"],
-                "%12.1f" % flat if flat is not None else "%12s" % "-"))
-    margined = sorted({port for _, port, direction, _, _ in rows if hold_margin(args.level, port, direction)})
-    if margined:
-        text.append("hold lib of %s: the model's slack less the %.1f ps margin of the north inputs" % (
-            ", ".join(margined), NORTH_HOLD_MARGIN))
+        text.append("port delays count from these registers in both runs: their early and late arrival and the mean of "
+                    "the clock's registers in the flat run; the model's clock pin arrival and the clock tree paths it states")
+        text.append("%-6s %-6s %9s %9s %9s %15s %15s  %s" % (
+            "corner", "clock", "early", "late", "mean", "model pin", "stated tree", "register"))
+        for corner, clock, pin, early, late, mean, at_pin, stated in clocks:
+            def pair(values):
+                return "%7.1f/%-7.1f" % values if values else "%15s" % "-"
+            text.append("%-6s %-6s %9.1f %9.1f %9s %15s %15s  %s" % (
+                corner, clock, early, late, "%.1f" % mean if mean is not None else "-", pair(at_pin), pair(stated), pin))
     if worst:
         text.append("largest difference: %s of %s at %s, model minus flat %.1f ps" % (worst[1], worst[2], worst[3], worst[0]))
     text += failures
     if rows and not failures:
-        verdict = "PASS liberty_ports %s: %d ports, the model at most %.1f ps more optimistic than the %s" % (
-            args.level, len(rows) // len(corners), args.limit, flat_label)
+        verdict = "PASS liberty_ports %s: %d ports, %d port paths, the model at most %.1f ps more optimistic than the %s" % (
+            args.level, len(chosen), len(rows), args.limit, flat_label)
     else:
         verdict = "FAIL liberty_ports %s: %s" % (args.level, failures[0] if failures else "nothing was timed")
     text.append(verdict)

@@ -2,6 +2,8 @@ import os
 import re
 import sys
 
+import pytest
+
 from check_runner import CASES, ROOT, run
 
 
@@ -43,14 +45,14 @@ def test_fast_output_arc_fails(engine, tmp_path):
     views = edited_model(tmp_path, 'values("59,59,59")', 'values("20,20,20")')
     result = bank_model(engine, tmp_path, views)
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "setup result at slow: the model is 39.4 ps more optimistic" in result.stdout
+    assert "setup result (clk) at slow: the model is 39.4 ps more optimistic" in result.stdout
 
 
 def test_fast_hold_arc_fails(engine, tmp_path):
     views = edited_model(tmp_path, 'values("16,16,16")', 'values("4,4,4")')
     result = bank_model(engine, tmp_path, views)
     assert result.returncode == 1, result.stdout + result.stderr
-    assert "hold data at slow: the model is 12.0 ps more optimistic than the flat bank" in result.stdout
+    assert "hold data (clk) at slow: the model is 12.0 ps more optimistic than the flat bank" in result.stdout
     assert "FAIL liberty_ports bank" in result.stdout
 
 
@@ -83,15 +85,6 @@ def test_bank_sample_covers_every_interface():
         assert set(sampled[interface]) == interfaces[interface], interface
 
 
-def test_stated_insertion_moves_the_budgets(engine, tmp_path):
-    views = edited_model(tmp_path, 'max_clock_tree_path;\n        cell_rise(slew) {\n          values("0,0,0")',
-                         'max_clock_tree_path;\n        cell_rise(slew) {\n          values("100,100,100")')
-    result = bank_model(engine, tmp_path, views)
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert "hold data at slow: the model is 50.0 ps more optimistic" in result.stdout
-    assert "setup result at slow: the model is 50.4 ps more optimistic" in result.stdout
-
-
 def test_model_without_insertion_fails(engine, tmp_path):
     views = edited_model(tmp_path, "timing_type : max_clock_tree_path;", "timing_type : combinational;")
     result = bank_model(engine, tmp_path, views)
@@ -99,25 +92,45 @@ def test_model_without_insertion_fails(engine, tmp_path):
     assert "states only a min_clock_tree_path" in result.stdout
 
 
-def test_insertion_is_derated_like_the_flat_reference(engine, tmp_path):
-    views = edited_model(tmp_path, 'values("0,0,0")', 'values("100,100,100")')
-    result = run("liberty_ports/liberty_ports.py", "--engine", engine, "--jobs", 2, "--level", "bank",
-                 "--build", os.path.join(CASES, "flat_build"), "--views", views,
-                 "--sdc", os.path.join(CASES, "flat_constraints", "dsu_bank", "derated.sdc"),
-                 "--port", "data", "--port", "result", "--corner", "slow",
-                 "--result", tmp_path / "result.txt", "--work", tmp_path / "work")
-    assert result.returncode == 1, result.stdout + result.stderr
-    assert "0.900/1.100         90.0        110.0" in result.stdout
-    assert "hold data at slow: the model is 90.0 ps more optimistic" in result.stdout
-    assert "setup result at slow: the model is 90.5 ps more optimistic" in result.stdout
+def reference_run(engine, tmp_path, views=VIEWS, sdc="reference.sdc"):
+    return run("liberty_ports/liberty_ports.py", "--engine", engine, "--jobs", 2, "--level", "bank",
+               "--build", os.path.join(CASES, "flat_build"), "--views", views,
+               "--sdc", os.path.join(CASES, "flat_constraints", "dsu_bank", sdc),
+               "--port", "data", "--port", "result", "--corner", "slow",
+               "--result", tmp_path / "result.txt", "--work", tmp_path / "work")
 
 
-def test_north_inputs_carry_the_hold_margin():
-    sys.path.insert(0, os.path.join(ROOT, "checks", "liberty_ports"))
-    import liberty_ports
-    assert liberty_ports.hold_margin("top", "fill_data[0]", "in") == 20.0
-    assert liberty_ports.hold_margin("top", "axi_awvalid", "in") == 20.0
-    assert liberty_ports.hold_margin("top", "hw_valid", "in") == 0.0
-    assert liberty_ports.hold_margin("top", "rec_ready", "in") == 0.0
-    assert liberty_ports.hold_margin("top", "miss_valid", "out") == 0.0
-    assert liberty_ports.hold_margin("bank", "data", "in") == 0.0
+def test_flat_reference_moves_the_model_budgets(engine, tmp_path):
+    # The flat run's delays count from the launch register's clock pin, which the clock port's driver and load put
+    # about 100 ps after the edge. The model's run sets each delay again from the clock's edge, moved by that pin's
+    # early arrival for input minimum and output maximum delays and by its late arrival for the other two.
+    result = reference_run(engine, tmp_path)
+    found = re.search(r"^slow\s+clk\s+(\S+)\s+(\S+)\s.*launch/CLK$", result.stdout, re.M)
+    assert found, result.stdout + result.stderr
+    early, late = map(float, found.groups())
+    assert 90 < early <= late < 110
+    with open(tmp_path / "work" / "model_slow.log") as handle:
+        moved = dict(((command, port, side), float(value)) for command, port, side, value in
+                     re.findall(r"^MOVED (\S+) (\S+) (\S+) (\S+)$", handle.read(), re.M))
+    assert moved[("set_input_delay", "data", "-max")] == pytest.approx(50 + late, abs=0.06)
+    assert moved[("set_input_delay", "data", "-min")] == pytest.approx(20 + early, abs=0.06)
+    assert moved[("set_output_delay", "result", "-max")] == pytest.approx(40 - early, abs=0.06)
+    assert moved[("set_output_delay", "result", "-min")] == pytest.approx(10 - late, abs=0.06)
+    assert len(moved) == 4
+
+
+def test_clock_source_latency_is_refused(engine, tmp_path):
+    result = reference_run(engine, tmp_path, sdc="source_latency.sdc")
+    assert result.returncode == 2, result.stdout + result.stderr
+    assert "the constraints set a clock source latency" in result.stdout
+
+
+def test_stated_insertion_does_not_move_the_budgets(engine, tmp_path):
+    # The insertion that a model states is printed, but the budgets follow the flat run's register alone.
+    views = edited_model(tmp_path, 'max_clock_tree_path;\n        cell_rise(slew) {\n          values("0,0,0")',
+                         'max_clock_tree_path;\n        cell_rise(slew) {\n          values("100,100,100")')
+    plain = bank_model(engine, tmp_path / "plain")
+    stated = bank_model(engine, tmp_path / "stated", views)
+    assert stated.returncode == 0, stated.stdout + stated.stderr
+    rows = [[line for line in result.stdout.splitlines() if line.startswith("slow ")] for result in (plain, stated)]
+    assert rows[0] == rows[1]
