@@ -290,7 +290,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
    * - `top-eco-rehearsal <top-eco-rehearsal.rst>`_
      - 12-21
      - top
-     - metal-only variant: frozen, equiv, rtl, lvs, routing, slack pass; drc not run
+     - metal-only variant: frozen, equiv, rtl, lvs, routing, slack and drc pass
      - +89.1
      - 0
      - +15.1

@@ -67,7 +67,17 @@ Verdicts
 
 The sign-off configuration of the variant is the block's own with the variant's DEF and GDS, and a ``[frozen]`` table whose start is the base layout's DEF and which keeps ``base_layers``, ``pins``, ``outline``, ``pin_order``, ``ports``, ``placement`` and ``logic``. ``equiv`` proved the variant's netlist equal to the synthesized one, so the inverter pair keeps the function, and ``rtl`` matched it with the RTL.
 
-``drc`` was not run on this variant, because the release run needed the cores until the end of the session. It is the open item of the rehearsal.
+``drc`` was left out of that run, because the release run needed the cores, and ran afterwards on the same variant with an output folder of its own, eight threads, beside a sign-off of the working build:
+
+.. code-block:: text
+
+   signoff run -j 8 build/dsu_top/eco/signoff.toml --only drc --out build/signoff/dsu_top-eco-drc
+   PASS  drc          3 of 3 items passed, 3093 s
+           note: the deck ran on 205 of the die's 1024 windows; --seed draws others
+           note: 248807 markers lie in 16 rules that stock blocks break too, and are not judged
+   SIGNOFF PARTIAL dsu_top-eco (not signed off): 1 passed
+
+The whole run took 51.6 minutes. With it, every check that the rehearsal set out to run on the variant (``frozen``, ``equiv``, ``rtl``, ``lvs``, ``routing``, ``slack`` and ``drc``) has passed. As on the base layout, ``drc`` covers the 205 windows that the command draws, not the whole die.
 
 Earlier attempt
 ---------------
