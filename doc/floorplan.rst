@@ -404,7 +404,7 @@ All are RVT, like the bulk of the logic, and none is a cell that the flow bars (
      - 28.28 x 25.92 (spine), 28.28 x 32.4 (south)
      - 42
      - 101.7 (2.78%)
-     - 19.1
+     - 19.2
 
 .. list-table:: Spare inventory by kind (cells and um2), from the group mix and the group counts above
    :header-rows: 1

@@ -3,7 +3,7 @@ Integration manual
 
 The DSU is placed once in each compute unit, 96 times per GPU, as the hard block ``dsu_top``. It is a square of 311.04 x 311.04 um in ASAP7 that holds a spine running west to east and eight copies of the hardened bank ``dsu_bank``, four north and four south of it. Half-waves arrive on the west edge from the shader's issue stage, which abuts the block. Records leave on the east edge for the texture addresser. Every other port stands on the north edge, which faces the L1 across the compute unit and carries the clock, resets, register interface and test ports. The south edge has no pins. The block runs at 800 MHz on ``clk`` and was signed off at SS (0.63 V, 100 C) for setup and at FF for hold, in the modes ``func``, ``capture``, ``shift``, ``mbist`` and ``tap``.
 
-Port behaviour, record formats and register bits are defined in the interface specification and are not repeated here. Measured figures come from the final layouts of runs top-signoff-3 (the block) and bank-signoff-5 (the bank), both of which ended in SIGNOFF PASS, and from the project's checks on those layouts. The release run of release 1.0 (release-1.0) rebuilt both layouts from a clean clone, with the same netlists and extraction, and gave the same figures.
+Port behaviour, record formats and register bits are defined in the interface specification and are not repeated here. Release 1.1 changed both layouts (spare cells, shorter delay lines ahead of the spine's trees). The clock figures, the budget references and the model margins below come from its release run (release-1.1), which ended in SIGNOFF PASS at both levels; figures that name runs top-signoff-3 or bank-signoff-5 were measured on the layouts of release 1.0 and are given where no 1.1 figure was taken.
 
 Outline and views
 -----------------
@@ -14,11 +14,43 @@ The block is routed on M1 to M7. M8 and M9 carry only the power grid, which cove
 
 The Liberty models were written one corner at a time with the block's constraints, on-chip variation included. The setup and hold arcs of every input therefore hold the 5% derate (0.95 early, 1.05 late) of the block's own data and clock paths, and the clock-to-output and combinational arcs hold none. The chip applies its derate to the instance as to any cell, with ``-cell_delay`` and ``-net_delay``, and must not apply it with ``-cell_check``, which would count the block's variation twice.
 
-The clock insertion is stated as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``tck``, which the timing engine does not add to the arrival at the pin. Where the block is timed against its port budgets rather than against its neighbours, each budget counts from the pin's arrival plus the mean of the two arcs at the pin's transition, derated as the chip derates its clock paths: late for input maximum and output minimum delays, early for input minimum and output maximum delays. For ``clk`` with the 5% derate this gives 357.6 and 397.6 ps at SS and 218.9 and 243.0 ps at FF (Liberty ports check, release-1.0).
+The clock insertion is stated as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``tck``, which the timing engine does not add to the arrival at the pin. Chip timing with the models needs nothing more: every input's setup and hold arcs hold the clock path from the pin to the capturing register itself, early and late. For ``hw_valid`` the hold arc of the block's model equals the flat path's late capture clock plus the register's hold time less the early data path, to the picosecond (checks manual, Hand-off views).
 
-Every north input (all inputs but ``hw_*`` and ``rec_*``) reaches its first cell through about 140 um of M7. The model holds that wire as a lumped pin capacitance and reads up to 22 ps more hold slack than flat timing of the block at SS, and 15 ps at FF, over all 325 timed north inputs on the layout of top-signoff-3. Hold on the north inputs must therefore be met with 20 ps of margin, for example with a minimum input delay 20 ps below the neighbour's. Setup on the north inputs and both checks on the west and east ports need no margin. The Liberty ports check compares the models, used this way, with flat timing of the block (checks manual, Hand-off views).
+Where the block is timed against its port budgets rather than against its neighbours, each budget counts from the register that the block's own sign-off counted from, the one nearest the mean clock arrival: its early arrival for input minimum and output maximum delays, its late arrival for input maximum and output minimum delays. The table gives them from the clock's edge at the port, with the specification's driver model (``BUFx2_ASAP7_75t_R``) at the clock pin, as the Liberty ports check measured them on the final layout (run release-1.1). The budget reference that release 1.0 gave, the pin's arrival plus the derated mean of the two insertion arcs, lay up to 15 ps after the early arrival and is withdrawn.
 
-The bank's models are compared with flat timing of the bank in the same way, at 25 ports, two to five of each interface (``req_*``, ``rec_*``, ``miss_*``, ``fill_*``, ``inv_*``, ``bist_*`` and ``scan_*``) in both directions. On release-1.0 the bank model reads up to 10.7 ps more setup slack (``bist_start``) and 16.4 ps more hold slack (``inv_clear``) than the flat bank at SS, above the check's 10 ps, and at most 4.7 and 7.8 ps more at FF. About 11 ps of the SS difference is common to every input, because the flat bank counts its input budgets from a register behind a clock gate, without the reconvergence credit that its output paths receive. Inside the block the banks' ports are timed flat by the flat timing check, so this gap concerns only a user who places the bank elsewhere by its models, who must then allow 17 ps of hold margin on the bank's inputs.
+.. list-table:: Budget reference of the block (ps from the clock's edge at the port)
+   :header-rows: 1
+   :widths: 12 12 14 14 48
+
+   * - clock
+     - corner
+     - early
+     - late
+     - register
+   * - ``clk``
+     - SS
+     - 342.8
+     - 403.5
+     - ``u_bank7/u_decoder/stage1_lower[94]``
+   * - ``clk``
+     - FF
+     - 216.4
+     - 251.7
+     - ``u_bank7/u_bist_seq/running``
+   * - ``tck``
+     - SS
+     - 150.8
+     - 171.4
+     - ``u_control.u_tap.data_shift[33]``
+   * - ``tck``
+     - FF
+     - 82.4
+     - 93.3
+     - ``u_control.u_tap.instruction_shift[2]``
+
+Every north input (all inputs but ``hw_*`` and ``rec_*``) reaches its first cell through about 140 um of M7, and some of the bank's inputs run far inside the bank. A Liberty pin holds such a wire as one lumped capacitance, so the timer gives the driver outside a later output than the extracted wire does, and the model more hold slack than the layout. Each model carries that difference as stated margin: for every input the specification's port driver was timed into the pin's extracted network and into the model's pin, and the lumped arrival's excess was added to the pin's hold constraints, rising and falling data apart, at each corner. The largest margins are 14.6 ps at SS and 12.1 ps at FF on the block's north inputs, 11.5 ps at SS on its west input ``hw_resource[91]``, and 8.1 ps at SS on the bank's ``fill_index`` (run release-1.1). The tables ship beside the models as ``dsu_LEVEL_CORNER_margin.txt``. An integrator adds nothing by hand, and the 20 ps of hold margin that release 1.0 asked for on the north inputs is withdrawn. The margins hold for the specification's driver; a neighbour that drives an input with a weaker cell sees a larger difference and must allow for it.
+
+The bank's models are compared with flat timing of the bank in the same way, at 25 ports, two to five of each interface (``req_*``, ``rec_*``, ``miss_*``, ``fill_*``, ``inv_*``, ``bist_*`` and ``scan_*``) in both directions. The block's own synthesis, layout and sign-off time the banks through the bank's views, which the flow writes the same way with the same margin from its own extraction.
 
 Ports
 -----
@@ -116,33 +148,30 @@ Inside the block, ``clk`` runs from its pin through a buffer placed right under 
 
 The targets check measured these arrivals at SS from the ``clk`` pin, with the sign-off command's extraction of the final layouts and without derates:
 
-.. list-table:: Clock arrivals at SS (targets check on the layouts of top-signoff-3 and bank-signoff-5)
+.. list-table:: Clock arrivals at SS (targets check, release-1.1)
    :header-rows: 1
    :widths: 52 28 20
 
    * - point
      - measured (ps)
      - limit (ps)
-   * - bank clock pins, ``u_bank0`` to ``u_bank3`` (north)
-     - 149.1, 148.1, 145.4, 144.5
-     - 245, plan budget
-   * - bank clock pins, ``u_bank4`` to ``u_bank7`` (south)
-     - 149.2, 147.9, 145.4, 144.7
+   * - bank clock pins, all eight
+     - 150.7 to 156.2
      - 245, plan budget
    * - bank registers from the bank's own clock pin
-     - 256.8 at most, 16.8 skew
+     - 257.2 at most, 25.4 skew
      - 350, 80
-   * - the top's own registers (4,022)
-     - 367.4 to 387.5
+   * - the top's own registers (4,106)
+     - 369.5 to 400.2
      - 
    * - register-interface registers (174)
-     - 367.4 to 369.9
+     - 369.5 to 371.3
      - 420
-   * - any register of the block, the banks' included (41,150)
-     - 402.4 at most
+   * - any register of the block, the banks' included (41,682)
+     - 404.4 at most
      - 595
    * - skew across the block
-     - 35.1
+     - 34.8
      - 100
 
 The chip's tree should bring the neighbours' registers to the mean arrival of the block's registers as a whole, the banks' included, because that is the edge against which the neighbours launch and capture. The port budgets of the flow and of the sign-off command count from the mean of the top's own registers, because they see the banks only as timing views. The flat timing check links every register and prints both means:
@@ -156,29 +185,29 @@ The chip's tree should bring the neighbours' registers to the mean arrival of th
      - FF
      - source
    * - the top's own, as the sign-off command counts them
-     - 373
-     - 212.3
-     - top-signoff-3 (FF from the reference register of the worst hold path)
+     - 378.2
+     - 235.1
+     - release-1.1, figure ``clock_arrival_clk_func``
    * - the top's own, flat timing check
-     - 398.9
-     - 243.4
-     - flat timing check on the layout of top-signoff-3
+     - 404.4
+     - 250.7
+     - flat timing check, release-1.1
    * - every register of the block, flat timing check
-     - 409.4
-     - 248.5
-     - flat timing check on the layout of top-signoff-3
+     - 403.5
+     - 252.0
+     - flat timing check, release-1.1
    * - a bank's registers from the bank's clock pin
      - 239
      - 
      - bank-signoff-5
 
-The flat timing check times the block with its full constraints and reads later means than the sign-off command, so figures from the two sources must not be mixed. Within one source, the block's mean lies 10.5 ps after the top's own at SS and 5.1 ps at FF. That is inside the 20 ps of hold margin to which the flow repairs, and flat timing of the whole block passes in every mode with setup +68.8 ps at SS and hold +9.9 ps at FF (top-signoff-3).
+The flat timing check times the block with its full constraints and reads later means than the sign-off command, so figures from the two sources must not be mixed. Within one source, the block's mean lies 0.9 ps before the top's own at SS and 1.3 ps after it at FF (10.5 and 5.1 ps after it on release 1.0, whose delay lines had four cells). That is inside the 20 ps of hold margin to which the flow repairs, and flat timing of the whole block passes in every mode with setup +63.4 ps at SS and hold +9.4 ps at FF (release-1.1).
 
-The register-interface master's clock should be balanced to the register-interface registers, which the clock reaches 367.4 to 369.9 ps after the ``clk`` pin at SS (targets check, top-signoff-3), through the clock gate and the tree behind it. Its ports are timed from the mean arrival of those registers. The ``tms``, ``tdi`` and ``tdo`` budgets count from the mean arrival of the ``tck`` registers.
+The register-interface master's clock should be balanced to the register-interface registers, which the clock reaches 369.5 to 371.3 ps after the ``clk`` pin at SS (targets check, release-1.1), through the clock gate and the tree behind it. Its ports are timed from the mean arrival of those registers. The ``tms``, ``tdi`` and ``tdo`` budgets count from the mean arrival of the ``tck`` registers.
 
-The ``tck`` tree reaches 58 registers, 5 of which take the falling edge. The targets check measured it on the layout of release-1.0 at SS and FF, with the sign-off command's extraction and without derates. Its insertion counts from the ``tck`` pin, so the delay of the constraints' driver model at the port (60.5 ps at SS, 21.1 ps at FF) is left out. The same run read the arcs of the hand-off models at the pin's transition, which is 169.5 ps at SS and 71.8 ps at FF:
+The ``tck`` tree reaches 58 registers, 5 of which take the falling edge. The targets check measured it on the layout of release 1.1 at SS and FF, with the sign-off command's extraction and without derates. Its insertion counts from the ``tck`` pin, so the delay of the constraints' driver model at the port (55.1 ps at SS, 19.9 ps at FF) is left out. The same run read the arcs of the hand-off models at the pin's transition, which is 149.6 ps at SS and 63.7 ps at FF:
 
-.. list-table:: Insertion of the ``tck`` tree from the ``tck`` pin (targets check, release-1.0)
+.. list-table:: Insertion of the ``tck`` tree from the ``tck`` pin (targets check, release-1.1)
    :header-rows: 1
    :widths: 52 24 24
 
@@ -186,25 +215,25 @@ The ``tck`` tree reaches 58 registers, 5 of which take the falling edge. The tar
      - SS (ps)
      - FF (ps)
    * - earliest register
-     - 107.6
-     - 67.8
+     - 107.4
+     - 68.1
    * - latest register
-     - 114.3
-     - 72.3
+     - 112.7
+     - 70.1
    * - mean
-     - 109.8
-     - 69.8
+     - 108.5
+     - 69.1
    * - skew
-     - 6.7
-     - 4.5
+     - 5.3
+     - 2.0
    * - ``min_clock_tree_path`` stated by the model
-     - 100.9
-     - 63.6
+     - 99.4
+     - 63.2
    * - ``max_clock_tree_path`` stated by the model
-     - 110.3
-     - 69.3
+     - 108.7
+     - 67.1
 
-The models state 4.0 to 6.7 ps less insertion than the layout gives at SS, and 3.0 to 4.2 ps less at FF.
+The models state 4.0 to 8.0 ps less insertion than the layout gives at SS, and 3.0 to 4.9 ps less at FF.
 
 Register-interface phase
 ------------------------

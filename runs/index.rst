@@ -257,7 +257,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - 
-   * - `release-1.1 <release-1.1.rst>`_ (candidate, block)
+   * - `release-1.1 <release-1.1.rst>`_ (candidate 5f5d967, block)
      - 12-21
      - top
      - 29 checks passed, record failed; flat hold -0.7 ps
@@ -267,7 +267,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 27
      - 0
      - 4,254.2
-   * - `release-1.1 <release-1.1.rst>`_ (bank)
+   * - `release-1.1 <release-1.1.rst>`_ (first run f827d7f, bank)
      - 12-21
      - bank
      - SIGNOFF PASS, release bars, clean clone
@@ -277,7 +277,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 58
      - 0
      - 3,024.9
-   * - `release-1.1 <release-1.1.rst>`_ (block)
+   * - `release-1.1 <release-1.1.rst>`_ (first run f827d7f, block)
      - 12-21
      - top
      - 29 of 30 checks passed, record failed: setup moved 26.5 ps
@@ -297,3 +297,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 
      - 
      - 
+   * - `liberty-models-1.1 <liberty-models-1.1.rst>`_
+     - 12-21
+     - both
+     - model checks traced and corrected; lumped wire margin; both pass
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - `release-1.1 <release-1.1.rst>`_ (bank)
+     - 12-21
+     - bank
+     - SIGNOFF PASS, release bars, clean clone of v1.1
+     - +48.9
+     - 0
+     - +9.4
+     - 58
+     - 0
+     - 3,024.9
+   * - `release-1.1 <release-1.1.rst>`_ (block)
+     - 12-21
+     - top
+     - SIGNOFF PASS, release bars, clean clone of v1.1; both model checks pass
+     - +89.1
+     - 0
+     - +15.1
+     - 17
+     - 0
+     - 4,152.5
