@@ -10,7 +10,7 @@ Commit 1a52a25, tagged ``v1.1``, was cloned into an empty folder with ``build/``
 
 Nothing was reused from earlier builds. ``signoff/pending`` was empty, so ``--release`` allowed no open item at either level. Both levels gave SIGNOFF PASS, and every project check of ``make release`` passed, the two model comparisons among them, which now stop the release on a failure.
 
-Before the clone, the working build of the same code was taken through the flow with the margined bank views; the block's final DEF came out equal to that of the first release run below, byte for byte. The block's full sign-off of that build started 35 minutes before the clone and ended during this run, after 102 minutes at six threads, the last 70 of them at low priority: SIGNOFF PASS, 30 checks, ``record`` 18 of 18 against the runs table, which the first release run's build had renewed. The figures were equal, so the table was left as it was. The bank's layout was unchanged, and its working sign-off of that layout had passed with ``record``.
+Before the clone, the working build of the same code was taken through the flow with the margined bank views; the block's final DEF came out equal to that of the first release run below, byte for byte. The block's full sign-off of that build started 35 minutes before the clone and ended during this run, after 102 minutes at six threads, the last 70 of them at low priority: SIGNOFF PASS, 30 checks, ``record`` 18 of 18 against the runs table, which the first release run's build had renewed. The figures were equal, so the table was left as it was. The bank's layout was unchanged since its working sign-off, which had written the table's bank figures (``record`` not applicable in a run that writes them); the release run's ``record`` compared against them and passed.
 
 .. list-table:: Steps and times (15 cores, the working build's sign-off at low priority beside it, and the landing test for its first 20 minutes)
    :header-rows: 1
