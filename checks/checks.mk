@@ -70,3 +70,9 @@ check-liberty-ports:
 check-liberty-ports-bank:
 	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level bank --build $(BUILD) \
 	  --result $(CHECKS_RESULTS)/liberty_ports_bank.txt --work $(CHECKS_WORK)/liberty_ports_bank
+
+# the bank's views that the block's flow and sign-off read, written from the flow's extraction, against the flat bank
+.PHONY: check-liberty-ports-bank-views
+check-liberty-ports-bank-views:
+	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level bank --build $(BUILD) \
+	  --views $(BUILD)/dsu_bank/views --result $(CHECKS_RESULTS)/liberty_ports_bank_views.txt --work $(CHECKS_WORK)/liberty_ports_bank_views
