@@ -128,6 +128,6 @@ Known limits
 
 The known limits of release 1.0 stand (release notes of 1.0, Known limits), except the last: the bank's models are now compared with a flat bank, and both comparisons pass. Further:
 
-* The models' clock-to-output arcs are pessimistic against the flat layouts, up to 40 ps on some bank outputs at SS; the check limits only optimism, and the cause has not been analysed.
+* The models read up to 40.2 ps less output slack than the flat layouts at SS. That is the clock reconvergence credit that the flat run gives an output whose budget counts from a register inside the level, which a neighbour's register does not share (checks manual, Known misses and weaknesses); the models' figure is the one that stands at the chip.
 * The lumped wire margins hold for the specification's port driver. A neighbour that drives an input with a weaker cell sees a larger difference.
 * The metal-only change stage was rehearsed on one patch of two inverters on the final block, and on no bank.
