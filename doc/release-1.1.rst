@@ -119,7 +119,7 @@ The release run began at 05:56 on 2026-12-21 and took 87 minutes on 15 cores. It
    * - metal-only change rehearsal on the final block (run top-eco-rehearsal)
      - ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``routing``, ``slack`` and ``drc`` passed on the variant
    * - landing test, fresh clone, empty ``HOME``
-     - PASS, 23 minutes, on commit f9e358c, which holds the release's code
+     - PASS, 23 minutes, on commit f9e358c, which holds the release's code; PASS again in 17 minutes on 6b5b7ea, which records the release
 
 No bar of the release is unmet, and no item is pending.
 
