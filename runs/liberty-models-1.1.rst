@@ -111,6 +111,6 @@ The lumped wire margin
    slow   fill_index[1] in clk  hold lib 68.7 flat 70.5 diff -1.8
    PASS liberty_ports bank: 25 ports, 50 port paths, the model at most 10.0 ps more optimistic than the flat bank
 
-The bank's views that the flow writes for the block from its own extraction compare the same way: at most 3.3 ps more hold slack than the flat bank (``fill_valid`` at SS). The block rebuilt with the margined bank views gave the same final DEF as before, byte for byte: no bank input's hold at the top needed a repair.
+The bank's views that the flow writes for the block from its own extraction compare the same way (``make check-liberty-ports-bank-views``): at most 3.9 ps more optimistic than the flat bank, on the setup of ``scan_in[0]`` at SS, and at most 3.3 ps on a hold (``fill_valid`` at SS). The block rebuilt with the margined bank views gave the same final DEF as before, byte for byte: no bank input's hold at the top needed a repair.
 
 The figures of the release run are in release-1.1.
