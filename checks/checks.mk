@@ -76,3 +76,14 @@ check-liberty-ports-bank:
 check-liberty-ports-bank-views:
 	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level bank --build $(BUILD) \
 	  --views $(BUILD)/dsu_bank/views --result $(CHECKS_RESULTS)/liberty_ports_bank_views.txt --work $(CHECKS_WORK)/liberty_ports_bank_views
+
+# every port bit of both levels instead of the sample; a listed miss (checks manual), not part of make release.
+# Both levels run, and the target fails if either does.
+.PHONY: check-liberty-ports-all
+check-liberty-ports-all:
+	status=0; \
+	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --all-ports \
+	  --result $(CHECKS_RESULTS)/liberty_ports_all_top.txt --work $(CHECKS_WORK)/liberty_ports_all_top > /dev/null || status=1; \
+	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level bank --build $(BUILD) --all-ports \
+	  --result $(CHECKS_RESULTS)/liberty_ports_all_bank.txt --work $(CHECKS_WORK)/liberty_ports_all_bank > /dev/null || status=1; \
+	tail -n 1 $(CHECKS_RESULTS)/liberty_ports_all_top.txt $(CHECKS_RESULTS)/liberty_ports_all_bank.txt; exit $$status

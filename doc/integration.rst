@@ -50,6 +50,8 @@ Where the block is timed against its port budgets rather than against its neighb
 
 Every north input (all inputs but ``hw_*`` and ``rec_*``) reaches its first cell through about 140 um of M7, and some of the bank's inputs run far inside the bank. A Liberty pin holds such a wire as one lumped capacitance, so the timer gives the driver outside a later output than the extracted wire does, and the model more hold slack than the layout. Each model carries that difference as stated margin: for every input the specification's port driver was timed into the pin's extracted network and into the model's pin, and the lumped arrival's excess was added to the pin's hold constraints, rising and falling data apart, at each corner. The largest margins are 14.6 ps at SS and 12.1 ps at FF on the block's north inputs, 11.5 ps at SS on its west input ``hw_resource[91]``, and 8.1 ps at SS on the bank's ``fill_index`` (run release-1.1). The tables ship beside the models as ``dsu_LEVEL_CORNER_margin.txt``. An integrator adds nothing by hand, and the 20 ps of hold margin that release 1.0 asked for on the north inputs is withdrawn. The margins hold for the specification's driver; a neighbour that drives an input with a weaker cell sees a larger difference and must allow for it.
 
+The models do not serve bounds that ignore clock latency. A setup arc counts the clock insertion inside the block up to the capturing register into its value, so a ``set_max_delay -ignore_clock_latency`` on a pin reads up to that insertion too much slack through the model: 281.9 ps on ``test_mode``, 268.4 ps on ``scan_en`` and 88.2 ps on ``trst_n`` at SS (all port bits compared with the flat block, ``make check-liberty-ports-all`` on the layout of release-1.1). ``test_mode`` is static and ``scan_en`` switches only in ``shift`` at 10 ns, where the block's modes time it against its budget; ``rst_n`` and ``trst_n`` are asynchronous. A chip that bounds ``trst_n``, ``test_mode`` or ``scan_en`` this way must time the bound on the block's netlist and extraction, or take the ``max_clock_tree_path`` of the pin's clock off the bound. ``rst_n`` reads within the flat block's figure, on the pessimistic side.
+
 The bank's models are compared with flat timing of the bank in the same way, at 25 ports, two to five of each interface (``req_*``, ``rec_*``, ``miss_*``, ``fill_*``, ``inv_*``, ``bist_*`` and ``scan_*``) in both directions. The block's own synthesis, layout and sign-off time the banks through the bank's views, which the flow writes the same way with the same margin from its own extraction; against the flat bank they are at most 3.9 ps more optimistic, on the setup of ``scan_in[0]`` at SS (``make check-liberty-ports-bank-views`` on the layout of release-1.1).
 
 Ports

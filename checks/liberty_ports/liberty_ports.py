@@ -187,6 +187,7 @@ def main():
     parser.add_argument("--level", choices=("bank", "top"), default="top")
     parser.add_argument("--sdc", help="constraints of both runs; the level's flow constraints without it")
     parser.add_argument("--port", action="append", default=[], help="one port; the built-in sample without it")
+    parser.add_argument("--all-ports", action="store_true", help="every port bit of the level instead of the sample")
     parser.add_argument("--corner", action="append", default=[], choices=("slow", "fast"))
     parser.add_argument("--limit", type=float, default=10.0, help="ps by which the model may be more optimistic")
     parser.add_argument("--engine", default=os.environ.get("OPENROAD_EXE", "openroad"), help="timing engine")
@@ -213,7 +214,13 @@ def main():
         os.makedirs(work, exist_ok=True)
         netlist = level_inputs(build, args.level, corners[0])[0]
         ports = module_ports(netlist, top)
-        chosen = sample(ports, args.port or SAMPLES[args.level])
+        if args.all_ports:
+            every = []
+            for name, _, _, bounds in ports:
+                every += ["%s[%d]" % (name, bit) for bit in range(min(bounds), max(bounds) + 1)] if bounds else [name]
+            chosen = sample(ports, every)
+        else:
+            chosen = sample(ports, args.port or SAMPLES[args.level])
         wrapper = os.path.join(work, top + "_wrapper.v")
         write_wrapper(wrapper, top, ports)
 

@@ -134,3 +134,14 @@ def test_stated_insertion_does_not_move_the_budgets(engine, tmp_path):
     assert stated.returncode == 0, stated.stdout + stated.stderr
     rows = [[line for line in result.stdout.splitlines() if line.startswith("slow ")] for result in (plain, stated)]
     assert rows[0] == rows[1]
+
+
+def test_all_ports_times_every_port_bit(engine, tmp_path):
+    result = run("liberty_ports/liberty_ports.py", "--engine", engine, "--jobs", 2, "--level", "bank",
+                 "--build", os.path.join(CASES, "flat_build"), "--views", VIEWS,
+                 "--sdc", os.path.join(CASES, "flat_constraints", "dsu_bank", "loose.sdc"), "--all-ports",
+                 "--corner", "slow", "--result", tmp_path / "result.txt", "--work", tmp_path / "work")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS liberty_ports bank: 3 ports" in result.stdout
+    assert re.search(r"^slow\s+data\s+in\s+clk", result.stdout, re.M)
+    assert re.search(r"^slow\s+result\s+out\s+clk", result.stdout, re.M)
