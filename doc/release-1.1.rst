@@ -1,7 +1,7 @@
 Release 1.1
 ===========
 
-Release 1.1 is the DSU of release 1.0 made ready for metal-only changes, with timing models that are no more optimistic than their layouts. The RTL is that of release 1.0. The release is the commit tagged ``v1.1``. It was rebuilt from a clean clone of that commit (1a52a25) with an empty ``build/`` and signed off there with the release bars. That run is the release run, whose record is release-1.1 in the runs table.
+Release 1.1 is the DSU of release 1.0 made ready for metal-only changes, with timing models whose clocked port paths are no more optimistic than their layouts. The RTL is that of release 1.0. The release is the commit tagged ``v1.1``. It was rebuilt from a clean clone of that commit (1a52a25) with an empty ``build/`` and signed off there with the release bars. That run is the release run, whose record is release-1.1 in the runs table.
 
 Contents
 --------
@@ -129,5 +129,6 @@ Known limits
 The known limits of release 1.0 stand (release notes of 1.0, Known limits), except the last: the bank's models are now compared with a flat bank, and both comparisons pass. Further:
 
 * The models read up to 40.2 ps less output slack than the flat layouts at SS. That is the clock reconvergence credit that the flat run gives an output whose budget counts from a register inside the level, which a neighbour's register does not share (checks manual, Known misses and weaknesses); the models' figure is the one that stands at the chip.
+* The models do not serve bounds set with ``set_max_delay -ignore_clock_latency``: on ``test_mode``, ``scan_en`` and ``trst_n`` they read up to 281.9 ps more setup slack than the flat block, because a setup arc holds the clock insertion inside the level. The comparison over every port bit that found this (``make check-liberty-ports-all``) ran after the release and fails, a listed miss; the integration manual gives the rule for these pins. Under the flow's one-cycle bound the flat block itself reads -110.5 ps on the static ``test_mode`` at SS, which sign-off, holding ``test_mode`` by case analysis in every mode, does not time.
 * The lumped wire margins hold for the specification's port driver. A neighbour that drives an input with a weaker cell sees a larger difference.
 * The metal-only change stage was rehearsed on one patch of two inverters on the final block, and on no bank.
