@@ -297,6 +297,7 @@ unit:
 	bash tests/unit/bankdp/run.sh
 	bash tests/unit/spine/run.sh
 	bash tests/unit/control/run.sh
+	bash tests/unit/counters/run.sh
 
 unit-control:
 	bash tests/unit/control/run.sh

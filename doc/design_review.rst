@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan added S1 to S5, and the first RTL added E1. The last column names the bench run, model or flow run that covers the case. Bench runs are named by their ``+test`` plusarg (see the testbench manual).
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan added S1 to S5, the first RTL added E1, and the functional change of release 1.2 added C1. The last column names the bench run, model or flow run that covers the case. Bench runs are named by their ``+test`` plusarg (see the testbench manual).
 
 .. list-table::
    :header-rows: 1
@@ -102,3 +102,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The east buffer has three entries, counted by credits.
      - figure ``hit_stream_cycles``
+   * - C1
+     - A counter that wraps at 2\ :sup:`32` reads as a small count after a long run, so profiling software cannot tell a wrap from a quiet interval.
+     - medium
+     - The counters saturate at 0xFFFF_FFFF until ``COMMAND[1]`` clears them (release 1.2, a metal-only change on spare cells).
+     - counter unit bench (hold at the maximum, clear from it, an event in the clear cycle, no wrap from 0xFFFF_FFFE, the split of the halves), the one-step proof of a counter's next state, both failing on the release 1.1 counters; sign-off of the changed block

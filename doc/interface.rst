@@ -523,7 +523,7 @@ The register interface is an AXI4-Lite slave with 32-bit data and a 12-bit byte 
      - RO
      - ``clk`` cycles with ``hw_valid`` high and ``hw_ready`` low
 
-Counters are 32 bits and wrap. ``COMMAND[1]`` clears all eight in one cycle. An event in that cycle is lost.
+Counters are 32 bits and saturate. A counter at 0xFFFF_FFFF stays there on further events, and a read returns 0xFFFF_FFFF until the counter is cleared, so a long run never reads as a small count. ``COMMAND[1]`` clears all eight in one cycle, a saturated counter like any other. An event in that cycle is lost. Releases up to 1.1 wrap to zero instead.
 
 Invalidate
 ----------
@@ -613,3 +613,9 @@ Where requests meet
      - a record may carry the old or the new value
    * - an AXI read of a counter in the cycle that its event occurs
      - the old or the new value
+   * - an event at a counter that reads 0xFFFF_FFFF
+     - the counter stays at 0xFFFF_FFFF
+   * - ``COMMAND[1]`` while a counter reads 0xFFFF_FFFF, with or without an event in the clear cycle
+     - the counter reads 0 after the clear, and the event is lost
+   * - an AXI read of a counter in the cycle that it reaches 0xFFFF_FFFF
+     - 0xFFFF_FFFE or 0xFFFF_FFFF, never a wrapped value

@@ -24,6 +24,7 @@ COUNTERS = {
     0x058: "fill_drops",
     0x05C: "stalls",
 }
+COUNTER_MAXIMUM = 0xFFFFFFFF
 
 
 def field(value, high, low):
@@ -333,11 +334,11 @@ class Dsu:
     def halfwave(self, resource, sampler, mask, tag):
         """Accept one half-wave and return its records in order."""
         assert self.input_open, "half-wave offered while the input is closed"
-        self.counters["halfwaves"] += 1
+        self._count("halfwaves")
         parts = partitions(resource, sampler, mask)
         records = []
         for number, (lanes, resource_handle, sampler_handle) in enumerate(parts):
-            self.counters["partitions"] += 1
+            self._count("partitions")
             bank = bank_of(resource_handle)
             cache = self.banks[bank]
             if not cache.lookup_resource(resource_handle):
@@ -348,22 +349,26 @@ class Dsu:
             state = self.heap.sampler(self.sampler_base, sampler_handle)
             last = number == len(parts) - 1
             records.append(make_record(tag, lanes, last, descriptor, state))
-            self.counters["records"] += 1
+            self._count("records")
         return records
 
     def _request(self, bank, address, is_sampler):
         self.line_requests.append((bank, address, is_sampler))
-        self.counters["sampler_misses" if is_sampler else "resource_misses"] += 1
-        self.counters["fills"] += 1
+        self._count("sampler_misses" if is_sampler else "resource_misses")
+        self._count("fills")
 
     def fill_unknown(self):
         """A fill whose ID names no outstanding request: dropped, counted, credit returned."""
-        self.counters["fills"] += 1
-        self.counters["fill_drops"] += 1
+        self._count("fills")
+        self._count("fill_drops")
         return 1
 
     def stall(self, cycles=1):
-        self.counters["stalls"] += cycles
+        self._count("stalls", cycles)
+
+    def _count(self, name, events=1):
+        """Counters saturate: one at COUNTER_MAXIMUM stays there until cleared."""
+        self.counters[name] = min(self.counters[name] + events, COUNTER_MAXIMUM)
 
     # register interface
 
@@ -394,7 +399,7 @@ class Dsu:
         if address == 0x034:
             return self.bist_result >> 32 & 0xFF, OKAY
         if address in COUNTERS:
-            return self.counters[COUNTERS[address]] & 0xFFFFFFFF, OKAY
+            return self.counters[COUNTERS[address]], OKAY
         return 0, SLVERR
 
     def write(self, address, data, strobe=0xF):

@@ -11,6 +11,7 @@ module dsu_event_counters (
   logic [7:0][15:0] low;
   logic [7:0][15:0] high;
   logic [7:0]       low_full;
+  logic [7:0]       saturated;
 
   // clear request from the register interface, one core cycle per toggle
   always_ff @(posedge clk) begin
@@ -26,7 +27,14 @@ module dsu_event_counters (
   // counters
   // each counter is split in halves so that no carry runs through 32 bits in one core
   // cycle. low_full is kept equal to (low == 16'hFFFF), so the count is exact in every
-  // cycle
+  // cycle. A counter at 0xFFFF_FFFF saturates: it ignores further events until it is
+  // cleared, so a long run never reads as a short one
+  always_comb begin
+    for (int index = 0; index < 8; index++) begin
+      saturated[index] = low_full[index] && (&high[index]);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       low <= '0;
@@ -38,7 +46,7 @@ module dsu_event_counters (
       low_full <= '0;
     end else begin
       for (int index = 0; index < 8; index++) begin
-        if (events[index]) begin
+        if (events[index] && !saturated[index]) begin
           low[index] <= low[index] + 16'd1;
           low_full[index] <= low[index] == 16'hFFFE;
           if (low_full[index]) begin

@@ -371,6 +371,32 @@ def test_counters_count_and_clear():
     assert all(dsu.read(address)[0] == 0 for address in m.COUNTERS)
 
 
+def test_counters_saturate_until_cleared():
+    dsu = m.Dsu()
+    dsu.stall(0xFFFF_FFFD)
+    assert dsu.read(0x05C)[0] == 0xFFFF_FFFD
+    dsu.stall()
+    assert dsu.read(0x05C)[0] == 0xFFFF_FFFE
+    dsu.stall(2)
+    assert dsu.read(0x05C)[0] == 0xFFFF_FFFF
+    dsu.stall(1000)
+    assert dsu.read(0x05C)[0] == 0xFFFF_FFFF
+
+    # one event short of the maximum, then a half-wave of eight missing partitions
+    for name in ("halfwaves", "partitions", "records", "resource_misses", "sampler_misses", "fills"):
+        dsu.counters[name] = 0xFFFF_FFFE
+    dsu.halfwave(*halfwave(list(range(16)), [0] * 16), 0x00FF, 0)
+    assert all(dsu.read(address)[0] == 0xFFFF_FFFF for address in (0x040, 0x044, 0x048, 0x04C, 0x050, 0x054))
+    assert dsu.fill_unknown() == 1
+    assert dsu.read(0x054)[0] == 0xFFFF_FFFF
+    assert dsu.read(0x058)[0] == 1
+
+    dsu.write(0x008, 2)
+    assert all(dsu.read(address)[0] == 0 for address in m.COUNTERS)
+    dsu.stall()
+    assert dsu.read(0x05C)[0] == 1
+
+
 # invalidate and BIST sequencing
 
 def test_invalidate_during_bist_waits():
