@@ -52,7 +52,8 @@ module counter_step (
 
     assign count = counts[32 * index +: 32];
     assign previous = counts_previous[32 * index +: 32];
-    assign consistent = dut.low_full[index] == (dut.low[index] == 16'hFFFF);
+    assign consistent = dut.low_full[index] == (dut.low[index] == 16'hFFFF)
+                        && dut.saturated[index] == (count == MAXIMUM);
 
     always_comb begin
       if (cleared) begin

@@ -50,15 +50,20 @@ case "$verdict" in
   *) echo "FAIL: the proof did not pass, log in $work/counters.log"; exit 1 ;;
 esac
 
-# the release 1.1 counters are the current file without the saturation condition
+# the release 1.1 counters are the current file without the saturation term, which
+# appears in the counting condition and in low_full_next
 copy=$work/release_1_1_rtl/dsu_event_counters.sv
 mkdir -p "$(dirname "$copy")"
-sed 's/if (events\[index\] \&\& !saturated\[index\]) begin/if (events[index]) begin/' \
-  "$root/rtl/spine/dsu_event_counters.sv" > "$copy"
-if cmp -s "$root/rtl/spine/dsu_event_counters.sv" "$copy"; then
-  echo "FAIL: the edit for release 1.1 matched nothing"
-  exit 1
-fi
+cp "$root/rtl/spine/dsu_event_counters.sv" "$copy"
+for edit in 's/if (events\[index\] \&\& !saturated\[index\]) begin/if (events[index]) begin/' \
+            's/= (events\[index\] \&\& !saturated\[index\]) ?/= events[index] ?/'; do
+  sed -e "$edit" "$copy" > "$copy.next"
+  if cmp -s "$copy" "$copy.next"; then
+    echo "FAIL: the edit for release 1.1 matched nothing: $edit"
+    exit 1
+  fi
+  mv "$copy.next" "$copy"
+done
 verdict=$(prove release_1_1 "$copy")
 echo "counter step on release 1.1: $verdict"
 log=$work/release_1_1.log
@@ -67,14 +72,15 @@ case "$verdict" in
   fail*) ;;
   *) echo "FAIL: the release 1.1 counters were not caught, log in $log"; exit 1 ;;
 esac
-if ! grep -qE "failed assertion counter_step\.\\\\counter\[[0-7]\]\.held" "$log" || [ ! -s "$trace" ]; then
+if ! grep -qE "failed assertion counter_step\.\\\\counter\[[0-7]\]\.held at .* step [0-9]+" "$log" || [ ! -s "$trace" ]; then
   echo "FAIL: the release 1.1 counters failed without a counterexample to the hold at 0xFFFF_FFFF, log in $log"
   exit 1
 fi
 grep -E "failed assertion .* step [0-9]+" "$log" | sed 's/^SBY .*summary: *//'
 
-# the counterexample's last step, for the first counter whose hold failed
-index=$(grep -m1 -oE "counter\[[0-7]\]\.held" "$log" | tr -dc 0-7)
+# the counterexample's last step, for the first counter whose hold failed in it; the
+# induction's failures, which come without a step number, have no trace here
+index=$(grep -m1 -oE "counter\[[0-7]\]\.held at .* step [0-9]+" "$log" | cut -d] -f1 | tr -dc 0-7)
 python3 - "$trace" "$index" <<'PYTHON'
 import sys
 

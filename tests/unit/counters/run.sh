@@ -75,21 +75,28 @@ simulate() {
   fi
 }
 
-# variant NAME FILE SED...: the file list with FILE replaced by an edited copy
+# variant NAME FILE EDIT...: the file list with FILE replaced by a copy to which each
+# EDIT (a sed script) is applied in turn, every one of which must change the text
 variant() {
   local name=$1
   local file=$2
   shift 2
-  mkdir -p "$work/$name/$(dirname "$file")"
-  sed "$@" "$file" > "$work/$name/$file"
-  if cmp -s "$file" "$work/$name/$file"; then
-    echo "the edit for $name matched nothing" > "$work/$name.log"
-    return 1
-  fi
-  sed -e "s#^$file\$#$work/$name/$file#" "$here/files.f" > "$work/$name/files.f"
+  local copy=$work/$name/$file
+  mkdir -p "$(dirname "$copy")"
+  cp "$file" "$copy"
+  local edit
+  for edit in "$@"; do
+    sed -e "$edit" "$copy" > "$copy.next"
+    if cmp -s "$copy" "$copy.next"; then
+      echo "the edit for $name matched nothing: $edit" > "$work/$name.log"
+      return 1
+    fi
+    mv "$copy.next" "$copy"
+  done
+  sed -e "s#^$file\$#$copy#" "$here/files.f" > "$work/$name/files.f"
 }
 
-# mutant NAME EXPECT SED...: a copy of the counters with one fault, which must fail
+# mutant NAME EXPECT EDIT...: a copy of the counters with one fault, which must fail
 counters=rtl/spine/dsu_event_counters.sv
 mutant() {
   local name=$1
@@ -115,38 +122,56 @@ for seed in 1 2 3 4; do
   simulate "seed$seed" pass "$here/files.f" +seed=$seed
 done
 
-# the release 1.1 counters, which wrap: the same file without the saturation condition
-mutant release_1_1 "counter [0-7] wrapped from 0xffffffff to 0x00000000" \
-  -e 's/if (events\[index\] \&\& !saturated\[index\]) begin/if (events[index]) begin/'
+# the release 1.1 counters, which wrap: the same file without the saturation term in
+# either place
+count_term='s/if (events\[index\] \&\& !saturated\[index\]) begin/if (events[index]) begin/'
+next_term='s/= (events\[index\] \&\& !saturated\[index\]) ?/= events[index] ?/'
+mutant release_1_1 "counter [0-7] wrapped from 0xffffffff to 0x00000000, [0-9]+ cycles? after a preset" \
+  "$count_term" "$next_term"
 
 # saturation decoded from part of the count
+flag='saturated\[index\] <= low_full_next\[index\] \&\& (\&high\[index\]);'
 mutant saturation_without_low_full "counter [0-7] missed an event at 0xffff[0-9a-f]{4}" \
-  -e 's/saturated\[index\] = low_full\[index\] \&\& (\&high\[index\]);/saturated[index] = \&high[index];/'
+  "s/$flag/saturated[index] <= \&high[index];/"
 mutant saturation_to_bit_14 "counter [0-7] missed an event at 0x7fffffff" \
-  -e 's/(\&high\[index\])/(\&high[index][14:0])/'
+  's/(\&high\[index\]);/(\&high[index][14:0]);/'
 mutant saturation_on_bit_15 "counter [0-7] missed an event at 0xfffeffff" \
-  -e 's/(\&high\[index\])/high[index][15]/'
+  's/(\&high\[index\]);/high[index][15];/'
 mutant saturation_without_high "counter [0-7] missed an event at 0x0000ffff" \
-  -e 's/ \&\& (\&high\[index\])//'
+  "s/$flag/saturated[index] <= low_full_next[index];/"
 mutant saturation_one_early "counter [0-7] missed an event at 0xfffffffe" \
-  -e "s/saturated\[index\] = low_full\[index\]/saturated[index] = (low[index] == 16'hFFFE)/"
+  "s/$flag/saturated[index] <= (low[index] == 16'hFFFE) \&\& (\&high[index]);/"
 mutant saturation_of_neighbour "counter [0-7] wrapped from 0xffffffff" \
-  -e 's/(\&high\[index\])/(\&high[index ^ 1])/'
+  's/(\&high\[index\]);/(\&high[index ^ 1]);/'
+
+# the flag a cycle late, dropped at the maximum, or left set by a clear or a reset
+mutant saturation_from_low_full "counter [0-7] missed an event at 0x00000000, 1 cycle after an event" \
+  "s/$flag/saturated[index] <= low_full[index] \&\& (\&high[index]);/"
+mutant saturation_not_held "counter [0-7] wrapped from 0xffffffff to 0x00000000, 3 cycles after an event" \
+  "s/: low_full\[index\];/: 1'b0;/"
+mutant saturation_kept_by_clear "counter [0-7] missed an event at 0x00000000, 1 cycle after a clear" \
+  "/end else if (clear) begin/,/end else begin/{/saturated <= '0;/d}"
+mutant saturation_kept_by_reset "counter [0-7] missed an event at 0x00000000, 1 cycle after reset" \
+  "/if (!rst_n) begin/,/end else if (clear) begin/{/saturated <= '0;/d}"
 
 # saturation applied in the wrong place
 mutant events_or_saturated "counter [0-7] counted without an event" \
-  -e 's/events\[index\] \&\& !saturated\[index\]/events[index] || !saturated[index]/'
+  's/if (events\[index\] \&\& !saturated\[index\]) begin/if (events[index] || !saturated[index]) begin/' \
+  's/= (events\[index\] \&\& !saturated\[index\]) ?/= (events[index] || !saturated[index]) ?/'
 mutant saturated_high_half_only "counter [0-7] wrapped from 0xffffffff to 0xffff0000" \
-  -e 's/if (events\[index\] \&\& !saturated\[index\]) begin/if (events[index]) begin/' \
-  -e 's/if (low_full\[index\]) begin/if (low_full[index] \&\& !saturated[index]) begin/'
+  "$count_term" "$next_term" \
+  's/if (low_full\[index\]) begin/if (low_full[index] \&\& !saturated[index]) begin/'
+mutant saturation_stops_count_only "counter [0-7] wrapped from 0xffffffff to 0x00000000, 2 cycles after a preset" \
+  "$next_term"
 mutant clear_blocked_by_saturation "counter [0-7] not cleared from 0xffffffff" \
-  -e "s/end else if (clear) begin/end else if (clear \&\& saturated == 8'd0) begin/"
+  "s/end else if (clear) begin/end else if (clear \&\& saturated == 8'd0) begin/"
 
 # faults in the clear and the reset, which the change left alone
 mutant clear_keeps_event "counter [0-7] counted the event of its clear cycle" \
-  -e "/end else if (clear) begin/,/low_full <= '0;/s/low <= '0;/for (int index = 0; index < 8; index++) low[index] <= 16'(events[index]);/"
+  "/end else if (clear) begin/,/low_full <= '0;/s/low <= '0;/for (int index = 0; index < 8; index++) low[index] <= 16'(events[index]);/"
 mutant reset_counts_events "counter [0-7] reads 0x[0-9a-f]{8} after reset" \
-  -e "0,/if (!rst_n) begin/b" -e "s/if (!rst_n) begin/if (!rst_n \&\& events == 8'd0) begin/"
+  "0,/if (!rst_n) begin/b
+s/if (!rst_n) begin/if (!rst_n \&\& events == 8'd0) begin/"
 
 echo "counters: $passed passed, $failed failed"
 [ "$failed" = 0 ]

@@ -28,9 +28,14 @@ module tb_counters;
 
   // model
   // expected is the count that the next edge must leave, and previous, counted, cleared
-  // and was_reset describe the edge that led to it
+  // and was_reset describe the edge that led to it. origin and age tell how the count
+  // came to its value and how many edges it has held it since, for the error messages.
   logic [31:0] expected [8];
   logic [31:0] previous [8];
+  string       origin [8];
+  string       previous_origin [8];
+  int          age [8];
+  int          previous_age [8];
   logic [7:0]  counted;
   logic        toggle_seen;
   logic        cleared;
@@ -46,6 +51,12 @@ module tb_counters;
     end
   endfunction
 
+  function automatic string since(int index);
+    int cycles;
+    cycles = previous_age[index] + 1;
+    return $sformatf("%0d cycle%s after %s", cycles, cycles == 1 ? "" : "s", previous_origin[index]);
+  endfunction
+
   function automatic void mismatch(int index, logic [31:0] value);
     logic [31:0] last;
     last = previous[index];
@@ -58,11 +69,11 @@ module tb_counters;
     end else if (cleared) begin
       fail($sformatf("counter %0d not cleared from 0x%h: reads 0x%h", index, last, value));
     end else if (last == MAXIMUM && counted[index]) begin
-      fail($sformatf("counter %0d wrapped from 0x%h to 0x%h", index, last, value));
+      fail($sformatf("counter %0d wrapped from 0x%h to 0x%h, %s", index, last, value, since(index)));
     end else if (last == MAXIMUM) begin
       fail($sformatf("counter %0d left 0x%h without an event: reads 0x%h", index, last, value));
     end else if (counted[index] && value == last) begin
-      fail($sformatf("counter %0d missed an event at 0x%h", index, last));
+      fail($sformatf("counter %0d missed an event at 0x%h, %s", index, last, since(index)));
     end else if (!counted[index] && value == last + 32'd1) begin
       fail($sformatf("counter %0d counted without an event at 0x%h", index, last));
     end else begin
@@ -74,6 +85,17 @@ module tb_counters;
   // every edge: compare all eight counters, then step the model
   // after a mismatch the model takes the counter's value, so that each later report
   // is about one step of its own
+  function automatic void adopt(int index, logic [31:0] value);
+    if (value == previous[index]) begin
+      origin[index] = previous_origin[index];
+      age[index] = previous_age[index] + 1;
+    end else begin
+      origin[index] = was_reset ? "reset" : cleared ? "a clear" : "an event";
+      age[index] = 0;
+    end
+    expected[index] = value;
+  endfunction
+
   always @(posedge clk) begin
     logic request;
     cycle++;
@@ -85,7 +107,7 @@ module tb_counters;
         if (value !== expected[index]) begin
           mismatch(index, value);
           if (!$isunknown(value)) begin
-            expected[index] = value;
+            adopt(index, value);
           end
         end
       end
@@ -93,10 +115,17 @@ module tb_counters;
     request = clear_toggle ^ toggle_seen;
     for (int index = 0; index < 8; index++) begin
       previous[index] = expected[index];
+      previous_origin[index] = origin[index];
+      previous_age[index] = age[index];
+      age[index]++;
       if (!rst_n || request) begin
         expected[index] = 32'd0;
+        origin[index] = rst_n ? "a clear" : "reset";
+        age[index] = 0;
       end else if (events[index] && expected[index] != MAXIMUM) begin
         expected[index] = expected[index] + 32'd1;
+        origin[index] = "an event";
+        age[index] = 0;
       end
     end
     counted = events;
@@ -116,7 +145,10 @@ module tb_counters;
     dut.low[index] = value[15:0];
     dut.high[index] = value[31:16];
     dut.low_full[index] = value[15:0] == 16'hFFFF;
+    dut.saturated[index] = value == MAXIMUM;
     expected[index] = value;
+    origin[index] = "a preset";
+    age[index] = 0;
   endtask
 
   task automatic preset_all(logic [31:0] value);
@@ -134,13 +166,13 @@ module tb_counters;
   endtask
 
   // the register side resets its toggle with the counters
+  // events stay held into the first cycle after reset, which must count them
   task automatic reset_counters(int cycles, logic [7:0] held);
     rst_n = 1'b0;
     clear_toggle = 1'b0;
     events = held;
     wait_cycles(cycles);
     rst_n = 1'b1;
-    events = 8'd0;
   endtask
 
   // events of counter k follow pattern (bit 0 first), delayed by k * stagger cycles
@@ -260,11 +292,13 @@ module tb_counters;
     preset_all(32'hFFFF_FFFE);
     play(32'b1001, 4, 1);
 
-    // reset from the maximum, with events held through it
+    // reset from the maximum, with events held through it and after it
     preset_all(MAXIMUM);
     events = 8'hFF;
     wait_cycles(1);
     reset_counters(2, 8'hFF);
+    wait_cycles(2);
+    events = 8'h00;
     wait_cycles(2);
 
     // the split of the halves, the carry into the high half and saturation, then every
