@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: eco eco-signoff all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
+.PHONY: eco eco-signoff tags base variant-root check-eco-patch all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -55,6 +55,9 @@ $(bank_dir)/synth/dsu_bank.v: $(bank_dir)/synth.inputs
 	  $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	@cat $(@D)/summary.txt
 
+# A given top layout (TOP_GIVEN=1, the checks of a metal-only variant) is read as it is: its
+# synthesis and stages are not remade.
+ifeq ($(TOP_GIVEN),)
 # the bank is a black box at the top, timed by its slow view
 $(top_dir)/synth.inputs: $(SPINE_RTL) $(COMMON_RTL) rtl/bank/dsu_bank.sv $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
 	@$(inputs)
@@ -67,6 +70,8 @@ $(top_dir)/synth/dsu_top.v: $(top_dir)/synth.inputs $(bank_views)/dsu_bank_slow.
 	  SYNTH_THREADS=$(SYNTH_THREADS) PLATFORM_DIR=$(PLATFORM_DIR) \
 	  $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	@cat $(@D)/summary.txt
+
+endif
 
 # The stock flow would rebuild its own netlist, so ours is copied in and the
 # first database removed; every later stage then follows from the timestamps.
@@ -154,7 +159,12 @@ write_layout = mkdir -p $(dir $(2)) && printf 'read_db %s\nwrite_def %s.def\nwri
 
 bank_view_files := $(bank_views)/dsu_bank.lef $(foreach corner,slow fast typical,$(bank_views)/dsu_bank_$(corner).lib)
 $(eval $(call stages,bank,,,))
+ifeq ($(TOP_GIVEN),)
 $(eval $(call stages,top,$(bank_view_files),$(bank_dir)/chains.json,--block $(bank_dir)/chains.json))
+else
+$(top_dir)/synth/dsu_top.v $(top_dir)/place.stamp $(top_dir)/final.stamp:
+	@test -e $@ || { echo "$@: missing from the given layout"; exit 1; }
+endif
 
 bank: bank-final
 top: top-final
@@ -308,14 +318,17 @@ model:
 sim:
 	bash tb/run.sh
 
-# everything to GDS at both levels, then sign-off
-# A release run adds --release, which allows no open item at either level.
+# Everything to GDS at both levels, ECOs included, then sign-off. The block that release 1.2 signs off is
+# release 1.1's layout with the metal-only change (make eco); make top implements this checkout's RTL
+# afresh, as a new base layout that no release has taken yet. A release run adds --release, which
+# allows no open item at either level. The project's checks read the variant as a build folder of its
+# own (variant-root), with release 1.1's block as the reference of the scan capture check.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-signoff: $(bank_dir)/final.stamp views $(top_dir)/final.stamp
+signoff: $(bank_dir)/final.stamp views synth-top variant-root
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_bank.toml
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_top.toml
-	$(MAKE) -k checks
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(variant_config)
+	$(variant_make) -k checks CAPTURE_REFERENCE=$(base_build)/dsu_top/final.v
 
 # chain and BIST descriptions for the tester, and their appendix in doc/
 test-descriptions: $(top_dir)/final.stamp $(bank_dir)/final.stamp $(top_dir)/bist.json flow/scripts/write_test_descriptions.py
@@ -361,41 +374,134 @@ handoff: $(bank_view_files) $(top_view_files) $(handoff_model_files) $(top_dir)/
 	  --note "constraints/dsu_top/ports.sdc and constraints/dsu_bank/ports.sdc source /opt/signoff/sdc.tcl of the sign-off installation, which is not in this folder" \
 	  -o $(BUILD)/handoff/MANIFEST.json
 
+# Releases, each with its commit and run record. A clone may come without tags: make tags sets them.
+RELEASES := runs/releases.csv
+release_commit = $(shell awk -F, '$$1 == "$(1)" {print $$2}' $(RELEASES))
+
+tags:
+	@tail -n +2 $(RELEASES) | while IFS=, read -r version commit record; do \
+	  if existing=$$(git rev-parse -q --verify "refs/tags/v$$version^{commit}"); then \
+	    [ "$$existing" = "$$commit" ] || { echo "v$$version is $$existing, the list gives $$commit"; exit 1; }; \
+	    echo "v$$version $$commit (kept)"; \
+	  else \
+	    git tag -a "v$$version" "$$commit" -m "Release $$version, run record $$record" && echo "v$$version $$commit (set)"; \
+	  fi; \
+	done
+
+# The layout of a release rebuilt from its own commit, in a checkout of its own under build/, and held
+# to the digests of that release's layouts. A metal-only change starts from it.
+ECO_BASE ?= 1.1
+base_root := $(BUILD)/base-$(ECO_BASE)
+base_source := $(base_root)/src
+base_build := $(base_source)/build
+base_digests := runs/release-$(ECO_BASE)-layout.txt
+
+base: $(base_root)/top.stamp
+$(base_root).commit: FORCE
+	@test -n "$(call release_commit,$(ECO_BASE))" || { echo "$(RELEASES) lists no release $(ECO_BASE)"; exit 1; }
+	@mkdir -p $(@D)
+	@echo "$(call release_commit,$(ECO_BASE))" | cmp -s - $@ || echo "$(call release_commit,$(ECO_BASE))" > $@
+
+$(base_root)/top.stamp: $(base_root).commit
+	rm -rf $(base_root)
+	mkdir -p $(base_source)
+	git archive $(call release_commit,$(ECO_BASE)) | tar -x -C $(base_source)
+	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL /usr/bin/time -f "base $(ECO_BASE): %e s" $(MAKE) -C $(base_source) top \
+	  > $(base_root)/top.log 2>&1 || (tail -20 $(base_root)/top.log; exit 1)
+	tail -1 $(base_root)/top.log
+	$(PYTHON) flow/scripts/layout_digest.py --build $(base_build) --check $(base_digests)
+	touch $@
+
 # Metal-only change of a routed level (floorplan manual, Metal-only changes): the patch wires spare cells
-# into the base layout, a flow variant of its own takes the result through the final report and the GDS,
-# and the variant's sign-off configuration freezes the base layers, pins and outline of the base layout.
+# into the start layout, a flow variant of its own takes the result through the final report and the GDS,
+# and the variant's sign-off configuration freezes what the change must leave as it was. By default this
+# is release 1.2 (VARIANT below), which starts from release 1.1 rebuilt from its commit (ECO_START=base),
+# whose checkout also gives the flow for the final report. ECO_START=build starts from this checkout's
+# own build, as the rehearsal did: make eco ECO_START=build ECO_VARIANT=eco ECO_PATCH=flow/eco/top_rehearsal.patch
+# ECO_KEEP=base_layers,pins,outline,pin_order,ports,placement,logic ECO_REASON="...".
+#
+# Release 1.2 is release 1.1's layout with the counters made to saturate (the change notice in the release
+# notes). The function changes, so logic is not frozen; equiv and rtl hold the variant to this checkout's
+# synthesis and RTL. The bank is built here, and must equal the bank of the 1.1 checkout.
+VARIANT := release-1.2
 ECO_LEVEL ?= top
-ECO_VARIANT ?= eco
-ECO_PATCH ?= flow/eco/$(ECO_LEVEL)_rehearsal.patch
+ECO_START ?= base
+ECO_VARIANT ?= $(VARIANT)
+ECO_PATCH ?= flow/eco/$(ECO_LEVEL)_$(ECO_VARIANT).patch
 ECO_CHECKS ?= frozen,equiv,rtl,lvs,routing,slack,drc
-eco_dir = $(BUILD)/dsu_$(ECO_LEVEL)/$(ECO_VARIANT)
-eco_results = $(BUILD)/dsu_$(ECO_LEVEL)/results/asap7/dsu_$(ECO_LEVEL)/$(ECO_VARIANT)
+ECO_KEEP ?= base_layers,placement,pins,pin_order,outline,ports
+ECO_REASON ?= metal-only change of release 1.2: the event counters saturate, so the function changes and logic is not kept; spare cells are wired in, and no base layer, placement, pin or outline may change
+eco_source = $(if $(filter base,$(ECO_START)),$(base_source),$(ROOT))
+eco_build = $(if $(filter base,$(ECO_START)),$(base_build),$(BUILD))
+eco_start_stamp = $(if $(filter base,$(ECO_START)),$(base_root)/top.stamp $(bank_dir)/final.stamp,$(BUILD)/dsu_$(ECO_LEVEL)/final.stamp)
+eco_dir = $(eco_build)/dsu_$(ECO_LEVEL)/$(ECO_VARIANT)
+eco_results = $(eco_build)/dsu_$(ECO_LEVEL)/results/asap7/dsu_$(ECO_LEVEL)/$(ECO_VARIANT)
+eco_base_results = $(eco_build)/dsu_$(ECO_LEVEL)/results/asap7/dsu_$(ECO_LEVEL)/base
+eco_config = $(eco_dir)/signoff.toml
 eco_layers_top = M7
 eco_layers_bank = M6
 
-eco: $(BUILD)/dsu_$(ECO_LEVEL)/final.stamp $(ECO_PATCH) flow/scripts/eco.tcl flow/scripts/variant_config.py
+eco: $(eco_dir)/final.def
+$(eco_dir)/final.def: $(eco_start_stamp) $(ECO_PATCH) flow/scripts/eco.tcl flow/scripts/variant_config.py
+	$(if $(filter base,$(ECO_START)),cmp $(bank_dir)/final.def $(base_build)/dsu_bank/final.def)
 	rm -rf $(eco_dir) $(eco_results)
 	mkdir -p $(eco_dir) $(eco_results)
-	ECO_START=$($(ECO_LEVEL)_results)/6_final.odb ECO_PATCH=$(ECO_PATCH) ECO_OUT=$(eco_results) \
+	ECO_START=$(eco_base_results)/6_final.odb ECO_PATCH=$(ECO_PATCH) ECO_OUT=$(eco_results) \
 	  ECO_SIGNAL_LAYERS=M2-$(eco_layers_$(ECO_LEVEL)) ECO_CLOCK_LAYERS=M4-$(eco_layers_$(ECO_LEVEL)) ECO_LAYER_ADJUSTMENT=0.25 \
 	  ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=$(eco_layers_$(ECO_LEVEL)) \
 	  ECO_FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))" \
 	  $(PNR_CMD) flow/scripts/eco.tcl > $(eco_dir)/eco.log 2>&1 || (tail -20 $(eco_dir)/eco.log; exit 1)
 	grep "^eco:" $(eco_dir)/eco.log
-	cp $($(ECO_LEVEL)_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
-	cp $($(ECO_LEVEL)_results)/6_final.sdc $(eco_results)/6_final.sdc
+	cp $(eco_base_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
+	cp $(eco_base_results)/6_final.sdc $(eco_results)/6_final.sdc
 	/usr/bin/time -f "eco: final report and GDS %e s" $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(ROOT)/flow/$(ECO_LEVEL)/config.mk WORK_HOME=$(BUILD)/dsu_$(ECO_LEVEL) FLOW_VARIANT=$(ECO_VARIANT) \
+	  DESIGN_CONFIG=$(eco_source)/flow/$(ECO_LEVEL)/config.mk WORK_HOME=$(eco_build)/dsu_$(ECO_LEVEL) FLOW_VARIANT=$(ECO_VARIANT) \
 	  do-6_report do-gds > $(eco_dir)/finish.log 2>&1 || (tail -20 $(eco_dir)/finish.log; exit 1)
 	tail -1 $(eco_dir)/finish.log
-	$(call write_layout,$(eco_results)/6_final.odb,$(eco_dir)/final)
-	$(PYTHON) flow/scripts/variant_config.py signoff/dsu_$(ECO_LEVEL).toml $(eco_dir)/signoff.toml \
+	$(call write_layout,$(eco_results)/6_final.odb,$(eco_dir)/final.part)
+	$(PYTHON) flow/scripts/variant_config.py signoff/dsu_$(ECO_LEVEL).toml $(eco_config) \
 	  --name dsu_$(ECO_LEVEL)-$(ECO_VARIANT) --def $(eco_dir)/final.def --gds $(eco_results)/6_final.gds \
-	  --start $(BUILD)/dsu_$(ECO_LEVEL)/final.def --keep base_layers,pins,outline,pin_order,ports,placement,logic \
-	  --reason "metal-only change: spare cells wired in, no base layer, pin or outline may change"
+	  --start $(eco_build)/dsu_$(ECO_LEVEL)/final.def --keep $(ECO_KEEP) --reason "$(ECO_REASON)"
+	mv $(eco_dir)/final.part.v $(eco_dir)/final.v
+	mv $(eco_dir)/final.part.def $(eco_dir)/final.def
 
 eco-signoff:
-	signoff run -j $(SIGNOFF_JOBS) $(eco_dir)/signoff.toml --only $(ECO_CHECKS) --out $(BUILD)/signoff/dsu_$(ECO_LEVEL)-$(ECO_VARIANT)
+	signoff run -j $(SIGNOFF_JOBS) $(eco_config) --only $(ECO_CHECKS) --out $(BUILD)/signoff/dsu_$(ECO_LEVEL)-$(ECO_VARIANT)-only
+
+# The committed patch of release 1.2 is what its generator writes from the rebuilt 1.1 layout.
+VARIANT_PATCH := flow/eco/top_$(VARIANT).patch
+check-eco-patch: $(base_root)/top.stamp
+	mkdir -p $(BUILD)/eco-patch
+	$(PYTHON) flow/scripts/counter_patch.py --netlist $(base_build)/dsu_top/final.v --def $(base_build)/dsu_top/final.def \
+	  --platform $(PLATFORM_DIR) -o $(BUILD)/eco-patch/$(notdir $(VARIANT_PATCH)) --table $(BUILD)/eco-patch/spares.csv
+	cmp $(VARIANT_PATCH) $(BUILD)/eco-patch/$(notdir $(VARIANT_PATCH))
+	@echo "PASS $(VARIANT_PATCH) is what flow/scripts/counter_patch.py writes from release $(ECO_BASE)"
+
+variant_dir = $(base_build)/dsu_top/$(VARIANT)
+variant_results = $(base_build)/dsu_top/results/asap7/dsu_top/$(VARIANT)
+variant_config = $(variant_dir)/signoff.toml
+
+# The variant seen as a build folder of its own, so that the project's checks, the views, the hand-off and
+# the pictures read it where they read a build: the bank and synthesis are this checkout's, the block
+# is the variant's, with its chains traced again and the placement of its start.
+variant_root := $(BUILD)/$(VARIANT)
+variant_make = $(MAKE) --no-print-directory BUILD=$(variant_root) TOP_GIVEN=1
+variant-root: $(variant_dir)/final.def
+	rm -rf $(variant_root)
+	mkdir -p $(variant_root)/dsu_top/results/asap7/dsu_top $(variant_root)/signoff
+	ln -s $(BUILD)/dsu_bank $(variant_root)/dsu_bank
+	ln -s $(BUILD)/dsu_top/synth $(variant_root)/dsu_top/synth
+	ln -s $(variant_results) $(variant_root)/dsu_top/results/asap7/dsu_top/base
+	ln -s $(base_build)/dsu_top/objects $(variant_root)/dsu_top/objects
+	ln -s $(variant_dir)/final.def $(variant_root)/dsu_top/final.def
+	ln -s $(variant_dir)/final.v $(variant_root)/dsu_top/final.v
+	set -e; for file in placed.def placed.v placed_chains.json; do \
+	  cp $(base_build)/dsu_top/$$file $(variant_root)/dsu_top/; done
+	$(PYTHON) flow/scripts/write_chains.py --def $(variant_dir)/final.def --block $(bank_dir)/chains.json \
+	  -o $(variant_root)/dsu_top/chains.json
+	ln -s $(BUILD)/signoff/dsu_bank $(variant_root)/signoff/dsu_bank
+	ln -s $(BUILD)/signoff/dsu_top-$(VARIANT) $(variant_root)/signoff/dsu_top
+	touch $(variant_root)/dsu_top/place.stamp $(variant_root)/dsu_top/final.stamp
 
 # Power in the other modes, by the sign-off command's power check on copies of the
 # configurations that differ only in their [power] table. The windows are those of
@@ -430,15 +536,16 @@ scan-power:
 	grep -H "^Total\|^Macro\|^Sequential\|^Combinational\|^Clock" $(BUILD)/power-modes/scan_*.log
 
 # everything a release holds, from committed files: both levels signed off,
-# the project's checks, the hand-off views, their checks and the pictures
+# the project's checks, the hand-off views, their checks and the pictures, all of the variant
 # The targets check runs again once the hand-off models exist, to compare the tck tree with them.
 # Any failed check stops the release, once all of them have run.
-RELEASE ?= release-1.1
+RELEASE ?= $(VARIANT)
 release:
+	$(MAKE) check-eco-patch
 	$(MAKE) signoff
-	$(MAKE) handoff HANDOFF_RUNS="dsu_bank=$(RELEASE) dsu_top=$(RELEASE)"
-	$(MAKE) -k check-abstract check-liberty-ports check-liberty-ports-bank check-targets check-floorplan
-	$(MAKE) pictures
+	$(variant_make) handoff HANDOFF_RUNS="dsu_bank=$(RELEASE) dsu_top=$(RELEASE)"
+	$(variant_make) -k check-abstract check-liberty-ports check-liberty-ports-bank check-targets check-floorplan
+	$(variant_make) pictures
 
 clean:
 	rm -rf $(bank_dir) $(top_dir) $(BUILD)/handoff

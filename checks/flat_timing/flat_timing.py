@@ -84,7 +84,19 @@ def tcl_list(items):
     return "{" + " ".join("{%s}" % item for item in items) + "}"
 
 
-def run_one(engine, work, level, mode, corner, build, constraints):
+def read_endpoints(path):
+    rows = []
+    with open(path) as handle:
+        for line in handle:
+            words = line.split()
+            try:
+                rows.append((words[0], float(words[1]), float(words[2])))
+            except (IndexError, ValueError):
+                raise CheckError("%s: unreadable endpoint line: %s" % (path, line.strip()))
+    return rows
+
+
+def run_one(engine, work, level, mode, corner, build, constraints, endpoints=""):
     netlists = []
     blocks = []
     if level == "top":
@@ -108,6 +120,8 @@ def run_one(engine, work, level, mode, corner, build, constraints):
         handle.write("set spef {%s}\n" % spef)
         handle.write("set blocks %s\n" % tcl_list(blocks))
         handle.write("set report {%s}\n" % report)
+        handle.write("set endpoints {%s}\n" % endpoints)
+        handle.write("set endpoint_report {%s}\n" % os.path.join(work, name + ".endpoints"))
         handle.write("source {%s}\n" % SCRIPT)
     log = os.path.join(work, name + ".log")
     command = shlex.split(engine) + ["-exit", "-no_init", "-threads", "1", driver]
@@ -123,8 +137,13 @@ def run_one(engine, work, level, mode, corner, build, constraints):
         errors = [line for line in text.splitlines() if "ERROR" in line or line.startswith("Error")]
         raise CheckError("%s at %s: the timing run failed (exit %d, log %s) %s" % (
             mode, corner, result.returncode, log, " ".join(errors[:2])))
-    return {"mode": mode, "corner": corner, "setup": float(setup.group(1)), "hold": float(hold.group(1)),
-            "tns": float(tns.group(1)), "spef": spef, "mean_all": float(mean.group(1)), "mean_own": float(mean.group(2))}
+    row = {"mode": mode, "corner": corner, "setup": float(setup.group(1)), "hold": float(hold.group(1)),
+           "tns": float(tns.group(1)), "spef": spef, "mean_all": float(mean.group(1)), "mean_own": float(mean.group(2))}
+    if endpoints:
+        row["endpoints"] = read_endpoints(os.path.join(work, name + ".endpoints"))
+        if not row["endpoints"]:
+            raise CheckError("%s at %s: no register matches %s" % (mode, corner, endpoints))
+    return row
 
 
 def main():
@@ -138,6 +157,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="sessions at once, one thread each")
     parser.add_argument("--result", required=True)
     parser.add_argument("--work", required=True)
+    parser.add_argument("--endpoints", default="", help="registers whose data pins' slacks are reported, a pattern")
     args = parser.parse_args()
     args.build = os.path.abspath(args.build)
     args.work = os.path.abspath(args.work)
@@ -158,7 +178,7 @@ def main():
         os.makedirs(args.work, exist_ok=True)
         with concurrent.futures.ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
             runs = [pool.submit(run_one, args.engine, args.work, args.level, mode, corner, args.build,
-                                 os.path.abspath(args.constraints))
+                                 os.path.abspath(args.constraints), args.endpoints)
                     for mode in mode_list for corner in corners]
             for run in runs:
                 try:
@@ -183,6 +203,12 @@ def main():
             text.append("%-8s %-6s %12.1f %12.1f %14.1f %16.1f %16.1f  %s" % (
                 row["mode"], row["corner"], row["setup"], row["hold"], row["tns"], row["mean_all"], row["mean_own"],
                 os.path.relpath(row["spef"], args.build)))
+    for row in rows:
+        if "endpoints" in row:
+            setup = min(row["endpoints"], key=lambda item: item[1])
+            hold = min(row["endpoints"], key=lambda item: item[2])
+            text.append("%s at %s: %d data pins of %s, worst setup %.1f ps at %s, worst hold %.1f ps at %s" % (
+                row["mode"], row["corner"], len(row["endpoints"]), args.endpoints, setup[1], setup[0], hold[2], hold[0]))
     text += failures
     if rows and not failures:
         verdict = "PASS flat_timing %s: worst setup %.1f ps, worst hold %.1f ps over %d runs" % (

@@ -1,5 +1,6 @@
 # Set by the caller: top, mode, corner, sdc, lefs, libraries, netlists, spef,
-# blocks (a list of instance and parasitics pairs) and report.
+# blocks (a list of instance and parasitics pairs) and report; endpoints, a pattern of
+# registers whose data pins' slacks go to endpoint_report, may be empty.
 
 foreach lef $lefs {
   read_lef $lef
@@ -56,4 +57,15 @@ report_tns -digits 4
 # worst paths of each kind, for the record
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
+# slack at the data pins of some registers, such as those that a metal-only change touched
+if {$endpoints ne ""} {
+  set handle [open $endpoint_report w]
+  foreach cell [get_cells $endpoints] {
+    set pin [get_pins -quiet "[get_full_name $cell]/D"]
+    if {$pin ne ""} {
+      puts $handle [format "%s %s %s" [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]]
+    }
+  }
+  close $handle
+}
 puts "FLAT_DONE"

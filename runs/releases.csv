@@ -1,0 +1,3 @@
+version,commit,record
+1.0,ec75b0ed3d4eee784e9b5f6779fa8407c37c038b,runs/release-1.0.rst
+1.1,1a52a25f9311227427eb5b2bea97dbb01eba80ee,runs/release-1.1.rst

@@ -1,0 +1,91 @@
+"""Digests of final layouts (flow/scripts/layout_digest.py)."""
+
+import os
+import subprocess
+import sys
+
+import pytest
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+SCRIPT = os.path.join(ROOT, "flow", "scripts", "layout_digest.py")
+sys.path.insert(0, os.path.join(ROOT, "flow", "scripts"))
+
+import layout_digest  # noqa: E402
+
+
+def record(kind, payload=b""):
+    return (len(payload) + 4).to_bytes(2, "big") + kind + payload
+
+
+def library(date, name=b"TOP\x00", pad=b""):
+    stamp = date.to_bytes(2, "big") * 12
+    return b"".join([
+        record(b"\x00\x02", (600).to_bytes(2, "big")),
+        record(b"\x01\x02", stamp),
+        record(b"\x02\x06", b"LIB\x00"),
+        record(b"\x05\x02", stamp),
+        record(b"\x06\x06", name),
+        record(b"\x07\x00"),
+        record(b"\x04\x00"),
+    ]) + pad
+
+
+def build(tmp_path, gds, folder="build"):
+    root = tmp_path / folder
+    for level in ("dsu_bank", "dsu_top"):
+        results = root / level / "results" / "asap7" / level / "base"
+        results.mkdir(parents=True)
+        (root / level / "final.def").write_text(f"DESIGN {level} ;\n")
+        (results / "6_final.gds").write_bytes(gds)
+    return root
+
+
+def run(*arguments):
+    return subprocess.run([sys.executable, SCRIPT, *arguments], capture_output=True, text=True)
+
+
+def test_dates_are_left_out():
+    assert layout_digest.gds_digest_bytes(library(2025)) == layout_digest.gds_digest_bytes(library(2026))
+
+
+def test_zero_padding_after_the_end_is_read():
+    assert layout_digest.gds_digest_bytes(library(2025, pad=b"\x00" * 6)) \
+        == layout_digest.gds_digest_bytes(library(2025))
+
+
+def test_a_changed_record_changes_the_digest():
+    assert layout_digest.gds_digest_bytes(library(2025)) != layout_digest.gds_digest_bytes(library(2025, b"TOQ\x00"))
+
+
+def test_a_cut_file_fails():
+    with pytest.raises(ValueError):
+        layout_digest.gds_digest_bytes(library(2025)[:-4])
+
+
+def test_check_passes_on_a_rebuild_and_fails_on_a_change(tmp_path):
+    first = build(tmp_path, library(2025), "first")
+    table = tmp_path / "digests.txt"
+    result = run("--build", str(first), "--write", str(table), "--title", "test")
+    assert result.returncode == 0, result.stderr
+    again = build(tmp_path, library(2026), "again")
+    result = run("--build", str(again), "--check", str(table))
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "PASS 4 layouts equal" in result.stdout
+    changed = build(tmp_path, library(2026, b"TOQ\x00"), "changed")
+    result = run("--build", str(changed), "--check", str(table))
+    assert result.returncode != 0
+    assert "FAIL dsu_bank gds" in result.stdout and "2 of 4 layouts differ" in result.stderr
+
+
+def test_check_fails_on_a_missing_layout_or_line(tmp_path):
+    first = build(tmp_path, library(2025))
+    table = tmp_path / "digests.txt"
+    assert run("--build", str(first), "--write", str(table)).returncode == 0
+    (first / "dsu_top" / "final.def").unlink()
+    result = run("--build", str(first), "--check", str(table))
+    assert result.returncode != 0 and "missing" in result.stderr
+    short = tmp_path / "short.txt"
+    short.write_text("".join(table.read_text().splitlines(keepends=True)[:-1]))
+    second = build(tmp_path, library(2025), "second")
+    result = run("--build", str(second), "--check", str(short))
+    assert result.returncode != 0 and "expected every level" in result.stderr
