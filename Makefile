@@ -328,7 +328,8 @@ SIGNOFF_ARGS ?=
 signoff: $(bank_dir)/final.stamp views synth-top variant-root
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_bank.toml
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(variant_config)
-	$(variant_make) -k checks CAPTURE_REFERENCE=$(base_build)/dsu_top/final.v
+	$(variant_make) -k checks check-scan-capture CAPTURE_REFERENCE=$(base_build)/dsu_top/final.v \
+	  CAPTURE_REFERENCE_CHAINS=$(base_build)/dsu_top/chains.json
 
 # chain and BIST descriptions for the tester, and their appendix in doc/
 test-descriptions: $(top_dir)/final.stamp $(bank_dir)/final.stamp $(top_dir)/bist.json flow/scripts/write_test_descriptions.py

@@ -3,7 +3,7 @@ CHECKS_RESULTS := $(BUILD)/checks
 CHECKS_WORK ?= $(BUILD)/work/checks
 CHECKS_JOBS ?= 4
 
-.PHONY: checks check-scan-shift check-scan-shift-bank check-scan-shift-top check-reset-x check-reset-x-rtl \
+.PHONY: checks check-scan-shift check-scan-shift-bank check-scan-shift-top check-scan-capture check-reset-x check-reset-x-rtl \
   check-reset-x-netlist check-flat-timing check-flat-timing-bank check-targets test-checks
 
 checks: check-scan-shift check-reset-x check-flat-timing check-targets
@@ -21,6 +21,18 @@ check-scan-shift-top:
 	  --netlist $(BUILD)/dsu_top/final.v --netlist $(BUILD)/dsu_bank/final.v --chains $(BUILD)/dsu_top/chains.json \
 	  --result $(CHECKS_RESULTS)/scan_shift_top.txt --work $(CHECKS_WORK)/scan_shift_top
 
+# one capture clock from states loaded through the chains, against a reference netlist of the block
+# (CAPTURE_REFERENCE and its chain description CAPTURE_REFERENCE_CHAINS, both required; release 1.1's
+# wrapping counters unless CAPTURE_REFERENCE_COUNTERS=saturate)
+CAPTURE_REFERENCE_COUNTERS ?= wrap
+check-scan-capture:
+	$(PYTHON) checks/scan_capture/scan_capture.py --simulator "$(SIM_RUN)" --name top \
+	  --netlist $(BUILD)/dsu_top/final.v --chains $(BUILD)/dsu_top/chains.json \
+	  --reference "$(CAPTURE_REFERENCE)" --reference-chains "$(CAPTURE_REFERENCE_CHAINS)" \
+	  --reference-counters $(CAPTURE_REFERENCE_COUNTERS) \
+	  --block $(BUILD)/dsu_bank/final.v --block-chains $(BUILD)/dsu_bank/chains.json \
+	  --result $(CHECKS_RESULTS)/scan_capture.txt --work $(CHECKS_WORK)/scan_capture
+
 # four-state reset
 check-reset-x: check-reset-x-rtl check-reset-x-netlist
 
@@ -35,16 +47,16 @@ check-reset-x-netlist:
 
 # flat timing of the block; the bank alone is a trial of the same script
 check-flat-timing:
-	$(PYTHON) checks/flat_timing/flat_timing.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level top \
+	$(PYTHON) checks/flat_timing/flat_timing.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level top --build $(BUILD) \
 	  --result $(CHECKS_RESULTS)/flat_timing.txt --work $(CHECKS_WORK)/flat_timing_top
 
 check-flat-timing-bank:
-	$(PYTHON) checks/flat_timing/flat_timing.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level bank \
+	$(PYTHON) checks/flat_timing/flat_timing.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level bank --build $(BUILD) \
 	  --result $(CHECKS_RESULTS)/flat_timing_bank.txt --work $(CHECKS_WORK)/flat_timing_bank
 
 # insertion, skew, SLVT share, outline, utilisation, channels and chain balance
 check-targets:
-	$(PYTHON) checks/targets/targets.py --engine "$(OPENROAD_EXE)" \
+	$(PYTHON) checks/targets/targets.py --engine "$(OPENROAD_EXE)" --build $(BUILD) \
 	  --result $(CHECKS_RESULTS)/targets.txt --work $(CHECKS_WORK)/targets
 
 test-checks:
@@ -62,7 +74,7 @@ check-abstract-bank check-abstract-top: check-abstract-%:
 
 # port slack of the block's Liberty model against the flat block
 check-liberty-ports:
-	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) \
+	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --build $(BUILD) \
 	  --result $(CHECKS_RESULTS)/liberty_ports.txt --work $(CHECKS_WORK)/liberty_ports
 
 # the same for the bank's model against the flat bank
@@ -82,7 +94,7 @@ check-liberty-ports-bank-views:
 .PHONY: check-liberty-ports-all
 check-liberty-ports-all:
 	status=0; \
-	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --all-ports \
+	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --build $(BUILD) --all-ports \
 	  --result $(CHECKS_RESULTS)/liberty_ports_all_top.txt --work $(CHECKS_WORK)/liberty_ports_all_top > /dev/null || status=1; \
 	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level bank --build $(BUILD) --all-ports \
 	  --result $(CHECKS_RESULTS)/liberty_ports_all_bank.txt --work $(CHECKS_WORK)/liberty_ports_all_bank > /dev/null || status=1; \

@@ -157,7 +157,7 @@ def main():
     parser.add_argument("--jobs", type=int, default=4, help="sessions at once, one thread each")
     parser.add_argument("--result", required=True)
     parser.add_argument("--work", required=True)
-    parser.add_argument("--endpoints", default="", help="registers whose data pins' slacks are reported, a pattern")
+    parser.add_argument("--endpoints", default="", help="registers whose data and scan pins' slacks are reported, patterns")
     args = parser.parse_args()
     args.build = os.path.abspath(args.build)
     args.work = os.path.abspath(args.work)
@@ -207,7 +207,7 @@ def main():
         if "endpoints" in row:
             setup = min(row["endpoints"], key=lambda item: item[1])
             hold = min(row["endpoints"], key=lambda item: item[2])
-            text.append("%s at %s: %d data pins of %s, worst setup %.1f ps at %s, worst hold %.1f ps at %s" % (
+            text.append("%s at %s: %d data and scan pins of %s, worst setup %.1f ps at %s, worst hold %.1f ps at %s" % (
                 row["mode"], row["corner"], len(row["endpoints"]), args.endpoints, setup[1], setup[0], hold[2], hold[0]))
     text += failures
     if rows and not failures:

@@ -57,13 +57,15 @@ report_tns -digits 4
 # worst paths of each kind, for the record
 report_checks -path_delay max -group_path_count 1 -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -group_path_count 1 -format full_clock_expanded -digits 1 >> $report
-# slack at the data pins of some registers, such as those that a metal-only change touched
+# slack at the data and scan pins of some registers, such as those that a metal-only change touched
 if {$endpoints ne ""} {
   set handle [open $endpoint_report w]
   foreach cell [get_cells $endpoints] {
-    set pin [get_pins -quiet "[get_full_name $cell]/D"]
-    if {$pin ne ""} {
-      puts $handle [format "%s %s %s" [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]]
+    foreach name {D SI} {
+      set pin [get_pins -quiet "[get_full_name $cell]/$name"]
+      if {$pin ne ""} {
+        puts $handle [format "%s %s %s" [get_full_name $pin] [get_property $pin slack_max] [get_property $pin slack_min]]
+      }
     }
   }
   close $handle

@@ -2,81 +2,21 @@
 """Shift a pattern through every scan chain of a netlist and compare it with the chain description."""
 
 import argparse
-import json
 import os
 import random
-import re
-import shlex
-import subprocess
 import sys
 import time
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "common"))
 import cells  # noqa: E402
-
-ROOT = os.path.abspath(os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", ".."))
-MEMORY_MODELS = [os.path.join(ROOT, "sim", "macros", name)
-                 for name in ("fakeram7_64x256.sv", "fakeregfile_64x64.sv", "fakeregfile_32x46.sv")]
-
-# ports held during shift; every other input is tied low
-HELD = {"test_mode": "1'b1", "scan_en": "1'b1", "rst_n": "1'b1", "trst_n": "1'b0", "tck": "1'b0"}
+from scan import HELD, CheckError, check_netlists, connections, flop_positions, load_chains, scan_ports, simulate  # noqa: E402
 
 # bits shifted beyond the longest chain, so that every flop passes a run of both values
 EXTRA_BITS = 96
 
 
-class CheckError(Exception):
-    pass
-
-
-def load_chains(path):
-    try:
-        with open(path) as handle:
-            data = json.load(handle)
-        chains = data["chains"]
-        for chain in chains:
-            missing = [key for key in ("scan_in", "scan_out", "flops", "inverted", "cells") if key not in chain]
-            if missing:
-                raise KeyError(", ".join(missing))
-            index = re.search(r"\[(\d+)\]", chain["scan_in"])
-            chain["index"] = int(index.group(1)) if index else 0
-    except (OSError, ValueError, KeyError, TypeError) as error:
-        raise CheckError("chain description %s can't be read: %s" % (path, error))
-    if sorted(chain["index"] for chain in chains) != list(range(len(chains))):
-        raise CheckError("chain description %s does not number its chains from 0 to %d" % (path, len(chains) - 1))
-    return data["design"], chains
-
-
-def flop_positions(chain):
-    """(position from scan_in, instance, parity at SI) for the flops that the chain names itself."""
-    position = 0
-    listed = []
-    for cell in chain["cells"]:
-        if cell["kind"] == "flop":
-            listed.append((position, cell["name"], bool(cell["inverted"])))
-            position += 1
-        elif cell["kind"] == "block":
-            position += int(cell["flops"])
-    if position != chain["flops"]:
-        raise CheckError("chain %s lists %d flops but counts %d" % (chain["scan_in"], position, chain["flops"]))
-    return listed
-
-
 def write_bench(path, top, ports, chains, cycles):
-    width = ports.get("scan_in", (None, 0))[1]
-    if "scan_in" not in ports or "scan_out" not in ports or "clk" not in ports:
-        raise CheckError("%s has no clk, scan_in or scan_out port" % top)
-    if width != len(chains):
-        raise CheckError("%s has %d scan inputs and the description %d chains" % (top, width, len(chains)))
-
-    connections = []
-    for name, (direction, bits) in sorted(ports.items()):
-        if name in ("clk", "scan_in", "scan_out"):
-            connections.append(".%s(%s)" % (name, name))
-        elif direction == "input":
-            connections.append(".%s(%s)" % (name, HELD.get(name, "'0")))
-        else:
-            connections.append(".%s()" % name)
+    width = scan_ports(ports, top, chains)
 
     lines = [
         "`timescale 1ns/1ps",
@@ -87,7 +27,7 @@ def write_bench(path, top, ports, chains, cycles):
         "  logic [%d:0] stimulus [0:%d];" % (width - 1, cycles - 1),
         "",
         "  %s dut (" % top,
-        "    " + ",\n    ".join(connections),
+        "    " + ",\n    ".join(connections(ports, ("clk", "scan_in", "scan_out"), HELD)),
         "  );",
         "",
         "  always #5 clk = ~clk;",
@@ -206,16 +146,11 @@ def main():
     try:
         if not args.simulator.strip():
             raise CheckError("no simulator command (SIM_RUN is not set)")
-        for path in args.netlist:
-            if not os.path.isfile(path):
-                raise CheckError("netlist %s is missing" % path)
+        check_netlists(args.netlist)
         top, chains = load_chains(args.chains)
         ports = cells.module_ports(args.netlist[0], top)
 
         os.makedirs(args.work, exist_ok=True)
-        library = os.path.join(args.work, "cells.v")
-        cells.write_cell_models(library)
-
         cycles = max(chain["flops"] for chain in chains) + EXTRA_BITS
         generator = random.Random(args.seed)
         stream = {chain["index"]: [generator.randint(0, 1) for _ in range(cycles)] for chain in chains}
@@ -228,20 +163,10 @@ def main():
         bench = os.path.join(args.work, "scan_shift_tb.sv")
         write_bench(bench, top, ports, chains, cycles)
 
-        file_list = os.path.join(args.work, "files.f")
-        with open(file_list, "w") as handle:
-            handle.write("\n".join([library] + MEMORY_MODELS + [os.path.abspath(path) for path in args.netlist] + [bench]) + "\n")
-        command = shlex.split(args.simulator) + ["-f", file_list, "--top", "scan_shift_tb"]
-        log = os.path.join(args.work, "simulation.log")
-        with open(log, "w") as handle:
-            result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True, cwd=args.work)
-            handle.write(result.stdout)
-        if result.returncode != 0 and "SHIFT DONE" not in result.stdout:
-            tail = "\n".join(result.stdout.splitlines()[-5:])
-            raise CheckError("the simulation failed (exit %d, log %s):\n%s" % (result.returncode, log, tail))
-        rows, failures = judge(chains, stream, result.stdout, cycles)
-        if result.returncode != 0:
-            failures.append("the simulator exited with %d (log %s)" % (result.returncode, log))
+        output, returncode, log = simulate(args.simulator, args.netlist + [bench], "scan_shift_tb", args.work, "SHIFT DONE")
+        rows, failures = judge(chains, stream, output, cycles)
+        if returncode != 0:
+            failures.append("the simulator exited with %d (log %s)" % (returncode, log))
     except (CheckError, ValueError, OSError, RuntimeError) as error:
         message = "FAIL scan_shift %s: cannot run: %s" % (args.name, error)
         os.makedirs(os.path.dirname(os.path.abspath(args.result)), exist_ok=True)
