@@ -508,9 +508,28 @@ Spare cells are counted apart from the logic. The size figures of synthesis and 
 Metal-only changes
 ------------------
 
-A change after the base layers are fixed is made on the routed database of either level by ``make eco`` (``ECO_LEVEL`` of ``top`` or ``bank``, ``ECO_PATCH`` and ``ECO_VARIANT``). The patch names new nets, the pins to move onto a net (``connect INST PIN NET``) and the pins to take off their nets (``cut INST PIN``). ``flow/scripts/eco.tcl`` starts incremental global routing from the routed layout, applies the patch (releasing the used spares and their tie nets from dont_touch), removes the wiring of every net whose pins changed, the spares' tie nets included, and routes them again globally and then in detail. Fill is placed again where gaps opened, and since a metal-only change opens none, the stage stops if any cell was added, moved, resized or removed. The result is written as the fill database of a flow variant of its own, and the flow's final report and GDS merge then give the variant's layout, extraction and netlist, beside the base layout, which is left as it was.
+A change after the base layers are fixed is made on the routed database of either level by ``make eco``. The patch names new nets, the pins to move onto a net (``connect INST PIN NET``) and the pins to take off their nets (``cut INST PIN``). ``flow/scripts/eco.tcl`` starts incremental global routing from the routed layout, applies the patch (releasing the used spares and their tie nets from dont_touch), removes the wiring of every net whose pins changed, the spares' tie nets included, and routes them again globally and then in detail. Fill is placed again where gaps opened, and since a metal-only change opens none, the stage stops if any cell was added, moved, resized or removed. The result is written as the fill database of a flow variant of its own, and the flow's final report and GDS merge then give the variant's layout, extraction and netlist, beside the base layout, which is left as it was.
 
-The variant's sign-off configuration is the level's own with the variant's DEF and GDS and a ``[frozen]`` table, written by ``flow/scripts/variant_config.py``. The table starts from the base layout's DEF, since the sign-off command's reader can't open the router's database, and keeps the base layers, placement, pins, pin order, ports, outline and logic of the base layout, where logic allows only the kinds of change that such a fix makes (inverter pairs, buffers, sizes). A change of function needs the new RTL's netlist as ``files.synth``, and ``logic`` then has to leave the table. ``make eco-signoff`` runs the checks that a metal-only change needs, ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``routing``, ``slack`` and ``drc`` by default (``ECO_CHECKS``).
+The start is a released layout rebuilt from its own commit. ``make base`` extracts the commit that ``runs/releases.csv`` gives for ``ECO_BASE`` (1.1) into ``build/base-1.1/src``, runs that checkout's own ``make top`` there, and holds both levels' final DEF and GDS to the digests that were taken from the release's run (``runs/release-1.1-layout.txt``, written by ``flow/scripts/layout_digest.py``, which leaves the write dates of the GDS headers out). The base's flow also gives the variant's final report. The bank of this checkout must equal the bank of the base, byte for byte, before the patch is applied. ``ECO_START=build`` starts from this checkout's own build instead, as the rehearsal did.
+
+The variant's sign-off configuration is the level's own with the variant's DEF and GDS and a ``[frozen]`` table, written by ``flow/scripts/variant_config.py``. The table starts from the base layout's DEF, since the sign-off command's reader can't open the router's database. For a fix that keeps the function, it keeps the base layers, placement, pins, pin order, ports, outline and logic of the base layout, where logic allows only the kinds of change that such a fix makes (inverter pairs, buffers, sizes). A change of function leaves ``logic`` out (``ECO_KEEP``) and is compared by ``equiv`` with this checkout's synthesized netlist and by ``rtl`` with its RTL. ``make eco-signoff`` runs the checks that a metal-only change needs, ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``routing``, ``slack`` and ``drc`` by default (``ECO_CHECKS``), and ``make signoff`` runs the whole configuration.
+
+Release 1.2 is such a change of function (``ECO_VARIANT`` release-1.2, the default). Its patch, ``flow/eco/top_release-1.2.patch``, is written by ``flow/scripts/counter_patch.py`` from the rebuilt 1.1 netlist and DEF, and ``make check-eco-patch`` shows that the committed file is what the script writes. Each event counter gets its saturation flag on a spare flip-flop of one spare group, with five gates of the same group:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - cells
+     - function
+   * - NAND2, OR2, NOR2
+     - the flag's next state, low_full's next state (the net at that register's D pin) with the high half all ones, from the high half's registers and the inverted AND of high bits 13 to 0 that its incrementer forms
+   * - SDFHx1
+     - the flag, clocked by ``clk`` like the spare's group, and put into the nearest scan chain link between two of the block's flip-flops, with that link's scan enable
+   * - INV, NAND2
+     - the event gated by the flag, to which every load of the event inside the counter moves; a second INV where a load takes the event in true polarity (the fill counter)
+
+The flag is a register because the AND of the high half comes from a ripple chain late in the cycle, and the event's own path to the registers is long: gated at the event, the first patch missed setup by 114.4 ps at SS (run top-eco-1.2). The RTL keeps the flag in the same way, so that the synthesized netlist and the patched one have the same registers.
 
 Flow steps
 ----------
