@@ -514,7 +514,7 @@ The start is a released layout rebuilt from its own commit. ``make base`` extrac
 
 The variant's sign-off configuration is the level's own with the variant's DEF and GDS and a ``[frozen]`` table, written by ``flow/scripts/variant_config.py``. The table starts from the base layout's DEF, since the sign-off command's reader can't open the router's database. For a fix that keeps the function, it keeps the base layers, placement, pins, pin order, ports, outline and logic of the base layout, where logic allows only the kinds of change that such a fix makes (inverter pairs, buffers, sizes). A change of function leaves ``logic`` out (``ECO_KEEP``) and is compared by ``equiv`` with this checkout's synthesized netlist and by ``rtl`` with its RTL. ``make eco-signoff`` runs the checks that a metal-only change needs, ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``routing``, ``slack`` and ``drc`` by default (``ECO_CHECKS``), and ``make signoff`` runs the whole configuration.
 
-Release 1.2 is such a change of function (``ECO_VARIANT`` release-1.2, the default). Its patch, ``flow/eco/top_release-1.2.patch``, is written by ``flow/scripts/counter_patch.py`` from the rebuilt 1.1 netlist and DEF, and ``make check-eco-patch`` shows that the committed file is what the script writes. Each event counter gets its saturation flag on a spare flip-flop of one spare group, with five gates of the same group:
+Release 1.2 is such a change of function (``ECO_VARIANT`` release-1.2, the default). Its patch, ``flow/eco/top_release-1.2.patch``, is written by ``flow/scripts/counter_patch.py`` from the rebuilt 1.1 netlist and DEF, and ``make check-eco-patch`` shows that the committed file is what the script writes. Each event counter gets its saturation flag on a spare flip-flop of one spare group, with six gates of the same group:
 
 .. list-table::
    :header-rows: 1
@@ -522,14 +522,14 @@ Release 1.2 is such a change of function (``ECO_VARIANT`` release-1.2, the defau
 
    * - cells
      - function
-   * - NAND2, OR2, NOR2
-     - the flag's next state, low_full's next state (the net at that register's D pin) with the high half all ones, from the high half's registers and the inverted AND of high bits 13 to 0 that its incrementer forms
+   * - NOR2, NOR2, INV, AND2
+     - the flag's next state, low_full's next state (the net at that register's D pin) with the high half all ones, from the outputs of high bits 15 and 14 and the inverted AND of high bits 13 to 0 that the high half's incrementer forms
    * - SDFHx1
      - the flag, clocked by ``clk`` like the spare's group, and put into the nearest scan chain link between two of the block's flip-flops, with that link's scan enable
    * - INV, NAND2
-     - the event gated by the flag, to which every load of the event inside the counter moves; a second INV where a load takes the event in true polarity (the fill counter)
+     - the event gated by the flag, to which every load of the event inside the counter moves; an INVx4 more where a load takes the event in true polarity (the fill counter)
 
-The flag is a register because the AND of the high half comes from a ripple chain late in the cycle, and the event's own path to the registers is long: gated at the event, the first patch missed setup by 114.4 ps at SS (run top-eco-1.2). The RTL keeps the flag in the same way, so that the synthesized netlist and the patched one have the same registers.
+The flag is a register because the AND of the high half comes from a ripple chain late in the cycle, and the event's own path to the registers is long: gated at the event, the first patch missed setup by 114.4 ps at SS (run top-eco-1.2). The RTL keeps the flag in the same way, so that the synthesized netlist and the patched one have the same registers. The high bits are taken from the registers' own outputs, because the small inverters after them could not drive the wire to a spare group within the slew limit (0.60 ns at SS against 0.32 on the second patch).
 
 Flow steps
 ----------

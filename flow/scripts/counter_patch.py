@@ -25,11 +25,13 @@ SEQUENTIAL = ("SDF", "DFF", "DHL", "DLL", "ICG")
 SPARE = re.compile(r"spare_g(\d+)_")
 
 # one spare group a counter:
-#   flag = NOR2(NAND2(high15, low_full_next), OR2(!high14, !and13)) into a spare flip-flop
+#   flag = AND2(NOR2(!high15, !high14), NOR2(!and13, INV(low_full_next))) into a spare flip-flop; the
+#   registers' own outputs are taken for the high bits, since the inverters after them are too weak for
+#   the wire to a spare group (0.60 ns of slew at SS on the first try)
 #   event_gated_n = NAND2(INV(!event), !flag_q), and event_gated = INV(event_gated_n) where a load needs it
 #   the flip-flop between two chain neighbours W and X: its scan input takes W's output, X's scan input
 #   takes the flag's output, and its scan enable is X's
-CELLS = [("nand2", 2), ("or2", 1), ("nor2", 1), ("inv2", 2), ("sdf", 1)]
+CELLS = [("nor2", 2), ("and2", 1), ("inv2", 2), ("inv4", 1), ("nand2", 1), ("sdf", 1)]
 
 
 def read_netlist(path):
@@ -187,8 +189,7 @@ def counter_nets(netlist, counter, width=1024):
     for bit in range(14):
         and13 &= mask ^ cleared[bit]
     found = {}
-    for name, wanted in (("and13_n", mask ^ and13), ("high15", mask ^ values[high_n[15]]),
-                         ("high14", mask ^ values[high_n[14]])):
+    for name, wanted in (("and13_n", mask ^ and13),):
         nets = [net for net in order if values[net] == wanted and netlist.drivers.get(net)
                 and not sequential(netlist.instances[netlist.drivers[net][0]][0])]
         if not nets:
@@ -308,7 +309,7 @@ def main():
         found[counter] = counter_nets(netlist, counter)
         moved[counter], kept[counter] = moves(netlist, counter, found[counter])
         pins = [netlist.drivers[found[counter][key]][0] for key in
-                ("and13_n", "high15", "full_next", "high14_n", "event_n")]
+                ("and13_n", "high15_n", "full_next", "high14_n", "event_n")]
         pins += [name for name, _, _ in moved[counter]]
         points[counter] = centre([places[name] for name in pins])
     chosen = assign(points, spare_groups(places, netlist.instances), places)
@@ -328,28 +329,33 @@ def main():
         name = f"eco_counter{counter}"
         registers = [places[register] for register in nets["registers"]]
         middle = centre(registers)
-        first, second = cells["nand2"]
-        either, neither = cells["or2"][0], cells["nor2"][0]
-        inverter, restore = cells["inv2"]
+        high, low = cells["nor2"]
+        both = cells["and2"][0]
+        inverter, event = cells["inv2"]
+        restore = cells["inv4"][0]
+        gate = cells["nand2"][0]
         flop = cells["sdf"][0]
         polarities = {polarity for _, _, polarity in moved[counter]}
         lines.append("")
         lines.append(f"# counter {counter}: event {nets['event_register']} ({nets['event_n']} inverted), "
-                     f"high15 {nets['high15']}, low_full next {nets['full_next']}, !high14 {nets['high14_n']}, "
-                     f"!and13 {nets['and13_n']}, spare group {group}")
-        lines += [f"net {name}_high15_full_next_n", f"net {name}_high14_and13_n", f"net {name}_saturated_next",
-                  f"net {name}_saturated_n", f"net {name}_event", f"net {name}_event_gated_n",
-                  f"connect {first} A {nets['high15']}", f"connect {first} B {nets['full_next']}",
-                  f"connect {first} Y {name}_high15_full_next_n",
-                  f"connect {either} A {nets['high14_n']}", f"connect {either} B {nets['and13_n']}",
-                  f"connect {either} Y {name}_high14_and13_n",
-                  f"connect {neither} A {name}_high15_full_next_n", f"connect {neither} B {name}_high14_and13_n",
-                  f"connect {neither} Y {name}_saturated_next",
+                     f"!high15 {nets['high15_n']}, !high14 {nets['high14_n']}, !and13 {nets['and13_n']}, "
+                     f"low_full next {nets['full_next']}, spare group {group}")
+        lines += [f"net {name}_full_next_n", f"net {name}_high15_high14", f"net {name}_and13_full_next",
+                  f"net {name}_saturated_next", f"net {name}_saturated_n", f"net {name}_event",
+                  f"net {name}_event_gated_n",
+                  f"connect {inverter} A {nets['full_next']}", f"connect {inverter} Y {name}_full_next_n",
+                  f"connect {high} A {nets['high15_n']}", f"connect {high} B {nets['high14_n']}",
+                  f"connect {high} Y {name}_high15_high14",
+                  f"connect {low} A {nets['and13_n']}", f"connect {low} B {name}_full_next_n",
+                  f"connect {low} Y {name}_and13_full_next",
+                  f"connect {both} A {name}_high15_high14", f"connect {both} B {name}_and13_full_next",
+                  f"connect {both} Y {name}_saturated_next",
                   f"connect {flop} D {name}_saturated_next", f"connect {flop} QN {name}_saturated_n",
-                  f"connect {inverter} A {nets['event_n']}", f"connect {inverter} Y {name}_event",
-                  f"connect {second} A {name}_event", f"connect {second} B {name}_saturated_n",
-                  f"connect {second} Y {name}_event_gated_n"]
-        used = [(first, "NAND2"), (either, "OR2"), (neither, "NOR2"), (flop, "SDFH"), (inverter, "INV"), (second, "NAND2")]
+                  f"connect {event} A {nets['event_n']}", f"connect {event} Y {name}_event",
+                  f"connect {gate} A {name}_event", f"connect {gate} B {name}_saturated_n",
+                  f"connect {gate} Y {name}_event_gated_n"]
+        used = [(inverter, "INV"), (high, "NOR2"), (low, "NOR2"), (both, "AND2"), (flop, "SDFH"), (event, "INV"),
+                (gate, "NAND2")]
         cost, before, after = chain_link(netlist, places, places[flop], taken)
         taken.add(after)
         after_pins = netlist.instances[after][1]
