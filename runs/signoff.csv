@@ -30,3 +30,19 @@ dsu_top,setup_slack_ns,0.08908
 dsu_top,synth_cells,21521
 dsu_top,timed_endpoints,55513
 dsu_top,wire_length_um,561633
+dsu_top-release-1.2,bench_hit_latency_cycles,11
+dsu_top-release-1.2,bench_hit_stream_cycles,1034
+dsu_top-release-1.2,bench_peel_stream_cycles,1034
+dsu_top-release-1.2,cell_area_um2,4152.49
+dsu_top-release-1.2,core_area_um2,96745.9
+dsu_top-release-1.2,die_area_um2,96745.9
+dsu_top-release-1.2,excepted_endpoints,21841
+dsu_top-release-1.2,exceptions,23
+dsu_top-release-1.2,hold_slack_ns,0.011922
+dsu_top-release-1.2,max_delays_ns,19.9375
+dsu_top-release-1.2,period_ns,1.25
+dsu_top-release-1.2,power_mw,252.718
+dsu_top-release-1.2,setup_slack_ns,0.088578
+dsu_top-release-1.2,synth_cells,21677
+dsu_top-release-1.2,timed_endpoints,55593
+dsu_top-release-1.2,wire_length_um,563824
