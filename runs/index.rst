@@ -327,3 +327,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 17
      - 0
      - 4,152.5
+   * - `top-eco-1.2 <top-eco-1.2.rst>`_
+     - 12-21
+     - top
+     - metal-only change of release 1.2 on the 1.1 block: first patch -114.4 ps at SS; second failed slew; final patch passes
+     - +88.6
+     - 0
+     - +11.9
+     - 
+     - 0
+     - 4,152.5
+   * - `release-1.2 <release-1.2.rst>`_ (bank)
+     - 12-21
+     - bank
+     - SIGNOFF PASS, release bars, clean clone of v1.2; layout equal to 1.1's
+     - +48.9
+     - 0
+     - +9.4
+     - 58
+     - 0
+     - 3,024.9
+   * - `release-1.2 <release-1.2.rst>`_ (block)
+     - 12-21
+     - top
+     - SIGNOFF PASS, release bars, variant dsu_top-release-1.2, frozen: no cell added or moved
+     - +88.6
+     - 0
+     - +11.9
+     - 17
+     - 0
+     - 4,152.5

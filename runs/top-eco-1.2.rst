@@ -77,3 +77,143 @@ The flag's next state is now taken from the high registers' own outputs: NOR2 of
    PASS scan_shift top: 16 chains of 2571 to 2574 flops
    PASS scan_capture top: 14 patterns, 40886 flops as the reference, 8 saturation flags, 10 counter steps where the reference wraps
    PASS flat_timing top: worst setup 63.4 ps, worst hold 8.7 ps over 4 runs   (func and shift, the flow's extraction)
+
+The release run (release-1.2) rebuilt this patch from a clean clone to the same DEF, and signed the variant off with the release bars: SIGNOFF PASS, 31 checks, ``frozen`` with no cell added, removed, resized or moved and 140 nets with new wiring.
+
+Spares, nets and slack per counter
+----------------------------------
+
+.. list-table:: Spare cells used, with the distance from each cell to the centre of its counter's 33 registers and to the farthest of them
+   :header-rows: 1
+   :widths: 8 22 8 16 26 20
+
+   * - counter
+     - register
+     - group
+     - cells
+     - distance, um
+     - cells left in the group
+   * - 0
+     - ``HALFWAVE_COUNT``
+     - 34
+     - AND2, 2 INV, NAND2, 2 NOR2, SDFH
+     - 39.7 to 41.9, farthest 47.0
+     - 13
+   * - 1
+     - ``PARTITION_COUNT``
+     - 23
+     - AND2, 2 INV, NAND2, 2 NOR2, SDFH
+     - 30.5 to 32.9, farthest 44.9
+     - 13
+   * - 2
+     - ``RECORD_COUNT``
+     - 25
+     - AND2, 2 INV, NAND2, 2 NOR2, SDFH
+     - 20.7 to 23.5, farthest 35.8
+     - 13
+   * - 3
+     - ``RESOURCE_MISS_COUNT``
+     - 24
+     - AND2, 2 INV, NAND2, 2 NOR2, SDFH
+     - 11.5 to 12.6, farthest 18.8
+     - 13
+   * - 4
+     - ``SAMPLER_MISS_COUNT``
+     - 36
+     - AND2, 2 INV, NAND2, 2 NOR2, SDFH
+     - 32.3 to 34.1, farthest 40.3
+     - 13
+   * - 5
+     - ``FILL_COUNT``
+     - 35
+     - AND2, 3 INV, NAND2, 2 NOR2, SDFH
+     - 15.8 to 16.7, farthest 20.8
+     - 12
+   * - 6
+     - ``FILL_DROP_COUNT``
+     - 17
+     - AND2, 2 INV, NAND2, 2 NOR2, SDFH
+     - 41.2 to 43.1, farthest 51.2
+     - 13
+   * - 7
+     - ``STALL_COUNT``
+     - 16
+     - AND2, 2 INV, NAND2, 2 NOR2, SDFH
+     - 56.4 to 58.9, farthest 65.5
+     - 13
+
+The list of each cell, with its distances, is ``runs/top-eco-1.2-spares.csv``, written by the patch's generator. Each counter's patch touches 13 nets: the six or seven new ones (the flag's next state and its two halves, the inverted ``low_full`` next state, the flag's output, the event and the gated event, and for the fill counter the gated event in true polarity), and seven of the 1.1 netlist (the outputs of high bits 15 and 14, the inverted AND of bits 13 to 0, ``low_full``'s D net, the event register's output, the chain link's net and its scan enable). The fill counter's event also loses loads on two nets after it (``net24890`` and ``_07537_``). With the tie nets of the eight groups, 131 nets were touched.
+
+Slacks before (the 1.1 block of the working build, with its sign-off extraction) and after (the release run's variant and its sign-off extraction), from flat timing of the block with its banks (``checks/flat_timing/flat_timing.py --endpoints``, modes ``func`` and ``shift``), tabulated by ``flow/scripts/eco_slack_table.py``:
+
+Slack in ps of the counter's 33 registers (data pins), its flag (after only) and the chain link that the flag
+joined (the scan pin of the flip-flop after it, in shift mode), at SS for setup and FF for hold.
+
+.. list-table::
+   :header-rows: 1
+
+   * - counter
+     - registers, setup at SS
+     - registers, hold at FF
+     - flag, setup at SS
+     - flag, hold at FF
+     - chain link, setup at SS
+     - chain link, hold at FF
+   * - 0
+     - 287.2 to 277.3
+     - 39.0 to 46.1
+     - 213.3
+     - 80.1
+     - 9765.1 to 9823.7
+     - 41.3 to 23.3
+   * - 1
+     - 292.5 to 264.6
+     - 40.7 to 40.9
+     - 255.4
+     - 60.3
+     - 9795.8 to 9821.7
+     - 29.7 to 18.0
+   * - 2
+     - 276.1 to 272.0
+     - 34.1 to 46.6
+     - 284.8
+     - 61.4
+     - 9810.3 to 9813.8
+     - 24.7 to 21.6
+   * - 3
+     - 273.7 to 254.6
+     - 34.0 to 40.9
+     - 266.2
+     - 57.5
+     - 9757.5 to 9829.6
+     - 34.9 to 21.8
+   * - 4
+     - 278.4 to 218.4
+     - 34.2 to 37.9
+     - 247.6
+     - 75.1
+     - 9797.1 to 9793.4
+     - 29.9 to 30.0
+   * - 5
+     - 319.8 to 318.3
+     - 42.1 to 46.7
+     - 292.8
+     - 66.9
+     - 9795.8 to 9784.9
+     - 31.7 to 11.9
+   * - 6
+     - 251.6 to 185.6
+     - 32.5 to 48.8
+     - 249.4
+     - 70.9
+     - 9784.2 to 9752.7
+     - 35.8 to 48.3
+   * - 7
+     - 304.2 to 302.8
+     - 41.9 to 42.0
+     - 239.8
+     - 57.9
+     - 9784.4 to 9752.6
+     - 34.7 to 47.2
+
+The registers keep at least 185.6 ps of setup slack at SS (counter 6, whose flag group lies 42 um away) and 37.9 ps of hold at FF. The chain links' setup is that of ``shift`` at 100 MHz. The lowest figure is the fill counter's link, +11.9 ps of hold at FF, which is the block's worst hold in every mode (release-1.2).
