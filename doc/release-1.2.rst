@@ -132,9 +132,9 @@ Verification of the change
    * - test
      - result
    * - counter unit bench (``tests/unit/counters``): hold at the maximum under a stream of events, clear from the maximum, an event in the clear cycle, no wrap from 0xFFFF_FFFE, the split of the halves at 0x0000_FFFF and 0x0001_FFFF, from presets forced by the bench
-     - passes; fails on the release 1.1 counters (250 errors, ``counter 0 wrapped from 0xffffffff to 0x00000000``) and on 17 mutants of the new logic, each with its own error
+     - passes; fails on the release 1.1 counters (``counter 0 wrapped from 0xffffffff to 0x00000000``) and on 17 mutants of the new logic, each with its own error. The bench's first version, with no flag to preset, was run once on the release 1.1 file itself: 250 errors. The present bench presets the flag register, which that file lacks, so its run script makes the 1.1 logic by taking the saturation term out of both places in the new file, which behaves as release 1.1 at the ports
    * - one-step proof of each counter's next state (``formal/run_counter_step.sh``, in ``make model``)
-     - proved; fails on the release 1.1 counters with a counterexample from 0xFFFF_FFFF to 0
+     - proved; fails on the 1.1 logic made in the same way, with a counterexample from 0xFFFF_FFFF to 0 (``counter 6: 0xffffffff to 0x00000000 with events 01111100``)
    * - reference model, top-level bench, coverage and mutants
      - the model and the bench's own counts saturate; the sign-off command's bench, coverage and mutant checks pass on the new RTL
    * - scan capture against release 1.1's block (``make check-scan-capture``)
