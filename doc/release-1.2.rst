@@ -235,7 +235,7 @@ The release run began at 10:31 on 2026-12-21 and took 91 minutes on 15 cores. It
    * - timing models against the flat block and the flat bank, SS and FF
      - PASS, at most 0.0 and 0.1 ps more optimistic, against 10 ps
    * - landing test, fresh clone of the release commit, empty ``HOME``
-     - PASS, 25 minutes, beside the release run
+     - PASS, 25 minutes, beside the release run; PASS again in 23 minutes on 92df7a9, which records the release
 
 No bar of the release is unmet, and no item is pending.
 
