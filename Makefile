@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: eco eco-signoff tags base variant-root check-eco-patch all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
+.PHONY: ci-tests ci-build eco eco-signoff tags base variant-root check-eco-patch all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -283,17 +283,15 @@ early: $(bank_dir)/place.stamp $(top_dir)/synth/dsu_top.v $(bank_view_files)
 	signoff run -j 4 signoff/dsu_top.toml --early $(top_dir)/synth/dsu_top.v --out $(BUILD)/signoff/early-dsu_top
 
 # the landing test: the sign-off command's lock, design, bench, mutant and
-# coverage checks at both levels side by side, the model and check tests, the
-# unit benches that pass, the bank through placement with its floorplan, scan and
-# equivalence checks, and the early constraint checks of both levels
+# coverage checks at both levels, the model and check tests with the unit benches
+# that pass, and the bank through placement with its floorplan, scan and
+# equivalence checks followed by the early constraint checks of both levels.
+# The four run side by side, each on its own cores, and each prints its output
+# when it ends.
 CI_CHECKS := lock,design,bench,mutants,coverage
 
 ci:
-	$(MAKE) -j 2 ci-bank ci-top
-	$(PYTHON) -m pytest -q tests
-	$(MAKE) unit
-	$(MAKE) ci-flow
-	$(MAKE) early
+	$(MAKE) --output-sync=target -j 4 ci-bank ci-top ci-tests ci-build
 
 ci-bank ci-top: ci-%:
 	mkdir -p $(BUILD)
@@ -301,16 +299,25 @@ ci-bank ci-top: ci-%:
 	  || (tail -40 $(BUILD)/signoff-ci-dsu_$*.log; exit 1)
 	@tail -25 $(BUILD)/signoff-ci-dsu_$*.log
 
+ci-tests:
+	$(PYTHON) -m pytest -q tests
+	$(MAKE) unit
+
+ci-build:
+	$(MAKE) ci-flow
+	$(MAKE) early
+
 # unit benches of the bank, its datapath and the spine
+unit_work := $(BUILD)/work/unit
 unit:
-	bash tests/unit/bank/run.sh
-	bash tests/unit/bankdp/run.sh
-	bash tests/unit/spine/run.sh
-	bash tests/unit/control/run.sh
-	bash tests/unit/counters/run.sh
+	BANK_WORK=$(unit_work)/bank bash tests/unit/bank/run.sh
+	BANKDP_WORK=$(unit_work)/bankdp bash tests/unit/bankdp/run.sh
+	SPINE_WORK=$(unit_work)/spine bash tests/unit/spine/run.sh
+	CONTROL_WORK=$(unit_work)/control bash tests/unit/control/run.sh
+	COUNTERS_WORK=$(unit_work)/counters bash tests/unit/counters/run.sh
 
 unit-control:
-	bash tests/unit/control/run.sh
+	CONTROL_WORK=$(unit_work)/control bash tests/unit/control/run.sh
 
 model:
 	@set -e; for script in formal/run_*.sh; do echo "== $$script"; bash $$script; done

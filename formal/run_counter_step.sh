@@ -5,7 +5,7 @@ set -euo pipefail
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/.." && pwd)
-work=${MODEL_WORK:-/var/cache/dsu/formal/counter_step}
+work=${MODEL_WORK:-$root/build/work/formal/counter_step}
 mkdir -p "$work"
 
 for tool in sby yosys yosys-smtbmc yices-smt2 python3; do

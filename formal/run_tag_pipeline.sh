@@ -4,7 +4,7 @@
 set -eu
 
 here=$(cd "$(dirname "$0")" && pwd)
-work=${MODEL_WORK:-/var/cache/dsu/formal/tag_pipeline}
+work=${MODEL_WORK:-$here/../build/work/formal/tag_pipeline}
 threads=${MODEL_THREADS:-4}
 
 for tool in rumur cc; do

@@ -5,7 +5,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=${BANK_WORK:-/var/cache/dsu/bank}
+work=${BANK_WORK:-$root/build/work/unit/bank}
 mkdir -p "$work"
 cd "$root" || exit 1
 

@@ -5,7 +5,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=${BANKDP_WORK:-/var/cache/dsu/bankdp}
+work=${BANKDP_WORK:-$root/build/work/unit/bankdp}
 mkdir -p "$work"
 cd "$root" || exit 1
 

@@ -5,7 +5,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=${CONTROL_WORK:-/var/cache/dsu/unitspine/control}
+work=${CONTROL_WORK:-$root/build/work/unit/control}
 mkdir -p "$work"
 cd "$root" || exit 1
 

@@ -5,7 +5,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=${COUNTERS_WORK:-/var/cache/dsu/unitcounters}
+work=${COUNTERS_WORK:-$root/build/work/unit/counters}
 mkdir -p "$work"
 cd "$root" || exit 1
 

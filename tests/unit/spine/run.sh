@@ -5,7 +5,7 @@ set -u
 
 here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
-work=${SPINE_WORK:-/var/cache/dsu/unitspine/spine}
+work=${SPINE_WORK:-$root/build/work/unit/spine}
 mkdir -p "$work"
 cd "$root" || exit 1
 
