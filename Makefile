@@ -35,7 +35,7 @@ bank_results := $(bank_dir)/results/asap7/dsu_bank/base
 top_results := $(top_dir)/results/asap7/dsu_top/base
 bank_views := $(bank_dir)/views
 
-flow = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
   WORK_HOME=$(BUILD)/dsu_$(1) FLOW_VARIANT=base \
   -o $(BUILD)/dsu_$(1)/results/asap7/dsu_$(1)/base/1_2_yosys.v \
   -o $(BUILD)/dsu_$(1)/results/asap7/dsu_$(1)/base/1_2_yosys.sdc
@@ -73,6 +73,7 @@ $(top_dir)/synth/dsu_top.v: $(top_dir)/synth.inputs $(bank_views)/dsu_bank_slow.
 
 endif
 
+# The stock flow runs one job at a time (-j1 above), since its rules are not written for parallel make.
 # The stock flow would rebuild its own netlist, so ours is copied in and the
 # first database removed; every later stage then follows from the timestamps.
 $(bank_results)/1_2_yosys.v: $(bank_dir)/synth/dsu_bank.v
@@ -301,11 +302,11 @@ ci-bank ci-top: ci-%:
 
 ci-tests:
 	$(PYTHON) -m pytest -q tests
-	$(MAKE) unit
+	$(MAKE) -j1 unit
 
 ci-build:
-	$(MAKE) ci-flow
-	$(MAKE) early
+	$(MAKE) -j1 ci-flow
+	$(MAKE) -j1 early
 
 # unit benches of the bank, its datapath and the spine
 unit_work := $(BUILD)/work/unit
@@ -325,8 +326,8 @@ model:
 sim:
 	bash tb/run.sh
 
-# Everything to GDS at both levels, ECOs included, then sign-off. The block that release 1.2 signs off is
-# release 1.1's layout with the metal-only change (make eco); make top implements this checkout's RTL
+# Everything to GDS at both levels, ECOs included, then sign-off. The block that the present release signs
+# off is release 1.1's layout with the metal-only changes of the releases after it (make eco); make top implements this checkout's RTL
 # afresh, as a new base layout that no release has taken yet. A release run adds --release, which
 # allows no open item at either level. The project's checks read the variant as a build folder of its
 # own (variant-root), with release 1.1's block as the reference of the scan capture check.
@@ -422,36 +423,50 @@ $(base_root)/top.stamp: $(base_root).commit
 
 # Metal-only change of a routed level (floorplan manual, Metal-only changes): the patch wires spare cells
 # into the start layout, a flow variant of its own takes the result through the final report and the GDS,
-# and the variant's sign-off configuration freezes what the change must leave as it was. By default this
-# is release 1.2 (VARIANT below), which starts from release 1.1 rebuilt from its commit (ECO_START=base),
-# whose checkout also gives the flow for the final report. ECO_START=build starts from this checkout's
-# own build, as the rehearsal did: make eco ECO_START=build ECO_VARIANT=eco ECO_PATCH=flow/eco/top_rehearsal.patch
+# and the variant's sign-off configuration freezes what the change must leave as it was. Each release after
+# 1.1 is a metal-only change of the release before it: 1.2 makes the event counters saturate on release
+# 1.1 rebuilt from its commit (ECO_START=base), and 1.3 rejoins the chain at a link on its own clock branch
+# for each saturation flag of 1.2 that crossed one (ECO_START=release-1.2). Both run in the 1.1 checkout's
+# build, whose flow also gives the final report. ECO_START=build starts from this checkout's own build, as
+# the rehearsal did: make eco ECO_START=build ECO_VARIANT=eco ECO_PATCH=flow/eco/top_rehearsal.patch
 # ECO_KEEP=base_layers,pins,outline,pin_order,ports,placement,logic ECO_REASON="...".
 #
-# Release 1.2 is release 1.1's layout with the counters made to saturate (the change notice in the release
-# notes). The function changes, so logic is not frozen; equiv and rtl hold the variant to this checkout's
-# synthesis and RTL. The bank is built here, and must equal the bank of the 1.1 checkout.
-VARIANT := release-1.2
+# Release 1.2 changes the function (the change notice in its release notes), so logic is not frozen in
+# either variant; equiv and rtl hold the variant to this checkout's synthesis and RTL. [frozen] compares
+# each variant with release 1.1's block. The bank is built here, and must equal the bank of the 1.1
+# checkout. The result of 1.2's patch is held to release 1.2's digests before 1.3's patch starts from it.
+VARIANT := release-1.3
 ECO_LEVEL ?= top
-ECO_START ?= base
 ECO_VARIANT ?= $(VARIANT)
+eco_start_release-1.2 := base
+eco_start_release-1.3 := release-1.2
+eco_reason_release-1.2 := metal-only change of release 1.2: the event counters saturate, so the function changes and logic is not kept; spare cells are wired in, and no base layer, placement, pin or outline may change
+eco_reason_release-1.3 := metal-only change of release 1.3 on release 1.2, which made the event counters saturate, so the function differs from release 1.1 and logic is not kept; scan inputs are rewired, and no base layer, placement, pin or outline may change
+ECO_START ?= $(eco_start_$(ECO_VARIANT))
 ECO_PATCH ?= flow/eco/$(ECO_LEVEL)_$(ECO_VARIANT).patch
 ECO_CHECKS ?= frozen,equiv,rtl,lvs,routing,slack,drc
 ECO_KEEP ?= base_layers,placement,pins,pin_order,outline,ports
-ECO_REASON ?= metal-only change of release 1.2: the event counters saturate, so the function changes and logic is not kept; spare cells are wired in, and no base layer, placement, pin or outline may change
-eco_source = $(if $(filter base,$(ECO_START)),$(base_source),$(ROOT))
-eco_build = $(if $(filter base,$(ECO_START)),$(base_build),$(BUILD))
-eco_start_stamp = $(if $(filter base,$(ECO_START)),$(base_root)/top.stamp $(bank_dir)/final.stamp,$(BUILD)/dsu_$(ECO_LEVEL)/final.stamp)
+ECO_REASON ?= $(eco_reason_$(ECO_VARIANT))
+eco_from_base = $(filter-out build,$(ECO_START))
+eco_source = $(if $(eco_from_base),$(base_source),$(ROOT))
+eco_build = $(if $(eco_from_base),$(base_build),$(BUILD))
+eco_start_variant = $(filter-out base build,$(ECO_START))
+eco_start_stamp = $(if $(filter base,$(ECO_START)),$(base_root)/top.stamp $(bank_dir)/final.stamp,$(if $(eco_start_variant),$(base_build)/dsu_$(ECO_LEVEL)/$(ECO_START)/layout.stamp $(bank_dir)/final.stamp,$(BUILD)/dsu_$(ECO_LEVEL)/final.stamp))
 eco_dir = $(eco_build)/dsu_$(ECO_LEVEL)/$(ECO_VARIANT)
 eco_results = $(eco_build)/dsu_$(ECO_LEVEL)/results/asap7/dsu_$(ECO_LEVEL)/$(ECO_VARIANT)
-eco_base_results = $(eco_build)/dsu_$(ECO_LEVEL)/results/asap7/dsu_$(ECO_LEVEL)/base
+eco_base_results = $(eco_build)/dsu_$(ECO_LEVEL)/results/asap7/dsu_$(ECO_LEVEL)/$(or $(eco_start_variant),base)
 eco_config = $(eco_dir)/signoff.toml
 eco_layers_top = M7
 eco_layers_bank = M6
 
+# the change is made again when the content of its patch or scripts changes, not their dates
+eco_inputs = $(eco_build)/dsu_$(ECO_LEVEL)/$(ECO_VARIANT).inputs
+$(eco_inputs): $(ECO_PATCH) flow/scripts/eco.tcl flow/scripts/variant_config.py FORCE
+	@$(inputs)
+
 eco: $(eco_dir)/final.def
-$(eco_dir)/final.def: $(eco_start_stamp) $(ECO_PATCH) flow/scripts/eco.tcl flow/scripts/variant_config.py
-	$(if $(filter base,$(ECO_START)),cmp $(bank_dir)/final.def $(base_build)/dsu_bank/final.def)
+$(eco_dir)/final.def: $(eco_start_stamp) $(eco_inputs)
+	$(if $(eco_from_base),cmp $(bank_dir)/final.def $(base_build)/dsu_bank/final.def)
 	rm -rf $(eco_dir) $(eco_results)
 	mkdir -p $(eco_dir) $(eco_results)
 	ECO_START=$(eco_base_results)/6_final.odb ECO_PATCH=$(ECO_PATCH) ECO_OUT=$(eco_results) \
@@ -459,10 +474,10 @@ $(eco_dir)/final.def: $(eco_start_stamp) $(ECO_PATCH) flow/scripts/eco.tcl flow/
 	  ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=$(eco_layers_$(ECO_LEVEL)) \
 	  ECO_FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))" \
 	  $(PNR_CMD) flow/scripts/eco.tcl > $(eco_dir)/eco.log 2>&1 || (tail -20 $(eco_dir)/eco.log; exit 1)
-	grep "^eco:" $(eco_dir)/eco.log
+	grep "^eco: \(start\|global\|detailed\|fill\|[0-9]\)" $(eco_dir)/eco.log
 	cp $(eco_base_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
 	cp $(eco_base_results)/6_final.sdc $(eco_results)/6_final.sdc
-	/usr/bin/time -f "eco: final report and GDS %e s" $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	/usr/bin/time -f "eco: final report and GDS %e s" $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
 	  DESIGN_CONFIG=$(eco_source)/flow/$(ECO_LEVEL)/config.mk WORK_HOME=$(eco_build)/dsu_$(ECO_LEVEL) FLOW_VARIANT=$(ECO_VARIANT) \
 	  do-6_report do-gds > $(eco_dir)/finish.log 2>&1 || (tail -20 $(eco_dir)/finish.log; exit 1)
 	tail -1 $(eco_dir)/finish.log
@@ -473,17 +488,36 @@ $(eco_dir)/final.def: $(eco_start_stamp) $(ECO_PATCH) flow/scripts/eco.tcl flow/
 	mv $(eco_dir)/final.part.v $(eco_dir)/final.v
 	mv $(eco_dir)/final.part.def $(eco_dir)/final.def
 
+# A released variant that a later change starts from, rebuilt by its own settings and held to the digests
+# of its release's layout (runs/RELEASE-layout.txt), so that it stays buildable.
+.PRECIOUS: $(base_build)/dsu_top/release-%.inputs $(base_build)/dsu_top/release-%.digest.inputs
+$(base_build)/dsu_top/release-%.inputs: flow/eco/top_release-%.patch flow/scripts/eco.tcl flow/scripts/variant_config.py FORCE
+	@$(inputs)
+
+$(base_build)/dsu_top/release-%.digest.inputs: runs/release-%-layout.txt flow/scripts/layout_digest.py FORCE
+	@$(inputs)
+
+$(base_build)/dsu_top/release-%/layout.stamp: $(base_root)/top.stamp $(bank_dir)/final.stamp $(base_build)/dsu_top/release-%.inputs \
+    $(base_build)/dsu_top/release-%.digest.inputs
+	$(MAKE) --no-print-directory eco ECO_VARIANT=release-$*
+	$(PYTHON) flow/scripts/layout_digest.py --build $(base_build) --variant release-$* --check runs/release-$*-layout.txt
+	touch $@
+
 eco-signoff:
 	signoff run -j $(SIGNOFF_JOBS) $(eco_config) --only $(ECO_CHECKS) --out $(BUILD)/signoff/dsu_$(ECO_LEVEL)-$(ECO_VARIANT)-only
 
-# The committed patch of release 1.2 is what its generator writes from the rebuilt 1.1 layout.
-VARIANT_PATCH := flow/eco/top_$(VARIANT).patch
-check-eco-patch: $(base_root)/top.stamp
+# The committed patches are what their generators write: release 1.2's from the rebuilt 1.1 layout, and
+# release 1.3's from the rebuilt 1.2 variant.
+check-eco-patch: $(base_root)/top.stamp $(base_build)/dsu_top/release-1.2/layout.stamp
 	mkdir -p $(BUILD)/eco-patch
 	$(PYTHON) flow/scripts/counter_patch.py --netlist $(base_build)/dsu_top/final.v --def $(base_build)/dsu_top/final.def \
-	  --platform $(PLATFORM_DIR) -o $(BUILD)/eco-patch/$(notdir $(VARIANT_PATCH)) --table $(BUILD)/eco-patch/spares.csv
-	cmp $(VARIANT_PATCH) $(BUILD)/eco-patch/$(notdir $(VARIANT_PATCH))
-	@echo "PASS $(VARIANT_PATCH) is what flow/scripts/counter_patch.py writes from release $(ECO_BASE)"
+	  --platform $(PLATFORM_DIR) -o $(BUILD)/eco-patch/top_release-1.2.patch --table $(BUILD)/eco-patch/spares.csv
+	cmp flow/eco/top_release-1.2.patch $(BUILD)/eco-patch/top_release-1.2.patch
+	@echo "PASS flow/eco/top_release-1.2.patch is what flow/scripts/counter_patch.py writes from release 1.1"
+	$(PYTHON) flow/scripts/relink_patch.py --netlist $(base_build)/dsu_top/release-1.2/final.v \
+	  --def $(base_build)/dsu_top/release-1.2/final.def -o $(BUILD)/eco-patch/top_release-1.3.patch --table $(BUILD)/eco-patch/links.csv
+	cmp flow/eco/top_release-1.3.patch $(BUILD)/eco-patch/top_release-1.3.patch
+	@echo "PASS flow/eco/top_release-1.3.patch is what flow/scripts/relink_patch.py writes from release 1.2"
 
 variant_dir = $(base_build)/dsu_top/$(VARIANT)
 variant_results = $(base_build)/dsu_top/results/asap7/dsu_top/$(VARIANT)
