@@ -6,7 +6,18 @@ CHECKS_JOBS ?= 4
 .PHONY: checks check-scan-shift check-scan-shift-bank check-scan-shift-top check-scan-capture check-reset-x check-reset-x-rtl \
   check-reset-x-netlist check-flat-timing check-flat-timing-bank check-targets test-checks
 
-checks: check-scan-shift check-reset-x check-flat-timing check-targets
+checks: check-lockup check-scan-shift check-reset-x check-flat-timing check-targets
+
+# lockup latches at every clock-branch crossing of the chains and at every entry into a bank's chain
+.PHONY: check-lockup check-lockup-bank check-lockup-top
+check-lockup: check-lockup-bank check-lockup-top
+
+check-lockup-bank:
+	$(PYTHON) checks/lockup/lockup.py --name bank --netlist $(BUILD)/dsu_bank/final.v --result $(CHECKS_RESULTS)/lockup_bank.txt
+
+check-lockup-top:
+	$(PYTHON) checks/lockup/lockup.py --name top --netlist $(BUILD)/dsu_top/final.v --block dsu_bank=$(BUILD)/dsu_bank/final.v \
+	  --result $(CHECKS_RESULTS)/lockup_top.txt
 
 # scan shift through every chain
 check-scan-shift: check-scan-shift-bank check-scan-shift-top

@@ -1,6 +1,9 @@
 #!/usr/bin/env python3
 """Digests of a build's final layouts, to show that a rebuild equals a release.
 
+With --variant NAME, the layouts are those of the block's flow variant NAME, a metal-only change, in
+place of both levels' base layouts.
+
 The DEF is digested as it is. A GDS records the time of its writing in the header of the library and of
 every structure, so those dates are left out of its digest and every other record is taken whole.
 """
@@ -49,9 +52,14 @@ def def_digest(path):
     return hashlib.sha256(open(path, "rb").read()).hexdigest()
 
 
-def digests(build):
+def variant_layouts(name):
+    return [("dsu_top", "def", f"dsu_top/{name}/final.def"),
+            ("dsu_top", "gds", f"dsu_top/results/asap7/dsu_top/{name}/6_final.gds")]
+
+
+def digests(build, layouts=LAYOUTS):
     rows = []
-    for level, kind, path in LAYOUTS:
+    for level, kind, path in layouts:
         full = os.path.join(build, path)
         if not os.path.isfile(full):
             raise ValueError(f"{full}: missing")
@@ -65,11 +73,12 @@ def main():
     parser.add_argument("--write", help="write the digests to this file")
     parser.add_argument("--check", help="compare with the digests in this file")
     parser.add_argument("--title", default="", help="first comment line of a written file")
+    parser.add_argument("--variant", help="the block's flow variant, in place of both levels' base layouts")
     args = parser.parse_args()
     if not args.write and not args.check:
         parser.error("--write or --check")
     try:
-        rows = digests(args.build)
+        rows = digests(args.build, variant_layouts(args.variant) if args.variant else LAYOUTS)
     except ValueError as error:
         sys.exit(f"FAIL {error}")
     if args.write:
@@ -87,7 +96,7 @@ def main():
                 sys.exit(f"FAIL {args.check}: unreadable line: {line.strip()}")
             wanted[(words[0], words[1])] = words[2]
         if set(wanted) != {(level, kind) for level, kind, _ in rows}:
-            sys.exit(f"FAIL {args.check}: names {sorted(wanted)}, expected every level's def and gds")
+            sys.exit(f"FAIL {args.check}: names {sorted(wanted)}, expected {sorted((level, kind) for level, kind, _ in rows)}")
         failed = 0
         for level, kind, digest in rows:
             same = wanted[(level, kind)] == digest
