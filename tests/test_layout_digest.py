@@ -88,4 +88,25 @@ def test_check_fails_on_a_missing_layout_or_line(tmp_path):
     short.write_text("".join(table.read_text().splitlines(keepends=True)[:-1]))
     second = build(tmp_path, library(2025), "second")
     result = run("--build", str(second), "--check", str(short))
-    assert result.returncode != 0 and "expected every level" in result.stderr
+    assert result.returncode != 0 and "expected [('dsu_bank', 'def')" in result.stderr
+
+
+def test_variant_layouts_are_digested_and_checked(tmp_path):
+    root = build(tmp_path, library(2025))
+    variant = root / "dsu_top" / "release-9"
+    results = root / "dsu_top" / "results" / "asap7" / "dsu_top" / "release-9"
+    variant.mkdir()
+    results.mkdir(parents=True)
+    (variant / "final.def").write_text("DESIGN dsu_top ; # changed\n")
+    (results / "6_final.gds").write_bytes(library(2025, b"TOP2\x00"))
+    table = tmp_path / "variant.txt"
+    assert run("--build", str(root), "--variant", "release-9", "--write", str(table)).returncode == 0
+    assert [line.split()[:2] for line in table.read_text().splitlines() if not line.startswith("#")] == \
+        [["dsu_top", "def"], ["dsu_top", "gds"]]
+    (results / "6_final.gds").write_bytes(library(2026, b"TOP2\x00"))
+    assert run("--build", str(root), "--variant", "release-9", "--check", str(table)).returncode == 0
+    (variant / "final.def").write_text("DESIGN dsu_top ; # changed again\n")
+    result = run("--build", str(root), "--variant", "release-9", "--check", str(table))
+    assert result.returncode != 0 and "FAIL dsu_top def" in result.stdout
+    result = run("--build", str(root), "--check", str(table))
+    assert result.returncode != 0 and "expected [('dsu_bank', 'def')" in result.stderr
