@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan added S1 to S5, the first RTL added E1, and the functional change of release 1.2 added C1. The last column names the bench run, model or flow run that covers the case. Bench runs are named by their ``+test`` plusarg (see the testbench manual).
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan added S1 to S5, the first RTL added E1, the functional change of release 1.2 added C1, and the scan fault that release 1.2 brought added L1. The last column names the bench run, model or flow run that covers the case. Bench runs are named by their ``+test`` plusarg (see the testbench manual).
 
 .. list-table::
    :header-rows: 1
@@ -107,3 +107,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The counters saturate at 0xFFFF_FFFF until ``COMMAND[1]`` clears them (release 1.2, a metal-only change on spare cells).
      - counter unit bench (hold at the maximum, clear from it, an event in the clear cycle, no wrap from 0xFFFF_FFFE, the split of the halves), the one-step proof of a counter's next state, both failing on the release 1.1 counters; sign-off of the changed block
+   * - L1
+     - A flop that a metal-only change wires into a scan chain, chosen by distance alone, can join a link whose neighbours are on another clock branch. The chain then crosses a branch without a lockup latch, and shift holds only by the skew between the branches (release 1.2: the fill counter's flag between two ``axi_clk`` flops, +11.9 ps of hold at FF).
+     - medium
+     - A changed flop joins only a link whose two flops are on its own branch (release 1.3), and every chain is checked for a latch at each crossing at both levels.
+     - lockup check at both levels (checks manual, Lockup latches), failing on release 1.2's block and passing on release 1.1's; sign-off of the changed block

@@ -514,7 +514,7 @@ The start is a released layout rebuilt from its own commit. ``make base`` extrac
 
 The variant's sign-off configuration is the level's own with the variant's DEF and GDS and a ``[frozen]`` table, written by ``flow/scripts/variant_config.py``. The table starts from the base layout's DEF, since the sign-off command's reader can't open the router's database. For a fix that keeps the function, it keeps the base layers, placement, pins, pin order, ports, outline and logic of the base layout, where logic allows only the kinds of change that such a fix makes (inverter pairs, buffers, sizes). A change of function leaves ``logic`` out (``ECO_KEEP``) and is compared by ``equiv`` with this checkout's synthesized netlist and by ``rtl`` with its RTL. ``make eco-signoff`` runs the checks that a metal-only change needs, ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``routing``, ``slack`` and ``drc`` by default (``ECO_CHECKS``), and ``make signoff`` runs the whole configuration.
 
-Release 1.2 is such a change of function (``ECO_VARIANT`` release-1.2, the default). Its patch, ``flow/eco/top_release-1.2.patch``, is written by ``flow/scripts/counter_patch.py`` from the rebuilt 1.1 netlist and DEF, and ``make check-eco-patch`` shows that the committed file is what the script writes. Each event counter gets its saturation flag on a spare flip-flop of one spare group, with six gates of the same group:
+Release 1.2 is such a change of function (``ECO_VARIANT`` release-1.2). Its patch, ``flow/eco/top_release-1.2.patch``, is written by ``flow/scripts/counter_patch.py`` from the rebuilt 1.1 netlist and DEF, and ``make check-eco-patch`` shows that the committed file is what the script writes. Each event counter gets its saturation flag on a spare flip-flop of one spare group, with six gates of the same group:
 
 .. list-table::
    :header-rows: 1
@@ -530,6 +530,8 @@ Release 1.2 is such a change of function (``ECO_VARIANT`` release-1.2, the defau
      - the event gated by the flag, to which every load of the event inside the counter moves; an INVx4 more where a load takes the event in true polarity (the fill counter)
 
 The flag is a register because the AND of the high half comes from a ripple chain late in the cycle, and the event's own path to the registers is long: gated at the event, the first patch missed setup by 114.4 ps at SS (run top-eco-1.2). The RTL keeps the flag in the same way, so that the synthesized netlist and the patched one have the same registers. The high bits are taken from the registers' own outputs, because the small inverters after them could not drive the wire to a spare group within the slew limit (0.60 ns at SS against 0.32 on the second patch).
+
+Release 1.2 chose each flag's chain link by distance alone, and the fill counter's flag, on a ``clk`` leaf, joined a link between two register-interface flops behind the ``axi_clk`` gate, so the chain crossed a clock branch twice without a lockup latch (checks manual, Lockup latches). Release 1.3 (``ECO_VARIANT`` release-1.3, the default) is a metal-only change of release 1.2 that mends this: its patch, ``flow/eco/top_release-1.3.patch``, written by ``flow/scripts/relink_patch.py`` from the release 1.2 netlist and DEF, takes every flag whose link crosses a branch out of that link, whose two flops are then joined again as in release 1.1, and puts it into the link that passes nearest to it among the links whose two flops are on the flag's own branch. Only scan inputs are rewired, and the flag keeps its scan enable. ``make eco`` builds release 1.2 in the base checkout's build (``ECO_START=base``), holds its block to the digests of release 1.2 (``runs/release-1.2-layout.txt``), and applies the 1.3 patch to it (``ECO_START=release-1.2``). The ``[frozen]`` table of each variant starts from release 1.1's block. Any later change that wires a flop into a chain must join it at a link of its own branch, or add a lockup latch from the spares (a DLLx1 is not among them), and ``make check-lockup`` judges the result.
 
 Flow steps
 ----------
