@@ -46,3 +46,19 @@ dsu_top-release-1.2,setup_slack_ns,0.088578
 dsu_top-release-1.2,synth_cells,21677
 dsu_top-release-1.2,timed_endpoints,55593
 dsu_top-release-1.2,wire_length_um,563824
+dsu_top-release-1.3,bench_hit_latency_cycles,11
+dsu_top-release-1.3,bench_hit_stream_cycles,1034
+dsu_top-release-1.3,bench_peel_stream_cycles,1034
+dsu_top-release-1.3,cell_area_um2,4152.49
+dsu_top-release-1.3,core_area_um2,96745.9
+dsu_top-release-1.3,die_area_um2,96745.9
+dsu_top-release-1.3,excepted_endpoints,21841
+dsu_top-release-1.3,exceptions,23
+dsu_top-release-1.3,hold_slack_ns,0.014972
+dsu_top-release-1.3,max_delays_ns,19.9375
+dsu_top-release-1.3,period_ns,1.25
+dsu_top-release-1.3,power_mw,252.718
+dsu_top-release-1.3,setup_slack_ns,0.088531
+dsu_top-release-1.3,synth_cells,21677
+dsu_top-release-1.3,timed_endpoints,55593
+dsu_top-release-1.3,wire_length_um,563827
