@@ -357,3 +357,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 17
      - 0
      - 4,152.5
+   * - `top-eco-1.3 <top-eco-1.3.rst>`_
+     - 12-21
+     - top
+     - metal-only change of release 1.3 on the 1.2 block: lockup check fails on 1.2 at the fill counter's flag; flag rejoined on its own branch; 29 checks pass, drc left for the release run
+     - +88.5
+     - 0
+     - +15.0
+     - 
+     - 0
+     - 4,152.5
+   * - `release-1.3 <release-1.3.rst>`_ (bank)
+     - 12-21
+     - bank
+     - SIGNOFF PASS, release bars, clean clone of v1.3; layout equal to 1.1's
+     - +48.9
+     - 0
+     - +9.4
+     - 58
+     - 0
+     - 3,024.9
+   * - `release-1.3 <release-1.3.rst>`_ (block)
+     - 12-21
+     - top
+     - SIGNOFF PASS, release bars, variant dsu_top-release-1.3, frozen: no cell added or moved; lockup check passes at both levels
+     - +88.5
+     - 0
+     - +15.0
+     - 17
+     - 0
+     - 4,152.5
