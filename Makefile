@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: ci-tests ci-build eco eco-signoff tags base variant-root check-eco-patch all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
+.PHONY: ci-tests ci-build eco eco-signoff tags base variant-root check-eco-patch relink-slack all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -518,6 +518,27 @@ check-eco-patch: $(base_root)/top.stamp $(base_build)/dsu_top/release-1.2/layout
 	  --def $(base_build)/dsu_top/release-1.2/final.def -o $(BUILD)/eco-patch/top_release-1.3.patch --table $(BUILD)/eco-patch/links.csv
 	cmp flow/eco/top_release-1.3.patch $(BUILD)/eco-patch/top_release-1.3.patch
 	@echo "PASS flow/eco/top_release-1.3.patch is what flow/scripts/relink_patch.py writes from release 1.2"
+
+# Shift-mode slack of the scan inputs that release 1.3's patch rewires, before (release 1.2) and after
+# (release 1.3), each timed flat with the banks on its own sign-off extraction: release 1.2's is made
+# here by the sign-off command's parasitics check, release 1.3's comes from make signoff, which must
+# have run. The table (build/relink/slack.rst) is the one in the run record of the change.
+relink_build = $(BUILD)/relink
+relink-slack: check-eco-patch
+	$(MAKE) --no-print-directory VARIANT=release-1.2 variant-root
+	signoff run -j $(SIGNOFF_JOBS) $(base_build)/dsu_top/release-1.2/signoff.toml --only parasitics \
+	  --out $(BUILD)/signoff/dsu_top-release-1.2
+	test -d $(BUILD)/signoff/dsu_top-$(VARIANT)/parasitics || { echo "no sign-off extraction of $(VARIANT): run make signoff"; exit 1; }
+	rm -rf $(relink_build) && mkdir -p $(relink_build)
+	set -e; patterns=$$($(PYTHON) flow/scripts/relink_slack_table.py --links $(BUILD)/eco-patch/links.csv --patterns); \
+	for side in before:release-1.2 after:$(VARIANT); do \
+	  set -- $$(echo $$side | tr : ' '); \
+	  $(PYTHON) checks/flat_timing/flat_timing.py --engine "$(OPENROAD_EXE)" --jobs 2 --level top --build $(BUILD)/$$2 \
+	    --mode shift --endpoints "$$patterns" --result $(relink_build)/$$1.txt --work $(relink_build)/$$1; \
+	done
+	$(PYTHON) flow/scripts/relink_slack_table.py --links $(BUILD)/eco-patch/links.csv \
+	  --before $(relink_build)/before --after $(relink_build)/after -o $(relink_build)/slack.rst
+	cat $(relink_build)/slack.rst
 
 variant_dir = $(base_build)/dsu_top/$(VARIANT)
 variant_results = $(base_build)/dsu_top/results/asap7/dsu_top/$(VARIANT)

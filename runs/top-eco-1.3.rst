@@ -92,7 +92,7 @@ The flag's scan input now takes ``high[79]``'s output, ``out_addr[1][30]``'s sca
 Slack of the links touched
 --------------------------
 
-The scan inputs whose driver changes are the flag's own, ``write_data[14]``'s and ``out_addr[1][30]``'s. They were timed with the block flat with its eight banks in shift mode at SS and FF (``checks/flat_timing/flat_timing.py --mode shift --endpoints``) on the sign-off command's extraction of each layout: release 1.2 from the release-1.2 run's build, release 1.3 from the working tree's sign-off below. The table is written by ``flow/scripts/relink_slack_table.py`` from the generator's links table and both runs' endpoint reports; shift runs at 100 MHz, so setup slack is large everywhere.
+The scan inputs whose driver changes are the flag's own, ``write_data[14]``'s and ``out_addr[1][30]``'s. They were timed with the block flat with its eight banks in shift mode at SS and FF (``checks/flat_timing/flat_timing.py --mode shift --endpoints``) on the sign-off command's extraction of each layout. The table is written by ``flow/scripts/relink_slack_table.py`` from the generator's links table and both runs' endpoint reports; shift runs at 100 MHz, so setup slack is large everywhere. It was first written with release 1.2's extraction from the release-1.2 run's build and release 1.3's from an earlier working build. ``make relink-slack`` now makes the whole table from committed files: it extracts release 1.2's block, rebuilt to its digests, with the sign-off command's parasitics check, and reads release 1.3's extraction from ``make signoff``. Run on the working build of the release commit (5 minutes), it wrote the table below again, equal in every figure.
 
 Written by flow/scripts/relink_slack_table.py from the flat timing of the block with its banks in shift mode;
 each slack cell gives release 1.2 / release 1.3 in ps.

@@ -35,13 +35,32 @@ def ps(value):
     return f"{value:+.1f}" if abs(value) < 1e6 else "unconstrained"
 
 
+def patterns(links):
+    """Timer patterns of the flag and both next flops of each moved flag: brackets, which a glob reads as a
+    class, match as single characters."""
+    cells = []
+    for link in csv.DictReader(open(links)):
+        if link["moved"] == "yes":
+            cells += [link["flag"], link["old_after"], link["new_after"]]
+    if not cells:
+        sys.exit(f"{links}: no moved flag")
+    return [cell.replace("[", "?").replace("]", "?") for cell in cells]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--links", required=True, help="links table of relink_patch.py")
-    parser.add_argument("--before", required=True, help="flat timing work folder of release 1.2")
-    parser.add_argument("--after", required=True, help="flat timing work folder of release 1.3")
-    parser.add_argument("-o", "--output", required=True)
+    parser.add_argument("--before", help="flat timing work folder of release 1.2")
+    parser.add_argument("--after", help="flat timing work folder of release 1.3")
+    parser.add_argument("-o", "--output")
+    parser.add_argument("--patterns", action="store_true",
+                        help="print the timer's patterns for the cells whose scan inputs change, and stop")
     args = parser.parse_args()
+    if args.patterns:
+        print(" ".join(patterns(args.links)))
+        return
+    if not (args.before and args.after and args.output):
+        parser.error("--before, --after and -o are needed without --patterns")
 
     before = {corner: read(args.before, corner) for corner, _ in CORNERS}
     after = {corner: read(args.after, corner) for corner, _ in CORNERS}
