@@ -169,7 +169,7 @@ The release run began at 14:57 on 2026-12-21 and took 53 minutes on 15 cores wit
    * - timing models against the flat block and the flat bank, SS and FF
      - PASS, at most 0.0 and 0.1 ps more optimistic, against 10 ps
    * - landing test, fresh clone, empty ``HOME``, nothing beside it
-     - PASS, 7.8 minutes (467 s) on 9f312c8, against 20 minutes; the commits after it change the runs table and documents only
+     - PASS, 7.8 minutes (467 s) on 9f312c8, against 20 minutes, and 8.0 minutes (481 s) on 1045501, which records the release
 
 No bar of the release is unmet, and no item is pending.
 

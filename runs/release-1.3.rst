@@ -143,4 +143,4 @@ The hand-off holds 45 files and a manifest naming commit fae498f and this run fo
 
 The block's worst hold moved from +11.9 ps, on the fill counter's flag's link into ``u_control.u_axi_regs.write_data[14]`` behind the ``axi_clk`` gate, to +15.0 ps at FF in every mode, on ``event_record`` into the scan input of ``u_fill_path.bank_fill_data[3]``, a link that neither patch touches. Setup is +88.5 ps at SS in capture mode, on ``axi_araddr[2]`` into ``u_control.u_axi_regs.read_data[6]``. The release 1.2 figures are from that release's run record; its lockup figure is from the lockup check on release 1.2's block rebuilt to its digests (run top-eco-1.3).
 
-The landing test passed in a fresh clone with an empty ``HOME`` on commit 9f312c8 with nothing beside it, in 7.8 minutes (467 s); the commits after it change the runs table and documents only.
+The landing test passed in a fresh clone with an empty ``HOME`` with nothing beside it: on commit 9f312c8 in 7.8 minutes (467 s), before the runs table was renewed, and on commit 1045501, which records this run, in 8.0 minutes (481 s).
