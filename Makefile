@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: ci-tests ci-build eco eco-signoff tags base variant-root check-eco-patch relink-slack all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
+.PHONY: ci-tests ci-build ci-grades grade-root path-classes-bank path-classes-top eco eco-signoff tags base variant-root check-eco-patch relink-slack all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -18,27 +18,34 @@ inputs = $(PYTHON) flow/scripts/content_stamp.py $@ $(filter-out FORCE,$^)
 
 all: handoff
 
+# Speed grade. The 800 MHz grade builds in build/dsu_bank and build/dsu_top. GRADE=1ghz builds the
+# 1 GHz grade from the same RTL and scripts in build/dsu_bank_1ghz and build/dsu_top_1ghz, with the flow
+# settings of flow/bank_1ghz and flow/top_1ghz, the constraints of constraints/dsu_*_1ghz and the sign-off
+# configurations signoff/dsu_*_1ghz.toml.
+GRADE ?=
+grade := $(if $(GRADE),_$(GRADE))
+
 # sources
 COMMON_RTL := $(sort $(wildcard rtl/common/*.sv))
 BANK_RTL := $(sort $(wildcard rtl/bank/*.sv))
 SPINE_RTL := $(sort $(wildcard rtl/spine/*.sv))
-BANK_SDC := constraints/dsu_bank/flow.sdc
-TOP_SDC := constraints/dsu_top/flow.sdc
-BANK_SDC_FILES := $(wildcard constraints/dsu_bank/*.sdc) constraints/variation.sdc
-TOP_SDC_FILES := $(wildcard constraints/dsu_top/*.sdc) constraints/variation.sdc
+BANK_SDC := constraints/dsu_bank$(grade)/flow.sdc
+TOP_SDC := constraints/dsu_top$(grade)/flow.sdc
+BANK_SDC_FILES := $(wildcard constraints/dsu_bank$(grade)/*.sdc) constraints/variation.sdc
+TOP_SDC_FILES := $(wildcard constraints/dsu_top$(grade)/*.sdc) constraints/variation.sdc
 MACRO_LIBS := $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_DIR)/lib/NLDM/$(m).lib)
 
 # work folders of the stock flow
-bank_dir := $(BUILD)/dsu_bank
-top_dir := $(BUILD)/dsu_top
+bank_dir := $(BUILD)/dsu_bank$(grade)
+top_dir := $(BUILD)/dsu_top$(grade)
 bank_results := $(bank_dir)/results/asap7/dsu_bank/base
 top_results := $(top_dir)/results/asap7/dsu_top/base
 bank_views := $(bank_dir)/views
 
-flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
-  WORK_HOME=$(BUILD)/dsu_$(1) FLOW_VARIANT=base \
-  -o $(BUILD)/dsu_$(1)/results/asap7/dsu_$(1)/base/1_2_yosys.v \
-  -o $(BUILD)/dsu_$(1)/results/asap7/dsu_$(1)/base/1_2_yosys.sdc
+flow = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(ROOT)/flow/$(1)$(grade)/config.mk \
+  WORK_HOME=$(BUILD)/dsu_$(1)$(grade) FLOW_VARIANT=base \
+  -o $(BUILD)/dsu_$(1)$(grade)/results/asap7/dsu_$(1)/base/1_2_yosys.v \
+  -o $(BUILD)/dsu_$(1)$(grade)/results/asap7/dsu_$(1)/base/1_2_yosys.sdc
 
 # synthesis
 synth-bank: $(bank_dir)/synth/dsu_bank.v
@@ -112,7 +119,7 @@ $(1)-route: $$($(1)_dir)/route.stamp
 $(1)-final: $$($(1)_dir)/final.stamp
 .PHONY: $(1)-floorplan $(1)-place $(1)-cts $(1)-route $(1)-final
 
-$$($(1)_dir)/floorplan.inputs: flow/$(1)/config.mk flow/scripts/scan_insert.tcl $(wildcard flow/scripts/$(1)_*.tcl) FORCE
+$$($(1)_dir)/floorplan.inputs: flow/$(1)/config.mk $(if $(grade),flow/$(1)$(grade)/config.mk) flow/scripts/scan_insert.tcl $(wildcard flow/scripts/$(1)_*.tcl) FORCE
 	@$$(inputs)
 
 $$($(1)_dir)/place.inputs: flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/spares.tcl flow/scripts/write_chains.py FORCE
@@ -170,6 +177,21 @@ endif
 bank: bank-final
 top: top-final
 
+# Worst setup path of each class at the slow corner, on a saved stage (CLASS_STAGE) of a level, in each
+# mode of CLASS_MODES. Stages up to the clock tree are judged with placement parasitics, routed ones with global routing's.
+CLASS_STAGE ?= 3_place
+CLASS_MODES ?= func capture mbist
+class_parasitics = $(if $(filter 5_% 6_%,$(CLASS_STAGE)),global_route,placement)
+class_tree = $(if $(filter 4_% 5_% 6_%,$(CLASS_STAGE)),1,0)
+path-classes-bank path-classes-top: path-classes-%:
+	set -e; for mode in $(CLASS_MODES); do \
+	  out=$($*_dir)/classes/$(CLASS_STAGE)_$$mode.txt; mkdir -p $$(dirname $$out); \
+	  $(call flow,$*) run RUN_SCRIPT=$(ROOT)/flow/scripts/path_classes.tcl RUN_LOG_NAME_STEM=classes_$$mode \
+	    CLASS_ODB=$($*_results)/$(CLASS_STAGE).odb CLASS_SDC=$(ROOT)/constraints/dsu_$*$(grade)/$$mode.sdc \
+	    CLASS_PARASITICS=$(class_parasitics) CLASS_TREE=$(class_tree) CLASS_OUT=$$out > $$out.log 2>&1 || { tail -20 $$out.log; exit 1; }; \
+	  echo "== $* $(CLASS_STAGE) $$mode"; cat $$out; grep -A1 "^worst slack\|^tns" $$out.log | head -4; \
+	done
+
 # Views, one session for each corner, from constraints without driving cells,
 # so that the clock port's driver is not counted into every arc. A Liberty
 # input pin lumps the wire behind it into its capacitance, which makes the
@@ -221,22 +243,22 @@ top_view_files := $(top_dir)/views/dsu_top.lef $(foreach corner,slow fast typica
 # command's extraction, which the hand-off ships and flat timing reads. The
 # views above stay as they are, because the top's flow reads the bank's.
 define handoff_models
-$$($(1)_dir)/handoff_views/dsu_$(1)_%.lib: $$($(1)_dir)/views/dsu_$(1)_%.lib $(BUILD)/signoff/dsu_$(1)/layout/final.v $$($(1)_dir)/views.inputs
+$$($(1)_dir)/handoff_views/dsu_$(1)_%.lib: $$($(1)_dir)/views/dsu_$(1)_%.lib $(BUILD)/signoff/dsu_$(1)$(grade)/layout/final.v $$($(1)_dir)/views.inputs
 	rm -rf $$($(1)_dir)/handoff_views/$$*
 	mkdir -p $$($(1)_dir)/handoff_views/$$*
 	ln -s $$($(1)_results)/6_final.odb $$($(1)_dir)/handoff_views/$$*/6_final.odb
-	ln -s $(BUILD)/signoff/dsu_$(1)/parasitics/$$(call model_corner,$$*).spef \
+	ln -s $(BUILD)/signoff/dsu_$(1)$(grade)/parasitics/$$(call model_corner,$$*).spef \
 	  $$($(1)_dir)/handoff_views/$$*/6_final.spef
 	cp $$($(1)_dir)/views/$$*/6_final.sdc $$($(1)_dir)/handoff_views/$$*/6_final.sdc
 	$$(call flow,$(1)) do-generate_abstract CORNERS=$$* RESULTS_DIR=$$($(1)_dir)/handoff_views/$$* \
 	  LOG_DIR=$$($(1)_dir)/handoff_views/$$* REPORTS_DIR=$$($(1)_dir)/handoff_views/$$* > $$($(1)_dir)/handoff_views/$$*.log 2>&1
 	cp $$($(1)_dir)/handoff_views/$$*/dsu_$(1)_$$*.lib $$@.written
-	$$(call model_margin,$(1),$$*,$$@.written,$(BUILD)/signoff/dsu_$(1)/layout/final.v,$(BUILD)/signoff/dsu_$(1)/parasitics/$$(call model_corner,$$*).spef,$$(@:.lib=_margin.txt))
+	$$(call model_margin,$(1),$$*,$$@.written,$(BUILD)/signoff/dsu_$(1)$(grade)/layout/final.v,$(BUILD)/signoff/dsu_$(1)$(grade)/parasitics/$$(call model_corner,$$*).spef,$$(@:.lib=_margin.txt))
 	mv $$@.written $$@
 endef
 $(eval $(call handoff_models,bank))
 $(eval $(call handoff_models,top))
-handoff_model_files := $(foreach level,bank top,$(foreach corner,slow fast typical,$(BUILD)/dsu_$(level)/handoff_views/dsu_$(level)_$(corner).lib))
+handoff_model_files := $(foreach level,bank top,$(foreach corner,slow fast typical,$(BUILD)/dsu_$(level)$(grade)/handoff_views/dsu_$(level)_$(corner).lib))
 views: $(bank_view_files)
 
 # memory BIST description from the final layouts of both levels
@@ -246,17 +268,18 @@ $(top_dir)/bist.json: $(top_dir)/final.stamp $(bank_dir)/final.stamp flow/script
 # pictures of the final layouts, for the run records
 PICTURE_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach m,fakeram7_64x256 fakeregfile_64x64 fakeregfile_32x46,$(PLATFORM_DIR)/lef/$(m).lef)
-picture = mkdir -p $(BUILD)/pictures && $(4) PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE_OUT=$(BUILD)/pictures/$(2) \
-  PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/layout_picture.tcl > $(BUILD)/pictures/$(2).log 2>&1
+pictures_dir := $(BUILD)/pictures$(grade)
+picture = mkdir -p $(pictures_dir) && $(4) PICTURE_LEFS="$(PICTURE_LEFS) $(3)" PICTURE_DEF=$(1) PICTURE_OUT=$(pictures_dir)/$(2) \
+  PICTURE_WIDTH=600 QT_QPA_PLATFORM=offscreen openroad -exit -no_init flow/scripts/layout_picture.tcl > $(pictures_dir)/$(2).log 2>&1
 
 pictures: $(bank_dir)/final.stamp $(top_dir)/final.stamp $(bank_views)/dsu_bank.lef
 	$(call picture,$(bank_dir)/final.def,bank_layout.png)
 	$(call picture,$(top_dir)/final.def,top_layout.png,$(bank_views)/dsu_bank.lef)
 	$(call picture,$(top_dir)/final.def,top_clock.png,$(bank_views)/dsu_bank.lef,PICTURE_CLOCK=1)
 	$(KLAYOUT_PYTHON) flow/scripts/spare_picture.py --def $(bank_dir)/final.def $(addprefix --lef ,$(PICTURE_LEFS)) \
-	  --width 300 -o $(BUILD)/pictures/bank_spares.png
+	  --width 300 -o $(pictures_dir)/bank_spares.png
 	$(KLAYOUT_PYTHON) flow/scripts/spare_picture.py --def $(top_dir)/final.def $(addprefix --lef ,$(PICTURE_LEFS) $(bank_views)/dsu_bank.lef) \
-	  --width 600 -o $(BUILD)/pictures/top_spares.png
+	  --width 600 -o $(pictures_dir)/top_spares.png
 
 # equivalence of a layout netlist against the RTL
 equivalence: $(bank_dir)/final.stamp $(top_dir)/final.stamp
@@ -280,19 +303,22 @@ check-floorplan: $(bank_dir)/place.stamp $(top_dir)/place.stamp
 
 # constraints and taps before routing
 early: $(bank_dir)/place.stamp $(top_dir)/synth/dsu_top.v $(bank_view_files)
-	signoff run -j 4 signoff/dsu_bank.toml --early $(bank_dir)/placed.def --out $(BUILD)/signoff/early-dsu_bank
-	signoff run -j 4 signoff/dsu_top.toml --early $(top_dir)/synth/dsu_top.v --out $(BUILD)/signoff/early-dsu_top
+	signoff run -j 4 signoff/dsu_bank$(grade).toml --early $(bank_dir)/placed.def --out $(BUILD)/signoff/early-dsu_bank$(grade)
+	signoff run -j 4 signoff/dsu_top$(grade).toml --early $(top_dir)/synth/dsu_top.v --out $(BUILD)/signoff/early-dsu_top$(grade)
 
 # the landing test: the sign-off command's lock, design, bench, mutant and
 # coverage checks at both levels, the model and check tests with the unit benches
 # that pass, and the bank through placement with its floorplan, scan and
 # equivalence checks followed by the early constraint checks of both levels.
-# The four run side by side, each on its own cores, and each prints its output
-# when it ends.
+# The 1 GHz grade adds the lock and design checks of its configurations and the
+# early constraint checks of both its levels, on the bank placed and the block
+# synthesized at 1 GHz. The five run side by side, each on its own cores, and each
+# prints its output when it ends.
 CI_CHECKS := lock,design,bench,mutants,coverage
+CI_GRADES := 1ghz
 
 ci:
-	$(MAKE) --output-sync=target -j 4 ci-bank ci-top ci-tests ci-build
+	$(MAKE) --output-sync=target -j 5 ci-bank ci-top ci-tests ci-build ci-grades
 
 ci-bank ci-top: ci-%:
 	mkdir -p $(BUILD)
@@ -307,6 +333,17 @@ ci-tests:
 ci-build:
 	$(MAKE) -j1 ci-flow
 	$(MAKE) -j1 early
+
+ci-grades:
+	set -e; for grade in $(CI_GRADES); do \
+	  for level in bank top; do \
+	    signoff run -j 2 signoff/dsu_$${level}_$$grade.toml --only lock,design --out $(BUILD)/signoff/ci-dsu_$${level}_$$grade \
+	      > $(BUILD)/signoff-ci-dsu_$${level}_$$grade.log 2>&1 || { tail -40 $(BUILD)/signoff-ci-dsu_$${level}_$$grade.log; exit 1; }; \
+	    tail -6 $(BUILD)/signoff-ci-dsu_$${level}_$$grade.log; \
+	  done; \
+	  $(MAKE) -j1 GRADE=$$grade early > $(BUILD)/early-$$grade.log 2>&1 || { tail -40 $(BUILD)/early-$$grade.log; exit 1; }; \
+	  grep -h "^PASS\|^FAIL\|^SIGNOFF" $(BUILD)/early-$$grade.log; \
+	done
 
 # unit benches of the bank, its datapath and the spine
 unit_work := $(BUILD)/work/unit
@@ -333,18 +370,47 @@ sim:
 # own (variant-root), with release 1.1's block as the reference of the scan capture check.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
+ifeq ($(GRADE),)
 signoff: $(bank_dir)/final.stamp views synth-top variant-root
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_bank.toml
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(variant_config)
 	$(variant_make) -k checks check-scan-capture CAPTURE_REFERENCE=$(base_build)/dsu_top/final.v \
 	  CAPTURE_REFERENCE_CHAINS=$(base_build)/dsu_top/chains.json
+else
+# A speed grade is built and signed off here at both levels, from this checkout. The project's checks
+# read it through a folder of links laid out like a build (grade-root). Scan capture is compared with
+# the 800 MHz block built here from the same RTL, whose event counters saturate.
+grade_root := $(BUILD)/grade$(grade)
+CHECKS_BUILD := $(grade_root)
+CHECKS_CONSTRAINTS := $(grade_root)/constraints
+CHECKS_RESULTS := $(BUILD)/checks$(grade)
+CHECKS_WORK := $(BUILD)/work/checks$(grade)
+
+grade-root:
+	rm -rf $(grade_root)
+	mkdir -p $(grade_root)/signoff $(grade_root)/constraints
+	set -e; for level in bank top; do \
+	  ln -s $(BUILD)/dsu_$$level$(grade) $(grade_root)/dsu_$$level; \
+	  ln -s $(BUILD)/signoff/dsu_$$level$(grade) $(grade_root)/signoff/dsu_$$level; \
+	  ln -s $(ROOT)/constraints/dsu_$$level$(grade) $(grade_root)/constraints/dsu_$$level; \
+	done
+	ln -s $(ROOT)/constraints/variation.sdc $(grade_root)/constraints/variation.sdc
+
+signoff: $(bank_dir)/final.stamp views $(top_dir)/final.stamp
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_bank$(grade).toml
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_top$(grade).toml
+	$(MAKE) grade-root
+	$(MAKE) -C $(ROOT) GRADE= top
+	$(MAKE) -k checks check-scan-capture CAPTURE_REFERENCE=$(BUILD)/dsu_top/final.v \
+	  CAPTURE_REFERENCE_CHAINS=$(BUILD)/dsu_top/chains.json CAPTURE_REFERENCE_COUNTERS=saturate
+endif
 
 # chain and BIST descriptions for the tester, and their appendix in doc/
 test-descriptions: $(top_dir)/final.stamp $(bank_dir)/final.stamp $(top_dir)/bist.json flow/scripts/write_test_descriptions.py
 	$(PYTHON) flow/scripts/write_test_descriptions.py --top-chains $(top_dir)/chains.json --bank-chains $(bank_dir)/chains.json \
 	  --top-def $(top_dir)/final.def --bank-def $(bank_dir)/final.def --bist $(top_dir)/bist.json \
-	  --constraints constraints/dsu_top --scan-out $(top_dir)/scan_test.json --bist-out $(top_dir)/bist_test.json \
-	  --doc doc/test_descriptions.rst
+	  --constraints constraints/dsu_top$(grade) --scan-out $(top_dir)/scan_test.json --bist-out $(top_dir)/bist_test.json \
+	  --doc doc/test_descriptions$(grade).rst
 
 # Hand-off of both levels. The netlist and parasitics are the sign-off command's
 # export and extraction of the final layout, whose net names belong together.
@@ -354,34 +420,34 @@ HANDOFF_RUNS ?= dsu_bank=bank-signoff-5 dsu_top=top-signoff-3
 handoff_corners := slow:SS typical:TT fast:FF
 
 handoff: $(bank_view_files) $(top_view_files) $(handoff_model_files) $(top_dir)/bist.json test-descriptions flow/scripts/write_manifest.py
-	rm -rf $(BUILD)/handoff
+	rm -rf $(BUILD)/handoff$(grade)
 	set -e; for level in bank top; do \
-	  out=$(BUILD)/handoff/dsu_$$level; \
-	  results=$(BUILD)/dsu_$$level/results/asap7/dsu_$$level/base; \
-	  signed=$(BUILD)/signoff/dsu_$$level; \
+	  out=$(BUILD)/handoff$(grade)/dsu_$$level; \
+	  results=$(BUILD)/dsu_$$level$(grade)/results/asap7/dsu_$$level/base; \
+	  signed=$(BUILD)/signoff/dsu_$$level$(grade); \
 	  mkdir -p $$out/constraints; \
 	  cp $$results/6_final.gds $$out/dsu_$$level.gds; \
 	  cp $$signed/layout/final.v $$out/dsu_$$level.v; \
-	  cp $(BUILD)/dsu_$$level/views/dsu_$$level.lef $$out/; \
+	  cp $(BUILD)/dsu_$$level$(grade)/views/dsu_$$level.lef $$out/; \
 	  for pair in $(handoff_corners); do \
 	    corner=$${pair%:*}; \
-	    lib=$(BUILD)/dsu_$$level/handoff_views/dsu_$${level}_$$corner.lib; \
+	    lib=$(BUILD)/dsu_$$level$(grade)/handoff_views/dsu_$${level}_$$corner.lib; \
 	    grep -q max_clock_tree_path $$lib && grep -q min_clock_tree_path $$lib \
 	      || { echo "$$lib states no clock insertion"; exit 1; }; \
 	    grep -q 'lumped wire margin' $$lib || { echo "$$lib carries no lumped wire margin"; exit 1; }; \
 	    cp $$lib $${lib%.lib}_margin.txt $$out/; \
 	    cp $$signed/parasitics/$${pair#*:}.spef $$out/dsu_$${level}_$$corner.spef; \
 	  done; \
-	  cp -r constraints/dsu_$$level constraints/variation.sdc $$out/constraints/; \
-	  cp $(BUILD)/dsu_$$level/chains.json $$out/dsu_$${level}_chains.json; \
+	  cp -r constraints/dsu_$$level$(grade) constraints/variation.sdc $$out/constraints/; \
+	  cp $(BUILD)/dsu_$$level$(grade)/chains.json $$out/dsu_$${level}_chains.json; \
 	done
-	cp $(top_dir)/bist.json $(BUILD)/handoff/dsu_top/dsu_top_bist.json
-	cp $(top_dir)/scan_test.json $(BUILD)/handoff/dsu_top/dsu_top_scan_test.json
-	cp $(top_dir)/bist_test.json $(BUILD)/handoff/dsu_top/dsu_top_bist_test.json
-	$(PYTHON) flow/scripts/write_manifest.py $(BUILD)/handoff $(foreach run,$(HANDOFF_RUNS),--run $(run)) \
+	cp $(top_dir)/bist.json $(BUILD)/handoff$(grade)/dsu_top/dsu_top_bist.json
+	cp $(top_dir)/scan_test.json $(BUILD)/handoff$(grade)/dsu_top/dsu_top_scan_test.json
+	cp $(top_dir)/bist_test.json $(BUILD)/handoff$(grade)/dsu_top/dsu_top_bist_test.json
+	$(PYTHON) flow/scripts/write_manifest.py $(BUILD)/handoff$(grade) $(foreach run,$(HANDOFF_RUNS),--run $(run)) \
 	  --note "dsu_LEVEL_slow.spef, _typical.spef and _fast.spef are one extraction: the kit has a single RC set" \
 	  --note "constraints/dsu_top/ports.sdc and constraints/dsu_bank/ports.sdc source /opt/signoff/sdc.tcl of the sign-off installation, which is not in this folder" \
-	  -o $(BUILD)/handoff/MANIFEST.json
+	  -o $(BUILD)/handoff$(grade)/MANIFEST.json
 
 # Releases, each with its commit and run record. A clone may come without tags: make tags sets them.
 RELEASES := runs/releases.csv

@@ -1,0 +1,8 @@
+# The 1 GHz grade of the block: the 800 MHz settings, with the grade's constraints, build folder and
+# banks. Everything below the include is a difference of the grade.
+include $(dir $(DESIGN_CONFIG))../top/config.mk
+
+bank := $(root)/build/dsu_bank_1ghz
+export SYNTH_NETLIST_FILES = $(root)/build/dsu_top_1ghz/synth/dsu_top.v
+export SDC_FILE = $(root)/constraints/dsu_top_1ghz/flow.sdc
+export FLOW_CONSTRAINTS = $(SDC_FILE)
