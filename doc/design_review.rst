@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan added S1 to S5, the first RTL added E1, the functional change of release 1.2 added C1, and the scan fault that release 1.2 brought added L1. The last column names the bench run, model or flow run that covers the case. Bench runs are named by their ``+test`` plusarg (see the testbench manual).
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan added S1 to S5, the first RTL added E1, the functional change of release 1.2 added C1, the scan fault that release 1.2 brought added L1, and the review of the 1 GHz speed grade added G1 to G4. The last column names the bench run, model or flow run that covers the case. Bench runs are named by their ``+test`` plusarg (see the testbench manual).
 
 .. list-table::
    :header-rows: 1
@@ -112,3 +112,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - A changed flop joins only a link whose two flops are on its own branch (release 1.3), and every chain is checked for a latch at each crossing at both levels.
      - lockup check at both levels (checks manual, Lockup latches), failing on release 1.2's block and passing on release 1.1's; sign-off of the changed block
+   * - G1
+     - At 1 GHz ``fill_valid`` still enables the 256-bit fill register at the end of about 140 um of M7 over the banks, where no cell can stand. The north budget stays 680 ps, which leaves 1000 - 680 - 40 - 42 = 238 ps, and the path, which used about 384 ps at 800 MHz, misses by about 146 ps whatever the sizing.
+     - high
+     - Every north input meets its first flip-flop with no logic ahead (the fill data register loads every cycle and the valid is registered beside it), and every north output leaves from a flip-flop behind only the reset gate. ``miss_ready``, the ready of a valid/ready channel, reaches only the load of the register that drives the line request. Repeaters go in the middle north channel only if the wire alone still misses. The 680 ps budget stays.
+     - first placement of the grade (``fill_valid`` -216.3 ps placed, -56.4 ps at global route); setup on every ``fill_*`` and ``miss_*`` port and hold at FF on their registers in the sign-off of ``dsu_top_1ghz``; spine unit bench (credits two edges after a fill, fills through a reset, requests held while ``miss_ready`` is low); bench ``misses``
+   * - G2
+     - A stage on the bank's request input makes the request credit loop five cycles on four credits, so one bank takes four partitions in five cycles; the bench's uniform stream to one bank takes about 1,290 cycles against 1,035, while its latency still reads 12 of 12. A stage in the gather puts three east entries on a four-cycle loop.
+     - high
+     - The hit path has one edge to spend (11 of 12, 1,034 of 1,035 cycles). A stage inside a credited loop brings one more credit and entry with it, the announce-to-take loop stays one cycle, and a stage goes in only where a placed report shows a path that sizing and threshold voltage cannot close.
+     - figures ``hit_stream_cycles`` and ``peel_stream_cycles`` of the locked bench after every RTL change (``workload_uniform`` sends every half-wave to one bank, ``divergent`` four pairs); no stage was added to the hit path in the grade
+   * - G3
+     - In ``capture`` the register interface runs on ``clk``, so its ports (45% of 1.0 ns) and its read decode are timed at 1.0 ns. Release 1.3's worst capture path, ``axi_araddr[2]`` into ``read_data[6]``, used 559 ps of 647.5, and at 1 GHz has 1000 - 450 - 40 = 510 ps.
+     - high
+     - The read decode starts from a registered address, in logic, with no timing exception.
+     - first placement of the grade (-240.8 ps placed, +5.0 ps at global route); setup in ``capture`` in the sign-off of ``dsu_top_1ghz``; control unit bench ``read_pipeline``; scan capture check on the grade
+   * - G4
+     - Scaled by 1.25, the 800 MHz drops give 1.01% in the bank against a 1.0% share and 2.16% in the block grid against 2.0%. Keeping that split would force the bank's M5 and M6 straps, which share tracks with routing in a fixed outline, to grow for 0.01%.
+     - medium
+     - The split becomes 1.1% in the bank and 1.9% in the block grid, and the block's M8 and M9 straps, which carry power only, are designed again for the current.
+     - static drop of both levels in the sign-off of ``dsu_bank_1ghz`` and ``dsu_top_1ghz``; bumps to a bank cell in the targets check on the grade, against 3%

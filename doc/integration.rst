@@ -297,7 +297,7 @@ The L1 has these duties:
 * It sends at most one fill per cycle, with ``fill_valid`` high in each cycle that carries one. The fill channel has no ready.
 * It takes the same ``rst_n`` as the block, so that no fill for a request made before a reset arrives after it (design review, R6 and S1).
 
-The block returns one credit, by a one-cycle pulse on ``fill_credit`` in the cycle after the fill, for every fill that it takes in. A fill whose ID names no outstanding request is dropped and counted in ``FILL_DROP_COUNT``, and its credit is returned as well. The block sends no credits after reset. Fills are taken in order of arrival.
+The block returns one credit, by a one-cycle pulse on ``fill_credit`` in the second cycle after the fill, for every fill that it takes in. A fill whose ID names no outstanding request is dropped and counted in ``FILL_DROP_COUNT``, and its credit is returned as well. The block sends no credits after reset. Fills are taken in order of arrival.
 
 The block reads the descriptor and sampler heaps through these requests only. Both bases must be 32-byte aligned. Heap memory that changes without an invalidate may be returned old or new. Software must therefore request an invalidate after changing a heap or a base (the specification, Invalidate).
 

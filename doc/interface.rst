@@ -431,16 +431,20 @@ A partition whose descriptor or sampler state is not cached makes one line reque
 
 A fill returns the aligned 32 bytes at ``miss_addr`` on ``fill_data``. For a sampler state, the bank takes ``fill_data[127:0]`` when h is even and ``fill_data[255:128]`` when h is odd.
 
-The L1 holds fill credits. Its counter starts at ``FILL_CREDITS`` = 4 when ``rst_n`` is released, it sends a fill only with a credit in hand, and each fill spends one. The DSU returns one credit, by a one-cycle pulse on ``fill_credit`` in the cycle after the fill, for each fill that it has taken in, including one that it drops. It sends no credits after reset. Fills are taken in order of arrival, one per cycle at most.
+The L1 holds fill credits. Its counter starts at ``FILL_CREDITS`` = 4 when ``rst_n`` is released, it sends a fill only with a credit in hand, and each fill spends one. The DSU returns one credit, by a one-cycle pulse on ``fill_credit`` in the second cycle after the fill, for each fill that it has taken in, including one that it drops. It sends no credits after reset. Fills are taken in order of arrival, one per cycle at most.
 
 A fill whose ID names no outstanding request (an unused slot, or one whose fill has already arrived) is dropped and counted in ``FILL_DROP_COUNT``, and its credit is returned.
 
 The L1 side of the miss and fill channels must be reset by the same ``rst_n``, so that no fill for a request made before a reset arrives after it.
 
+The wire from the L1 across the compute unit takes most of each cycle, so the DSU puts no logic between the north ports and its flip-flops. ``fill_valid``, ``fill_id`` and ``fill_data`` each go straight to a flip-flop that loads in every cycle, without reset or enable, and the fill is judged from these flip-flops in the following cycle. ``miss_valid``, ``miss_addr``, ``miss_id`` and ``fill_credit`` each come from a flip-flop, and the only gate after it is the one that holds ``miss_valid`` and ``fill_credit`` low while ``rst_n`` is low (see Resets). ``miss_ready`` is the one exception. As the ready of a valid/ready channel it cannot be registered on its own, so it reaches only the load of the register that drives the line request.
+
 Register interface
 ------------------
 
 The register interface is an AXI4-Lite slave with 32-bit data and a 12-bit byte address. Bits [1:0] of an address are ignored. It takes one write and one read at a time. The write address and write data may arrive in either order, or together, and the response follows both. ``axi_bresp`` and ``axi_rresp`` are 0 (OKAY) or 2 (SLVERR). A write applies the byte lanes that ``axi_wstrb`` selects. A read of an address not in the table returns zero with SLVERR; a write to it, or to a read-only register, changes nothing and returns SLVERR.
+
+A read takes the register's value at the register-interface edge after the one that accepts its address, and ``axi_rvalid`` is high from that edge until the response is taken, so the master can take the response at the second edge after the address. ``axi_arready`` stays low from the address until the edge after the one that takes the response, which allows at most one read in three register-interface cycles.
 
 .. list-table::
    :header-rows: 1
@@ -611,11 +615,11 @@ Where requests meet
      - ignored
    * - memory in the heap changed without an invalidate
      - a record may carry the old or the new value
-   * - an AXI read of a counter in the cycle that its event occurs
+   * - an AXI read that takes a counter's value in the cycle of one of its events
      - the old or the new value
    * - an event at a counter that reads 0xFFFF_FFFF
      - the counter stays at 0xFFFF_FFFF
    * - ``COMMAND[1]`` while a counter reads 0xFFFF_FFFF, with or without an event in the clear cycle
      - the counter reads 0 after the clear, and the event is lost
-   * - an AXI read of a counter in the cycle that it reaches 0xFFFF_FFFF
+   * - an AXI read that takes a counter's value in the cycle that it reaches 0xFFFF_FFFF
      - 0xFFFF_FFFE or 0xFFFF_FFFF, never a wrapped value

@@ -27,11 +27,11 @@ Spine (``rtl/spine``):
    * - ``dsu_gather``
      - record counts per bank, the take, the 282-bit AND-OR merge (one ``dsu_merge_column`` for each column of banks, chained west to east and kept whole by synthesis) and the east output buffer
    * - ``dsu_miss_arbiter``
-     - one buffered request per bank, round-robin, address formation
+     - one buffered request per bank, round-robin, address formation, two-entry output queue whose head register drives the north ports
    * - ``dsu_fill_path``
-     - fill register at the spine centre, broadcast, credit return
+     - fill registers at the spine centre, loaded in every cycle, broadcast, credit return
    * - ``dsu_axi_regs``
-     - AXI4-Lite slave, bases, command, status, counters
+     - AXI4-Lite slave, bases, command, status, counters, read decode from a registered address
    * - ``dsu_traffic_ctrl``
      - input gate, drain, invalidate and BIST sequencing
    * - ``dsu_tap``
@@ -234,7 +234,7 @@ Every channel between spine and bank is sized for its round trip, so that one ba
      - misses are not on the throughput path; the spine buffers one request per bank
    * - fill credits (held by the L1)
      - 4
-     - fill register at the spine centre, broadcast, credit pulse one cycle after the fill is taken in
+     - fill registers at the spine centre, broadcast in the next cycle, credit pulse in the second cycle after the fill
 
 The plan's two-entry east skid buffer cannot sustain one record per cycle, because the take is decided two edges before its record reaches the buffer and ``rec_ready`` (625 ps into the cycle) is too late to enter the take. Three entries, counted by credits, remove the gap (design review, E1).
 

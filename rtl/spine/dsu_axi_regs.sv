@@ -60,6 +60,8 @@ module dsu_axi_regs (
   logic [3:0]   write_strobe;
   logic         response_valid;
   logic         response_error;
+  logic         read_pending;
+  logic [9:0]   read_word;
   logic         read_valid;
   logic [31:0]  read_data;
   logic         read_error;
@@ -105,7 +107,7 @@ module dsu_axi_regs (
   assign axi_wready = enable & ~write_data_full & ~response_valid & ~response_hold;
   assign axi_bvalid = enable & response_valid;
   assign axi_bresp = {response_error, 1'b0};
-  assign axi_arready = enable & ~read_valid;
+  assign axi_arready = enable & ~read_pending & ~read_valid;
   assign axi_rvalid = enable & read_valid;
   assign axi_rdata = read_data;
   assign axi_rresp = {read_error, 1'b0};
@@ -217,13 +219,28 @@ module dsu_axi_regs (
     end
   end
 
-  // read
+  // read address
+  // The decode starts from a register, because in capture the address arrives too late
+  // to pass the decode within one clk period. The response follows a cycle later.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_pending <= 1'b0;
+      read_word <= 10'd0;
+    end else begin
+      read_pending <= axi_arvalid && axi_arready;
+      if (axi_arvalid && axi_arready) begin
+        read_word <= axi_araddr;
+      end
+    end
+  end
+
+  // read decode
   assign status = {27'd0, input_open, |bist_result, bist_done, bist_busy, invalidate_busy};
 
   always_comb begin
     read_value = 32'd0;
     read_unmapped = 1'b0;
-    case (axi_araddr)
+    case (read_word)
       ID_WORD:                 read_value = ID_VALUE;
       STATUS_WORD:             read_value = status;
       COMMAND_WORD:            read_value = 32'd0;
@@ -254,7 +271,7 @@ module dsu_axi_regs (
       read_valid <= 1'b0;
       read_data <= 32'd0;
       read_error <= 1'b0;
-    end else if (axi_arvalid && axi_arready) begin
+    end else if (read_pending) begin
       read_valid <= 1'b1;
       read_data <= read_value;
       read_error <= read_unmapped;

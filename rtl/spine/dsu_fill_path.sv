@@ -13,34 +13,43 @@ module dsu_fill_path (
   output logic         event_fill
 );
 
-  logic taken;
-  logic returned;
+  logic       arrived;
+  logic [4:0] arrived_id;
+  logic       arrived_open;
+  logic       taken;
+  logic       returned;
 
-  // ignored from the assertion of rst_n until the core leaves reset
-  assign taken = fill_valid & ports_enable;
-
+  // north inputs
+  // The L1's wire leaves no time for logic ahead of these flops, so they load every cycle
+  // with no reset or enable. ports_enable is sampled beside them, so that a fill that came
+  // while the port was closed is still ignored when it is judged a cycle later.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_fill_valid <= 8'd0;
-      returned <= 1'b0;
-    end else begin
-      bank_fill_valid <= 8'd0;
-      if (taken) begin
-        bank_fill_valid[fill_id[4:2]] <= 1'b1;
-      end
-      returned <= taken;
-    end
+    arrived <= fill_valid;
+    arrived_id <= fill_id;
+    arrived_open <= ports_enable;
+    bank_fill_data <= fill_data;
   end
 
+  assign taken = arrived & arrived_open;
+
+  // broadcast
+  for (genvar bank = 0; bank < 8; bank++) begin : g_bank
+    assign bank_fill_valid[bank] = taken && arrived_id[4:2] == 3'(bank);
+  end
+
+  assign bank_fill_index = arrived_id[1:0];
+
+  // credit return
   always_ff @(posedge clk) begin
-    if (taken) begin
-      bank_fill_index <= fill_id[1:0];
-      bank_fill_data <= fill_data;
+    if (!rst_n) begin
+      returned <= 1'b0;
+    end else begin
+      returned <= taken;
     end
   end
 
   assign fill_credit = returned & ports_enable;
   assign event_fill = returned;
-  assign busy = returned;
+  assign busy = taken;
 
 endmodule

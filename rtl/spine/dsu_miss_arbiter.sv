@@ -18,8 +18,6 @@ module dsu_miss_arbiter (
   output logic            event_sampler_miss
 );
 
-  logic            out_valid;
-
   // one buffered request per bank
   logic [7:0]       held;
   logic [7:0]       held_sampler;
@@ -44,16 +42,22 @@ module dsu_miss_arbiter (
   logic             advance;
   logic [47:0]      base;
   logic [47:0]      offset;
+  logic [47:0]      address;
 
-  // output queue
-  logic [47:0]      out_addr [2];
-  logic [4:0]       out_id [2];
-  logic [1:0]       out_sampler;
-  logic [1:0]       out_write;
-  logic [1:0]       out_read;
-  logic [1:0]       out_count;
-  logic [1:0]       out_count_next;
-  logic             out_room;
+  // output queue: the head drives the ports, the spare waits behind it
+  logic             head_valid;
+  logic             head_sampler;
+  logic [47:0]      head_address;
+  logic [4:0]       head_id;
+  logic             head_free;
+  logic             head_load;
+  logic             head_valid_next;
+  logic             spare_valid;
+  logic             spare_sampler;
+  logic [47:0]      spare_address;
+  logic [4:0]       spare_id;
+  logic             spare_valid_next;
+  logic             room;
   logic             sent;
 
   assign preferred = held & above_last;
@@ -79,11 +83,13 @@ module dsu_miss_arbiter (
     end
   end
 
-  assign advance = granted && out_room;
+  assign advance = granted && room;
   assign load = held != 8'd0 && (!granted || advance);
   // no request is offered from the moment rst_n asserts
-  assign miss_valid = out_valid & ports_enable;
+  assign miss_valid = head_valid & ports_enable;
   assign sent = miss_valid && miss_ready;
+  assign head_free = !head_valid || sent;
+  assign head_load = head_free && (spare_valid || advance);
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     always_ff @(posedge clk) begin
@@ -110,11 +116,9 @@ module dsu_miss_arbiter (
       above_last <= 8'd0;
       bank_miss_credit <= 8'd0;
       granted <= 1'b0;
-      out_write <= 2'b01;
-      out_read <= 2'b01;
-      out_count <= 2'd0;
-      out_room <= 1'b1;
-      out_valid <= 1'b0;
+      head_valid <= 1'b0;
+      spare_valid <= 1'b0;
+      room <= 1'b1;
       event_resource_miss <= 1'b0;
       event_sampler_miss <= 1'b0;
     end else begin
@@ -125,17 +129,11 @@ module dsu_miss_arbiter (
       end else if (advance) begin
         granted <= 1'b0;
       end
-      if (advance) begin
-        out_write <= {out_write[0], out_write[1]};
-      end
-      if (sent) begin
-        out_read <= {out_read[0], out_read[1]};
-      end
-      out_count <= out_count_next;
-      out_room <= out_count_next != 2'd2;
-      out_valid <= out_count_next != 2'd0;
-      event_resource_miss <= sent && (out_read & out_sampler) == 2'd0;
-      event_sampler_miss <= sent && (out_read & out_sampler) != 2'd0;
+      head_valid <= head_valid_next;
+      spare_valid <= spare_valid_next;
+      room <= !(head_valid_next && spare_valid_next);
+      event_resource_miss <= sent && !head_sampler;
+      event_sampler_miss <= sent && head_sampler;
     end
   end
 
@@ -158,30 +156,48 @@ module dsu_miss_arbiter (
     end
   end
 
+  assign address = base + offset;
+
+  // queue occupancy, the spare ahead of a new request
   always_comb begin
-    out_count_next = out_count;
-    if (advance && !sent) begin
-      out_count_next = out_count + 2'd1;
-    end else if (sent && !advance) begin
-      out_count_next = out_count - 2'd1;
+    head_valid_next = head_valid;
+    spare_valid_next = spare_valid;
+    if (head_free) begin
+      head_valid_next = spare_valid || advance;
+      spare_valid_next = 1'b0;
+    end else if (advance) begin
+      spare_valid_next = 1'b1;
     end
   end
 
-  // two entries with a registered room flag, so miss_ready moves only the
-  // read side and never reaches the grant or the adder.
-  for (genvar index = 0; index < 2; index++) begin : g_out
-    always_ff @(posedge clk) begin
-      if (advance && out_write[index]) begin
-        out_addr[index] <= base + offset;
-        out_id[index] <= granted_id;
-        out_sampler[index] <= granted_sampler;
+  // spare, written only behind a waiting head
+  always_ff @(posedge clk) begin
+    if (advance && head_valid) begin
+      spare_address <= address;
+      spare_id <= granted_id;
+      spare_sampler <= granted_sampler;
+    end
+  end
+
+  // The head register drives the ports, so miss_ready reaches only its load. The registered
+  // room flag keeps miss_ready off the grant and the adder.
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (spare_valid) begin
+        head_address <= spare_address;
+        head_id <= spare_id;
+        head_sampler <= spare_sampler;
+      end else begin
+        head_address <= address;
+        head_id <= granted_id;
+        head_sampler <= granted_sampler;
       end
     end
   end
 
-  assign miss_addr = out_read[0] ? out_addr[0] : out_addr[1];
-  assign miss_id = out_read[0] ? out_id[0] : out_id[1];
+  assign miss_addr = head_address;
+  assign miss_id = head_id;
 
-  assign busy = held != 8'd0 || granted || out_count != 2'd0;
+  assign busy = held != 8'd0 || granted || head_valid;
 
 endmodule

@@ -108,13 +108,14 @@ check lint lint "$work/lint.warnings"
 # each test in a run of its own
 for test in reset_and_first_access register_access counters counter_carries invalidate invalidate_against_traffic \
             invalidate_closing_cycle tap bist bist_and_invalidate trst_during_bist reset_during_bist \
-            reset_mid_transfer; do
+            reset_mid_transfer read_pipeline; do
   simulate "$test" pass "$here/files.f" +test=$test
 done
 
 # the bench must fail on a core released a cycle early, on register-interface ports opened
-# before their flops leave reset, on a drain counted too short, and on a counter whose low
-# half never carries
+# before their flops leave reset, on a drain counted too short, on a counter whose low
+# half never carries, on a read decoded from the live address, and on a second read taken
+# before the first response
 if variant early_release rtl/spine/dsu_clock_reset.sv -e 's/assign core_rst_n = test_mode ? rst_n : core_released;/assign core_rst_n = test_mode ? rst_n : core_synchronized;/'; then
   simulate early_release "core out of reset in the cycle that ends at the third edge" "$work/early_release/files.f" +test=reset_and_first_access
 else
@@ -135,6 +136,16 @@ if variant no_carry rtl/spine/dsu_event_counters.sv \
   simulate no_carry "counter 4 across the carry" "$work/no_carry/files.f" +test=counter_carries
 else
   record no_carry "edit matched nothing"
+fi
+if variant live_read_address rtl/spine/dsu_axi_regs.sv -e 's/case (read_word)/case (axi_araddr)/'; then
+  simulate live_read_address "read [0-9]+ gave" "$work/live_read_address/files.f" +test=read_pipeline
+else
+  record live_read_address "edit matched nothing"
+fi
+if variant read_overlap rtl/spine/dsu_axi_regs.sv -e 's/assign axi_arready = enable \& ~read_pending \& ~read_valid;/assign axi_arready = enable \& ~read_valid;/'; then
+  simulate read_overlap "second read taken before the first response" "$work/read_overlap/files.f" +test=read_pipeline
+else
+  record read_overlap "edit matched nothing"
 fi
 
 echo "control: $passed passed, $failed failed"

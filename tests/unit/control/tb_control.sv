@@ -570,7 +570,7 @@ module tb_control;
     read_expect(RESOURCE_BASE_LO, {resource_shadow[31:5], 5'd0}, OKAY, "resource low after refused writes");
     read_expect(SAMPLER_BASE_HI, {16'd0, sampler_shadow[47:32]}, OKAY, "sampler high after refused writes");
 
-    // a held read response
+    // a held read response, with a second read offered from the edge that took the first
     #0.1;
     axi_arvalid = 1'b1;
     axi_araddr = ID;
@@ -580,6 +580,8 @@ module tb_control;
     #0.1;
     axi_arvalid = 1'b1;
     axi_araddr = STATUS;
+    master_edge();
+    check(!axi_rvalid && !axi_arready, "second read taken before the first response");
     repeat (4) begin
       master_edge();
       check(axi_rvalid && axi_rdata === 32'h0D5B_0100 && !axi_arready, "read response not held");
@@ -617,6 +619,8 @@ module tb_control;
     check(axi_arready, "read address not taken");
     #0.1;
     axi_arvalid = 1'b0;
+    master_edge();
+    check(!axi_rvalid, "read response at the first edge after its address");
     master_edge();
     check(axi_rvalid && axi_rdata === 32'h0000_1234, "read with rready held high");
     master_edge();
@@ -775,8 +779,10 @@ module tb_control;
         #0.1;
         axi_arvalid = 1'b0;
         axi_rready = 1'b1;
-        master_edge();
-        check(axi_rvalid && axi_rdata[0] === 1'b1, "status not busy in the first cycle of the response");
+        do begin
+          master_edge();
+        end while (!axi_rvalid);
+        check(axi_rdata[0] === 1'b1, "status not busy in the first cycle of the response");
         #0.1;
         axi_rready = 1'b0;
       end
@@ -1111,6 +1117,57 @@ module tb_control;
     check(result === {40'h3, 1'b1}, "result after a reset and a new run");
   endtask
 
+  // reads offered back to back, each with another address from the edge that took the last:
+  // a response comes at the second master edge after its address, with that address's data,
+  // and no address is taken while a read is in flight
+  task automatic test_read_pipeline();
+    logic [11:0] addresses [4] = '{ID, RESOURCE_BASE_LO, STATUS, SAMPLER_BASE_HI};
+    logic [31:0] values [4] = '{32'h0D5B_0100, 32'h1357_9BC0, 32'h0000_0010, 32'h0000_2468};
+    int          edges;
+    int          taken;
+    int          taken_edge;
+    int          flight;
+    int          responses;
+    apply_reset(1'b1);
+    write_expect(RESOURCE_BASE_LO, 32'h1357_9BC0, 4'hF, OKAY, "base");
+    write_expect(SAMPLER_BASE_HI, 32'h0000_2468, 4'hF, OKAY, "base");
+    #0.1;
+    axi_rready = 1'b1;
+    axi_arvalid = 1'b1;
+    axi_araddr = addresses[0];
+    edges = 0;
+    taken = 0;
+    taken_edge = 0;
+    flight = -1;
+    responses = 0;
+    while (responses < 12 && edges < 100) begin
+      master_edge();
+      edges++;
+      if (axi_arready) begin
+        check(flight < 0 && !axi_rvalid, "second read taken before the first response");
+      end
+      if (axi_rvalid) begin
+        check(flight >= 0 && edges == taken_edge + 2,
+              $sformatf("read response at edge %0d, address taken at edge %0d", edges, taken_edge));
+        check(flight >= 0 && axi_rdata === values[flight % 4] && axi_rresp === OKAY,
+              $sformatf("read %0d gave 0x%08h, expected 0x%08h", flight, axi_rdata, values[flight % 4]));
+        responses++;
+        flight = -1;
+      end
+      if (axi_arready) begin
+        flight = taken;
+        taken_edge = edges;
+        taken++;
+        #0.1;
+        axi_araddr = addresses[taken % 4];
+      end
+    end
+    check(responses == 12 && edges == 36, $sformatf("%0d reads answered in %0d master edges, expected 12 in 36", responses, edges));
+    #0.1;
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b0;
+  endtask
+
   // register interface reset in mid-transfer
   task automatic test_reset_mid_transfer();
     logic [31:0] data;
@@ -1122,12 +1179,31 @@ module tb_control;
     axi_awaddr = SAMPLER_BASE_LO;
     axi_arvalid = 1'b1;
     axi_araddr = ID;
-    master_edge();
-    master_edge();
+    repeat (3) begin
+      master_edge();
+    end
     check(axi_rvalid, "read not answered");
     apply_reset(1'b1);
     check(!axi_rvalid && !axi_bvalid, "responses left over from before the reset");
     read_expect(SAMPLER_BASE_LO, 32'd0, OKAY, "shadow base after reset");
+
+    // rst_n between a read's address and its response drops the read
+    write_expect(SAMPLER_BASE_LO, 32'h0000_3320, 4'hF, OKAY, "base");
+    #0.1;
+    axi_arvalid = 1'b1;
+    axi_araddr = SAMPLER_BASE_LO;
+    do begin
+      master_edge();
+    end while (!axi_arready);
+    #0.1;
+    axi_arvalid = 1'b0;
+    axi_rready = 1'b1;
+    apply_reset(1'b0);
+    check(!axi_rvalid, "read response left over from a reset before it");
+    #0.1;
+    axi_rready = 1'b0;
+    read_expect(ID, 32'h0D5B_0100, OKAY, "first read after a reset that dropped one");
+    read_expect(SAMPLER_BASE_LO, 32'd0, OKAY, "shadow base after a reset that dropped a read");
     fork
       axi_write(SAMPLER_BASE_LO, 32'h0000_5560, 4'hF, 0, 0, response);
       axi_read(SAMPLER_BASE_LO, data, response);
@@ -1167,6 +1243,7 @@ module tb_control;
     if (test == "all" || test == "trst_during_bist") test_trst_during_bist();
     if (test == "all" || test == "reset_during_bist") test_reset_during_bist();
     if (test == "all" || test == "reset_mid_transfer") test_reset_mid_transfer();
+    if (test == "all" || test == "read_pipeline") test_read_pipeline();
     $display("tb_control: %0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) begin
       $error("control unit bench failed");

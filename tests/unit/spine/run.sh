@@ -113,7 +113,10 @@ for seed in 1 2 3; do
   simulate "cases_seed$seed" pass "$here/files.f" +seed=$seed
 done
 
-# the bench must fail on a fixed-priority miss arbiter and on a peel that ignores the sampler
+# the bench must fail on a fixed-priority miss arbiter, on a peel that ignores the sampler, on
+# fills judged by the live port enable instead of the one sampled with them, on a credit not
+# cut by rst_n, on a line request that the next one overwrites while it waits, and on a spare
+# entry lost when the head leaves
 if variant fixed_priority rtl/spine/dsu_miss_arbiter.sv -e "s/if (preferred != 8'd0) begin/if (1'b0) begin/"; then
   simulate fixed_priority "miss grant [0-9]+ after bank [0-9]+, expected bank|miss burst: bank [0-9]+ followed bank" "$work/fixed_priority/files.f" +seed=1
 else
@@ -123,6 +126,27 @@ if variant peel_resource_only rtl/spine/dsu_peel.sv -e 's/ \&\& (in_sampler\[lan
   simulate peel_resource_only "record mismatch at cycle" "$work/peel_resource_only/files.f" +seed=1
 else
   record peel_resource_only "edit matched nothing"
+fi
+
+if variant fill_live_enable rtl/spine/dsu_fill_path.sv -e 's/assign taken = arrived \& arrived_open;/assign taken = arrived \& ports_enable;/'; then
+  simulate fill_live_enable "from a fill offered before the core left reset" "$work/fill_live_enable/files.f" +seed=1
+else
+  record fill_live_enable "edit matched nothing"
+fi
+if variant credit_ungated rtl/spine/dsu_fill_path.sv -e 's/assign fill_credit = returned \& ports_enable;/assign fill_credit = returned;/'; then
+  simulate credit_ungated "fill_credit 1 as rst_n falls" "$work/credit_ungated/files.f" +seed=1
+else
+  record credit_ungated "edit matched nothing"
+fi
+if variant head_overwritten rtl/spine/dsu_miss_arbiter.sv -e 's/assign head_load = head_free \&\& (spare_valid || advance);/assign head_load = spare_valid || advance;/'; then
+  simulate head_overwritten "dropped or changed while miss_ready was low" "$work/head_overwritten/files.f" +seed=1
+else
+  record head_overwritten "edit matched nothing"
+fi
+if variant spare_lost rtl/spine/dsu_miss_arbiter.sv -e 's/head_valid_next = spare_valid || advance;/head_valid_next = advance;/'; then
+  simulate spare_lost "sent out of order|sent, none formed" "$work/spare_lost/files.f" +seed=1
+else
+  record spare_lost "edit matched nothing"
 fi
 
 echo "spine: $passed passed, $failed failed"

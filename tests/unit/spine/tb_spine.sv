@@ -103,6 +103,7 @@ module tb;
   int          fill_due [32];
   int          fill_credits;
   int          miss_banks [$];
+  bit          fill_directed;
 
   always @(posedge clk) cycle <= cycle + 1;
 
@@ -279,63 +280,103 @@ module tb;
       end
     end
     #1;
-    fill_valid <= 1'b0;
-    fill_id <= 'x;
-    fill_data <= 'x;
-    if (l1_reset) begin
-      fill_valid <= $urandom_range(1);
-      fill_id <= 5'($urandom);
-    end else if (fill_credits > 0) begin
-      if (bogus_fill_percent > 0 && $urandom_range(99) < bogus_fill_percent) begin
-        int bank;
-        int id;
-        bank = $urandom_range(7);
-        id = {bank[2:0], 2'(stub_slot[bank] + 2'd2)};
-        if (!outstanding[id]) begin
-          fill_valid <= 1'b1;
-          fill_id <= 5'(id);
-          fill_data <= {4{64'hDEAD_BEEF_DEAD_BEEF}};
-          fill_credits--;
-          drops++;
-          fills++;
-        end
-      end else begin
-        for (int id = 0; id < 32; id++) begin
-          if (outstanding[id] && fill_due[id] <= cycle) begin
+    if (!fill_directed) begin
+      fill_valid <= 1'b0;
+      fill_id <= 'x;
+      fill_data <= 'x;
+      if (l1_reset) begin
+        fill_valid <= $urandom_range(1);
+        fill_id <= 5'($urandom);
+      end else if (fill_credits > 0) begin
+        if (bogus_fill_percent > 0 && $urandom_range(99) < bogus_fill_percent) begin
+          int bank;
+          int id;
+          bank = $urandom_range(7);
+          id = {bank[2:0], 2'(stub_slot[bank] + 2'd2)};
+          if (!outstanding[id]) begin
             fill_valid <= 1'b1;
             fill_id <= 5'(id);
-            fill_data <= {192'd0, line_word(outstanding_addr[id])};
-            outstanding[id] = 1'b0;
+            fill_data <= {4{64'hDEAD_BEEF_DEAD_BEEF}};
             fill_credits--;
+            drops++;
             fills++;
-            break;
+          end
+        end else begin
+          for (int id = 0; id < 32; id++) begin
+            if (outstanding[id] && fill_due[id] <= cycle) begin
+              fill_valid <= 1'b1;
+              fill_id <= 5'(id);
+              fill_data <= {192'd0, line_word(outstanding_addr[id])};
+              outstanding[id] = 1'b0;
+              fill_credits--;
+              fills++;
+              break;
+            end
           end
         end
       end
     end
   end
 
-  // fill broadcast: one bank, the one that the ID names, a cycle later
+  // fill broadcast: the bank that the ID names, a cycle after a fill sampled with the port open
   logic [4:0] fill_id_seen;
-  logic       fill_seen;
+  bit         fill_seen;
   always @(posedge clk) begin
-    if (!rst_n) begin
-      fill_seen <= 1'b0;
+    if (fill_seen && dut.bank_fill_valid != (8'd1 << fill_id_seen[4:2])) begin
+      $error("fill %0d broadcast with bank valids %b", fill_id_seen, dut.bank_fill_valid);
+      errors++;
+    end
+    if (fill_seen && dut.bank_fill_index != fill_id_seen[1:0]) begin
+      $error("fill %0d broadcast with index %0d", fill_id_seen, dut.bank_fill_index);
+      errors++;
+    end
+    if (!fill_seen && dut.bank_fill_valid != 8'd0) begin
+      $error("bank fill valid %b with no fill taken", dut.bank_fill_valid);
+      errors++;
+    end
+    fill_seen <= fill_valid && dut.ports_enable;
+    fill_id_seen <= fill_id;
+  end
+
+  // credits: one pulse two edges after each fill taken, cut while rst_n is low
+  bit [1:0] credit_due;
+  always @(posedge clk) begin
+    if (fill_credit !== (credit_due[1] && dut.ports_enable)) begin
+      $error("fill_credit %b, expected %b", fill_credit, credit_due[1] && dut.ports_enable);
+      errors++;
+    end
+    credit_due <= {credit_due[0], fill_valid && dut.ports_enable};
+  end
+
+  // line requests: each holds until taken, and they leave in the order that they were formed
+  logic [52:0] formed [$];
+  bit          request_waiting;
+  logic [52:0] request_waited;
+  always @(posedge clk) begin
+    if (request_waiting && rst_n && (!miss_valid || {miss_addr, miss_id} !== request_waited)) begin
+      $error("line request %h id %0d dropped or changed while miss_ready was low", request_waited[52:5], request_waited[4:0]);
+      errors++;
+    end
+    request_waiting = rst_n && miss_valid && !miss_ready;
+    request_waited = {miss_addr, miss_id};
+    if (!dut.core_rst_n) begin
+      formed.delete();
     end else begin
-      if (fill_seen && dut.bank_fill_valid != (8'd1 << fill_id_seen[4:2])) begin
-        $error("fill %0d broadcast with bank valids %b", fill_id_seen, dut.bank_fill_valid);
-        errors++;
+      if (miss_valid && miss_ready) begin
+        if (formed.size() == 0) begin
+          $error("line request %h id %0d sent, none formed", miss_addr, miss_id);
+          errors++;
+        end else begin
+          if (formed[0] !== {miss_addr, miss_id}) begin
+            $error("line request %h id %0d sent out of order, expected %h id %0d", miss_addr, miss_id, formed[0][52:5], formed[0][4:0]);
+            errors++;
+          end
+          void'(formed.pop_front());
+        end
       end
-      if (fill_seen && dut.bank_fill_index != fill_id_seen[1:0]) begin
-        $error("fill %0d broadcast with index %0d", fill_id_seen, dut.bank_fill_index);
-        errors++;
+      if (dut.u_miss_arbiter.advance) begin
+        formed.push_back({dut.u_miss_arbiter.address, dut.u_miss_arbiter.granted_id});
       end
-      if (!fill_seen && dut.bank_fill_valid != 8'd0) begin
-        $error("bank fill valid %b with no fill taken", dut.bank_fill_valid);
-        errors++;
-      end
-      fill_seen <= fill_valid && dut.ports_enable;
-      fill_id_seen <= fill_id;
     end
   end
 
@@ -554,6 +595,96 @@ module tb;
     end
   endtask
 
+  // one fill of the directed phases, offered in the coming cycle
+  task automatic offer_fill(logic [4:0] id);
+    fill_valid = 1'b1;
+    fill_id = id;
+    fill_data = {4{64'hDEAD_BEEF_DEAD_BEEF}};
+  endtask
+
+  // Fills in every cycle from two edges before rst_n falls until the core has left reset.
+  // The credit due as rst_n falls is cut at once, no fill sampled from then until the core
+  // leaves reset is taken, and the first one sampled after it is.
+  task automatic fills_through_reset();
+    logic [4:0] last_id;
+    int         open_edge;
+    @(posedge clk);
+    for (int index = 0; index < 2; index++) begin
+      #1;
+      offer_fill(5'(5 * index + 3));
+      @(posedge clk);
+    end
+    #1;
+    offer_fill(5'($urandom));
+    #1;
+    if (fill_credit !== 1'b1) begin
+      $error("fills through reset: no credit due as rst_n falls");
+      errors++;
+    end
+    rst_n = 1'b0;
+    l1_reset = 1'b1;
+    #1;
+    if (fill_credit !== 1'b0) begin
+      $error("fill_credit %b as rst_n falls", fill_credit);
+      errors++;
+    end
+    for (int step = 0; step < 8; step++) begin
+      @(posedge clk);
+      if (step > 0 && dut.bank_fill_valid != 8'd0) begin
+        $error("fill offered in reset taken: bank fill valid %b", dut.bank_fill_valid);
+        errors++;
+      end
+      #1;
+      offer_fill(5'($urandom));
+    end
+    source.delete();
+    expected.delete();
+    miss_banks.delete();
+    #1;
+    hw_valid = 1'b0;
+    rst_n = 1'b1;
+    l1_reset = 1'b0;
+    fill_credits = 4;
+    clear_tallies();
+    open_edge = 0;
+    for (int edge_number = 1; edge_number <= 8; edge_number++) begin
+      @(posedge clk);
+      if (open_edge == 0 || edge_number != open_edge + 1) begin
+        if (dut.bank_fill_valid != 8'd0) begin
+          $error("bank fill valid %b at edge %0d after rst_n rose, from a fill offered before the core left reset",
+                 dut.bank_fill_valid, edge_number);
+          errors++;
+        end
+      end else if (dut.bank_fill_valid != (8'd1 << last_id[4:2]) || dut.bank_fill_index != last_id[1:0]) begin
+        $error("fill %0d, the first after the core left reset, not taken: bank fill valid %b, index %0d",
+               last_id, dut.bank_fill_valid, dut.bank_fill_index);
+        errors++;
+      end
+      if (fill_credit !== (open_edge != 0 && edge_number == open_edge + 2)) begin
+        $error("fill_credit %b at edge %0d after rst_n rose", fill_credit, edge_number);
+        errors++;
+      end
+      // the first edge with the core out of reset samples the first fill that counts
+      if (open_edge == 0 && dut.core_rst_n === 1'b1) begin
+        open_edge = edge_number;
+        fill_credits--;
+        fills++;
+        drops++;
+      end
+      #1;
+      if (open_edge == 0) begin
+        last_id = 5'($urandom);
+        offer_fill(last_id);
+      end else begin
+        fill_valid = 1'b0;
+      end
+    end
+    if (open_edge < 2) begin
+      $error("fills through reset: core out of reset at edge %0d after rst_n rose", open_edge);
+      errors++;
+    end
+  endtask
+
   // +seed=N seeds this process and, at their first edge, the two port processes
   initial begin
     void'($value$plusargs("seed=%d", seed));
@@ -640,8 +771,10 @@ module tb;
       source.push_back(pool_halfwave(resources, samplers, 1, 16'hFFFF, 7'(bank)));
     end
     repeat (60) @(posedge clk);
-    if (dut.u_miss_arbiter.held != 8'hE3 || !dut.u_miss_arbiter.granted || dut.u_miss_arbiter.out_count != 2'd2 || !miss_valid) begin
-      $error("miss burst: buffered %b, granted %b, queued %0d; expected five, one and two", dut.u_miss_arbiter.held, dut.u_miss_arbiter.granted, dut.u_miss_arbiter.out_count);
+    if (dut.u_miss_arbiter.held != 8'hE3 || !dut.u_miss_arbiter.granted || !dut.u_miss_arbiter.head_valid
+        || !dut.u_miss_arbiter.spare_valid || !miss_valid) begin
+      $error("miss burst: buffered %b, granted %b, head %b, spare %b; expected five, one and both",
+             dut.u_miss_arbiter.held, dut.u_miss_arbiter.granted, dut.u_miss_arbiter.head_valid, dut.u_miss_arbiter.spare_valid);
       errors++;
     end
     miss_ready_percent = 100;
@@ -660,6 +793,36 @@ module tb;
     drain("miss burst");
     check_counters("miss burst");
     report("miss burst");
+
+    // four fills back to back spend every credit, and the idle stubs drop them all. Each credit
+    // must come back two edges after its fill.
+    reset_dut(3);
+    clear_tallies();
+    fill_directed = 1'b1;
+    fill_valid = 1'b0;
+    repeat (4) @(posedge clk);
+    for (int index = 0; index < 4; index++) begin
+      #1;
+      offer_fill(5'(9 * index));
+      fill_credits--;
+      fills++;
+      drops++;
+      @(posedge clk);
+    end
+    #1;
+    fill_valid = 1'b0;
+    repeat (5) @(posedge clk);
+    #1;
+    if (fill_credits != 4) begin
+      $error("back-to-back fills: L1 holds %0d fill credits", fill_credits);
+      errors++;
+    end
+    check_counters("back-to-back fills");
+    fills_through_reset();
+    fill_directed = 1'b0;
+    drain("fills through reset");
+    check_counters("fills through reset");
+    report("fills through reset");
 
     // reset in mid-traffic, then a half-wave in the first cycle after it
     reset_dut(3);
