@@ -437,7 +437,7 @@ A fill whose ID names no outstanding request (an unused slot, or one whose fill 
 
 The L1 side of the miss and fill channels must be reset by the same ``rst_n``, so that no fill for a request made before a reset arrives after it.
 
-The wire from the L1 across the compute unit takes most of each cycle, so the DSU puts no logic between the north ports and its flip-flops. ``fill_valid``, ``fill_id`` and ``fill_data`` each go straight to a flip-flop that loads in every cycle, without reset or enable, and the fill is judged from these flip-flops in the following cycle. ``miss_valid``, ``miss_addr``, ``miss_id`` and ``fill_credit`` each come from a flip-flop, and the only gate after it is the one that holds ``miss_valid`` and ``fill_credit`` low while ``rst_n`` is low (see Resets). ``miss_ready`` is the one exception. As the ready of a valid/ready channel it cannot be registered on its own, so it reaches only the load of the register that drives the line request.
+The wire from the L1 across the compute unit takes most of each cycle, so the DSU puts no logic between the north ports and its flip-flops. ``fill_valid``, ``fill_id`` and ``fill_data`` each go straight to a flip-flop that loads in every cycle, without reset or enable, and the fill is judged from these flip-flops in the following cycle. ``miss_ready`` goes straight to a flip-flop in the same way, so the DSU sees a line request taken in the cycle after the edge that took it. It withdraws ``miss_valid`` for that cycle and offers the next request from the cycle after, so at most one line request is taken in two cycles. ``miss_addr``, ``miss_id`` and ``fill_credit`` each come from a flip-flop. The only gate after the flip-flop is the one that holds ``fill_credit`` low while ``rst_n`` is low (see Resets), and ``miss_valid`` also passes the gate that withdraws it after a transfer.
 
 Register interface
 ------------------

@@ -27,7 +27,7 @@ Spine (``rtl/spine``):
    * - ``dsu_gather``
      - record counts per bank, the take, the 282-bit AND-OR merge (one ``dsu_merge_column`` for each column of banks, chained west to east and kept whole by synthesis) and the east output buffer
    * - ``dsu_miss_arbiter``
-     - one buffered request per bank, round-robin, address formation, two-entry output queue whose head register drives the north ports
+     - one buffered request per bank, round-robin, address formation, two-entry output queue whose head register drives the north ports, with ``miss_ready`` registered and one idle cycle after each request taken
    * - ``dsu_fill_path``
      - fill registers at the spine centre, loaded in every cycle, broadcast, credit return
    * - ``dsu_axi_regs``

@@ -58,6 +58,8 @@ module dsu_miss_arbiter (
   logic [4:0]       spare_id;
   logic             spare_valid_next;
   logic             room;
+  logic             ready_seen;
+  logic             offered;
   logic             sent;
 
   assign preferred = held & above_last;
@@ -85,9 +87,16 @@ module dsu_miss_arbiter (
 
   assign advance = granted && room;
   assign load = held != 8'd0 && (!granted || advance);
-  // no request is offered from the moment rst_n asserts
-  assign miss_valid = head_valid & ports_enable;
-  assign sent = miss_valid && miss_ready;
+  // The L1's ready arrives at the end of the wire across the compute unit, so it goes straight
+  // to a flip-flop, and a transfer is seen in the cycle after it. The head is withdrawn for that
+  // cycle, which allows one line request every other cycle. No request is offered from the
+  // moment rst_n asserts.
+  always_ff @(posedge clk) begin
+    ready_seen <= miss_ready;
+  end
+
+  assign sent = ready_seen && offered;
+  assign miss_valid = head_valid & ~sent & ports_enable;
   assign head_free = !head_valid || sent;
   assign head_load = head_free && (spare_valid || advance);
 
@@ -119,6 +128,7 @@ module dsu_miss_arbiter (
       head_valid <= 1'b0;
       spare_valid <= 1'b0;
       room <= 1'b1;
+      offered <= 1'b0;
       event_resource_miss <= 1'b0;
       event_sampler_miss <= 1'b0;
     end else begin
@@ -131,6 +141,7 @@ module dsu_miss_arbiter (
       end
       head_valid <= head_valid_next;
       spare_valid <= spare_valid_next;
+      offered <= miss_valid;
       room <= !(head_valid_next && spare_valid_next);
       event_resource_miss <= sent && !head_sampler;
       event_sampler_miss <= sent && head_sampler;
@@ -179,8 +190,7 @@ module dsu_miss_arbiter (
     end
   end
 
-  // The head register drives the ports, so miss_ready reaches only its load. The registered
-  // room flag keeps miss_ready off the grant and the adder.
+  // the head drives the ports
   always_ff @(posedge clk) begin
     if (head_load) begin
       if (spare_valid) begin

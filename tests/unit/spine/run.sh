@@ -149,5 +149,10 @@ else
   record spare_lost "edit matched nothing"
 fi
 
+if variant request_repeated rtl/spine/dsu_miss_arbiter.sv -e 's/assign miss_valid = head_valid \& ~sent \& ports_enable;/assign miss_valid = head_valid \& ports_enable;/'; then
+  simulate request_repeated "cycle after a line request was taken" "$work/request_repeated/files.f" +seed=1
+else
+  record request_repeated "edit matched nothing"
+fi
 echo "spine: $passed passed, $failed failed"
 [ "$failed" = 0 ]

@@ -352,11 +352,17 @@ module tb;
   logic [52:0] formed [$];
   bit          request_waiting;
   logic [52:0] request_waited;
+  bit          request_taken;
   always @(posedge clk) begin
     if (request_waiting && rst_n && (!miss_valid || {miss_addr, miss_id} !== request_waited)) begin
       $error("line request %h id %0d dropped or changed while miss_ready was low", request_waited[52:5], request_waited[4:0]);
       errors++;
     end
+    if (request_taken && miss_valid) begin
+      $error("miss_valid high in the cycle after a line request was taken");
+      errors++;
+    end
+    request_taken = miss_valid && miss_ready;
     request_waiting = rst_n && miss_valid && !miss_ready;
     request_waited = {miss_addr, miss_id};
     if (!dut.core_rst_n) begin
