@@ -115,8 +115,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
    * - G1
      - At 1 GHz ``fill_valid`` still enables the 256-bit fill register at the end of about 140 um of M7 over the banks, where no cell can stand. The north budget stays 680 ps, which leaves 1000 - 680 - 40 - 42 = 238 ps, and the path, which used about 384 ps at 800 MHz, misses by about 146 ps whatever the sizing.
      - high
-     - Every north input meets its first flip-flop with no logic ahead (the fill data register loads every cycle and the valid is registered beside it), and every north output leaves from a flip-flop behind only the reset gate. ``miss_ready``, the ready of a valid/ready channel, reaches only the load of the register that drives the line request. Repeaters go in the middle north channel only if the wire alone still misses. The 680 ps budget stays.
-     - first placement of the grade (``fill_valid`` -216.3 ps placed, -56.4 ps at global route); setup on every ``fill_*`` and ``miss_*`` port and hold at FF on their registers in the sign-off of ``dsu_top_1ghz``; spine unit bench (credits two edges after a fill, fills through a reset, requests held while ``miss_ready`` is low); bench ``misses``
+     - Every north input meets its first flip-flop with no logic ahead (the fill data register loads every cycle and the valid is registered beside it), and every north output leaves from a flip-flop behind only the reset gate. ``miss_ready`` goes straight to a flip-flop too, and ``miss_valid`` is withdrawn for the cycle after each transfer, which allows one line request in two cycles. Repeaters go in the middle north channel only if the wire alone still misses. The 680 ps budget stays.
+     - first placement of the grade (``fill_valid`` -216.3 ps placed, -56.4 ps at global route); setup on every ``fill_*`` and ``miss_*`` port and hold at FF on their registers in the sign-off of ``dsu_top_1ghz``; spine unit bench (credits two edges after a fill, fills through a reset, requests held while ``miss_ready`` is low and withdrawn after each transfer); bench ``misses``
    * - G2
      - A stage on the bank's request input makes the request credit loop five cycles on four credits, so one bank takes four partitions in five cycles; the bench's uniform stream to one bank takes about 1,290 cycles against 1,035, while its latency still reads 12 of 12. A stage in the gather puts three east entries on a four-cycle loop.
      - high
