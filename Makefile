@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: ci-tests ci-build ci-grades grade-root path-classes-bank path-classes-top eco eco-signoff tags base variant-root check-eco-patch relink-slack all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
+.PHONY: ci-tests ci-build ci-grades grade-root bank-budgets path-classes-bank path-classes-top eco eco-signoff tags base variant-root check-eco-patch relink-slack all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -177,6 +177,15 @@ endif
 bank: bank-final
 top: top-final
 
+# The spine's time on each side of the bank's ports on the routed block, from which the bank's port
+# budgets are derived (constraints manual, Bank port budgets)
+bank-budgets: $(top_dir)/final.stamp
+	$(call flow,top) run RUN_SCRIPT=$(ROOT)/flow/scripts/bank_budgets.tcl RUN_LOG_NAME_STEM=bank_budgets \
+	  BUDGET_ODB=$(top_results)/6_final.odb BUDGET_SPEF=$(top_results)/6_final.spef \
+	  BUDGET_SDC=$(ROOT)/constraints/dsu_top$(grade)/func.sdc BUDGET_OUT=$(top_dir)/bank_budgets.txt \
+	  > $(top_dir)/bank_budgets.log 2>&1 || (tail -20 $(top_dir)/bank_budgets.log; exit 1)
+	cat $(top_dir)/bank_budgets.txt
+
 # Worst setup path of each class at the slow corner, on a saved stage (CLASS_STAGE) of a level, in each
 # mode of CLASS_MODES. Stages up to the clock tree are judged with placement parasitics, routed ones with global routing's.
 CLASS_STAGE ?= 3_place
@@ -297,9 +306,10 @@ ci-flow: $(bank_dir)/place.stamp
 # floorplan and scan rules on the placed layouts of both levels
 check-floorplan: $(bank_dir)/place.stamp $(top_dir)/place.stamp
 	$(PYTHON) flow/scripts/check_floorplan.py --level bank --def $(bank_dir)/placed.def \
-	  --config flow/bank/config.mk --chains $(bank_dir)/placed_chains.json
+	  --config flow/bank/config.mk $(if $(grade),--config flow/bank$(grade)/config.mk) --chains $(bank_dir)/placed_chains.json
 	$(PYTHON) flow/scripts/check_floorplan.py --level top --def $(top_dir)/placed.def \
-	  --config flow/top/config.mk --chains $(top_dir)/placed_chains.json --lef $(bank_views)/dsu_bank.lef
+	  --config flow/top/config.mk $(if $(grade),--config flow/top$(grade)/config.mk) --chains $(top_dir)/placed_chains.json \
+	  --lef $(bank_views)/dsu_bank.lef
 
 # constraints and taps before routing
 early: $(bank_dir)/place.stamp $(top_dir)/synth/dsu_top.v $(bank_view_files)
@@ -668,6 +678,7 @@ scan-power:
 # the project's checks, the hand-off views, their checks and the pictures, all of the variant
 # The targets check runs again once the hand-off models exist, to compare the tck tree with them.
 # Any failed check stops the release, once all of them have run.
+ifeq ($(GRADE),)
 RELEASE ?= $(VARIANT)
 release:
 	$(MAKE) check-eco-patch
@@ -675,6 +686,18 @@ release:
 	$(variant_make) handoff HANDOFF_RUNS="dsu_bank=$(RELEASE) dsu_top=$(RELEASE)"
 	$(variant_make) -k check-abstract check-liberty-ports check-liberty-ports-bank check-targets check-floorplan
 	$(variant_make) pictures
+else
+# A speed grade's release: both levels built and signed off from this checkout, the project's checks,
+# the hand-off and its checks, the pictures, and the 800 MHz release rebuilt to its digests from the
+# commits that it lists, so that it stays buildable beside the grade.
+RELEASE ?= release-2.0
+release:
+	$(MAKE) signoff
+	$(MAKE) handoff HANDOFF_RUNS="dsu_bank=$(RELEASE) dsu_top=$(RELEASE)"
+	$(MAKE) -k check-abstract check-liberty-ports check-liberty-ports-bank check-targets check-floorplan
+	$(MAKE) pictures
+	$(MAKE) GRADE= $(base_build)/dsu_top/$(VARIANT)/layout.stamp
+endif
 
 clean:
 	rm -rf $(bank_dir) $(top_dir) $(BUILD)/handoff

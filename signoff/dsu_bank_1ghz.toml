@@ -6,7 +6,7 @@ synth = "build/dsu_bank_1ghz/synth/dsu_bank.v"
 def = "build/dsu_bank_1ghz/final.def"
 gds = "build/dsu_bank_1ghz/results/asap7/dsu_bank/base/6_final.gds"
 
-# port budgets, derived from the top in the constraints manual (Bank port budgets)
+# port budgets, derived from the 1 GHz block in the constraints manual (Bank port budgets)
 [[timing.port]]
 name = ["req_*", "miss_credit", "fill_valid", "fill_index", "fill_data", "inv_clear", "bist_start"]
 input_pct = [0.0, 64.0]
@@ -20,7 +20,11 @@ name = ["rec_data"]
 output_pct = [0.0, 76.0]
 
 [[timing.port]]
-name = ["req_credit", "rec_announce", "miss_*", "fill_dropped", "inv_idle", "bist_busy", "bist_fail"]
+name = ["rec_announce"]
+output_pct = [0.0, 78.0]
+
+[[timing.port]]
+name = ["req_credit", "miss_*", "fill_dropped", "inv_idle", "bist_busy", "bist_fail"]
 output_pct = [0.0, 64.0]
 
 [[timing.port]]

@@ -17,8 +17,12 @@ set_input_delay {*}$core -min 0 [get_ports rec_take]
 set_output_delay {*}$core -max [expr {0.76 * $core_period}] [get_ports rec_data*]
 set_output_delay {*}$core -min 0 [get_ports rec_data*]
 
-# credits, announcements, line requests and status, each from a register
-set registered_out [get_ports {req_credit rec_announce miss_valid miss_sampler miss_handle* miss_index* fill_dropped inv_idle bist_busy bist_fail*}]
+# the announcement decides the ordering head's take in the same cycle, across the spine
+set_output_delay {*}$core -max [expr {0.78 * $core_period}] [get_ports rec_announce]
+set_output_delay {*}$core -min 0 [get_ports rec_announce]
+
+# credits, line requests and status, each from a register
+set registered_out [get_ports {req_credit miss_valid miss_sampler miss_handle* miss_index* fill_dropped inv_idle bist_busy bist_fail*}]
 set_output_delay {*}$core -max [expr {0.64 * $core_period}] $registered_out
 set_output_delay {*}$core -min 0 $registered_out
 

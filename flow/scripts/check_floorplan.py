@@ -564,7 +564,8 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", choices=sorted(PLAN), required=True)
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--config", required=True, help="the level's flow settings")
+    parser.add_argument("--config", action="append", required=True,
+                        help="the level's flow settings; a speed grade's file after the one that it includes")
     parser.add_argument("--chains", help="chain description of the same layout")
     parser.add_argument("--lef", action="append", default=[], help="LEF files beside the platform's")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms/asap7"))
@@ -580,7 +581,9 @@ def main():
                          | {master + SPARE_FLAVOUR for master, _ in SPARE_TIES.values()})
     design = Def(args.def_file)
     rows = read_rows(args.def_file, design.units)
-    settings = read_settings(args.config)
+    settings = {}
+    for path in args.config:
+        settings.update(read_settings(path))
     chains = read_chains(args.chains)
 
     check = Check()

@@ -40,7 +40,7 @@ set classes {
     {"east ready" -from {rec_ready}}
     {"register interface inputs" -from {axi_*}}
     {"register interface outputs" -to {axi_*}}
-    {"miss arbiter address" -to {u_miss_arbiter.out_addr*}}
+    {"miss arbiter address" -to {u_miss_arbiter.head_address* u_miss_arbiter.spare_address*}}
     {"gather merge" -through {u_gather.u_column*/*}}
     {"bank inputs" -to {u_bank*}}
     {"bank outputs" -from {u_bank*}}
