@@ -400,9 +400,9 @@ grade-root:
 	rm -rf $(grade_root)
 	mkdir -p $(grade_root)/signoff $(grade_root)/constraints
 	set -e; for level in bank top; do \
-	  ln -s $(BUILD)/dsu_$$level$(grade) $(grade_root)/dsu_$$level; \
-	  ln -s $(BUILD)/signoff/dsu_$$level$(grade) $(grade_root)/signoff/dsu_$$level; \
-	  ln -s $(ROOT)/constraints/dsu_$$level$(grade) $(grade_root)/constraints/dsu_$$level; \
+	  ln -s $(BUILD)/dsu_$${level}$(grade) $(grade_root)/dsu_$$level; \
+	  ln -s $(BUILD)/signoff/dsu_$${level}$(grade) $(grade_root)/signoff/dsu_$$level; \
+	  ln -s $(ROOT)/constraints/dsu_$${level}$(grade) $(grade_root)/constraints/dsu_$$level; \
 	done
 	ln -s $(ROOT)/constraints/variation.sdc $(grade_root)/constraints/variation.sdc
 
@@ -433,23 +433,23 @@ handoff: $(bank_view_files) $(top_view_files) $(handoff_model_files) $(top_dir)/
 	rm -rf $(BUILD)/handoff$(grade)
 	set -e; for level in bank top; do \
 	  out=$(BUILD)/handoff$(grade)/dsu_$$level; \
-	  results=$(BUILD)/dsu_$$level$(grade)/results/asap7/dsu_$$level/base; \
-	  signed=$(BUILD)/signoff/dsu_$$level$(grade); \
+	  results=$(BUILD)/dsu_$${level}$(grade)/results/asap7/dsu_$$level/base; \
+	  signed=$(BUILD)/signoff/dsu_$${level}$(grade); \
 	  mkdir -p $$out/constraints; \
 	  cp $$results/6_final.gds $$out/dsu_$$level.gds; \
 	  cp $$signed/layout/final.v $$out/dsu_$$level.v; \
-	  cp $(BUILD)/dsu_$$level$(grade)/views/dsu_$$level.lef $$out/; \
+	  cp $(BUILD)/dsu_$${level}$(grade)/views/dsu_$$level.lef $$out/; \
 	  for pair in $(handoff_corners); do \
 	    corner=$${pair%:*}; \
-	    lib=$(BUILD)/dsu_$$level$(grade)/handoff_views/dsu_$${level}_$$corner.lib; \
+	    lib=$(BUILD)/dsu_$${level}$(grade)/handoff_views/dsu_$${level}_$$corner.lib; \
 	    grep -q max_clock_tree_path $$lib && grep -q min_clock_tree_path $$lib \
 	      || { echo "$$lib states no clock insertion"; exit 1; }; \
 	    grep -q 'lumped wire margin' $$lib || { echo "$$lib carries no lumped wire margin"; exit 1; }; \
 	    cp $$lib $${lib%.lib}_margin.txt $$out/; \
 	    cp $$signed/parasitics/$${pair#*:}.spef $$out/dsu_$${level}_$$corner.spef; \
 	  done; \
-	  cp -r constraints/dsu_$$level$(grade) constraints/variation.sdc $$out/constraints/; \
-	  cp $(BUILD)/dsu_$$level$(grade)/chains.json $$out/dsu_$${level}_chains.json; \
+	  cp -r constraints/dsu_$${level}$(grade) constraints/variation.sdc $$out/constraints/; \
+	  cp $(BUILD)/dsu_$${level}$(grade)/chains.json $$out/dsu_$${level}_chains.json; \
 	done
 	cp $(top_dir)/bist.json $(BUILD)/handoff$(grade)/dsu_top/dsu_top_bist.json
 	cp $(top_dir)/scan_test.json $(BUILD)/handoff$(grade)/dsu_top/dsu_top_scan_test.json

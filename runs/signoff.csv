@@ -14,6 +14,21 @@ dsu_bank,setup_slack_ns,0.048947
 dsu_bank,synth_cells,14878
 dsu_bank,timed_endpoints,41016
 dsu_bank,wire_length_um,136727
+dsu_bank_1ghz,bench_hit_latency_cycles,11
+dsu_bank_1ghz,bench_hit_stream_cycles,1034
+dsu_bank_1ghz,bench_peel_stream_cycles,1034
+dsu_bank_1ghz,cell_area_um2,3056.51
+dsu_bank_1ghz,core_area_um2,8398.08
+dsu_bank_1ghz,die_area_um2,8398.08
+dsu_bank_1ghz,excepted_endpoints,0
+dsu_bank_1ghz,exceptions,8
+dsu_bank_1ghz,hold_slack_ns,0.007455
+dsu_bank_1ghz,period_ns,1
+dsu_bank_1ghz,power_mw,38.6956
+dsu_bank_1ghz,setup_slack_ns,0.023525
+dsu_bank_1ghz,synth_cells,14983
+dsu_bank_1ghz,timed_endpoints,41016
+dsu_bank_1ghz,wire_length_um,137594
 dsu_top,bench_hit_latency_cycles,11
 dsu_top,bench_hit_stream_cycles,1034
 dsu_top,bench_peel_stream_cycles,1034
