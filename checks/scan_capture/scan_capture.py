@@ -92,7 +92,18 @@ class Counters:
         for name in self.events + (CLEAR_TOGGLE, CLEAR_SEEN):
             chains.register(name)
         self.top = (1 << self.width) - 1
+
+        # counters whose RTL keeps the saturation in a register of its own, on both netlists' chains
         self.flags = {}
+        own = re.compile(re.escape(COUNTERS) + r"saturated\[(\d+)\]$")
+        for register in chains.registers:
+            match = own.match(register)
+            if match:
+                self.flags[int(match.group(1))] = register
+        if self.flags and sorted(self.flags) != list(range(self.count)):
+            raise CheckError("%s names saturated registers for counters %s of %d" % (chains.path, sorted(self.flags), self.count))
+        self.own_flags = bool(self.flags)
+        self.registers |= set(self.flags.values())
 
     def text(self, high, low):
         digits = (self.width + 3) // 4
@@ -462,7 +473,7 @@ def main():
         print(message)
         return 2
 
-    found = ["saturation flags of the netlist only: %s" % (", ".join(
+    found = ["saturation flags of %s: %s" % ("both netlists' counters" if counters.own_flags else "the netlist only", ", ".join(
         "counter %d %s" % (counter, register) for counter, register in sorted(counters.flags.items())) or "none")]
     print(found[0])
     lines = []

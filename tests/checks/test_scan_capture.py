@@ -20,7 +20,11 @@ CHAINS = [
 FLAGGED = [CHAINS[0][:5] + [("spare_g1_sdf_0", "flag0")] + CHAINS[0][5:],
            CHAINS[1][:2] + [("spare_g2_sdf_0", "flag1")] + CHAINS[1][2:]]
 
-STOP = {"wrap": "1'b0", "saturate": "stateN[4] && stateN[3:2] == 2'b11", "flag": "flagN"}
+# the RTL of release 2.0 keeps each counter's saturation in a register of its own, on both netlists' chains
+OWN = [CHAINS[0][:5] + [(COUNTERS + "saturated[0]$_SDFF_PP0_", "flag0")] + CHAINS[0][5:],
+       CHAINS[1][:2] + [(COUNTERS + "saturated[1]$_SDFF_PP0_", "flag1")] + CHAINS[1][2:]]
+
+STOP = {"wrap": "1'b0", "saturate": "stateN[4] && stateN[3:2] == 2'b11", "flag": "flagN", "own": "flagN"}
 FLAG = {"right": "nextN == 5'b11111", "no_clear": "step(stateN, eventN, flagN, 1'b0) == 5'b11111", "low": "1'b0"}
 
 TOY = """module capture_toy (clk, test_mode, scan_en, rst_n, trst_n, tck, scan_in, scan_out);
@@ -58,14 +62,14 @@ TOY = """module capture_toy (clk, test_mode, scan_en, rst_n, trst_n, tck, scan_i
 
 
 def write_toy(folder, name, counters="saturate", flag="right", other="event0 ^ clear_toggle"):
-    chains = FLAGGED if counters == "flag" else CHAINS
+    chains = {"flag": FLAGGED, "own": OWN}.get(counters, CHAINS)
     lines = []
     for counter in range(2):
-        if counters == "flag":
+        if counters in ("flag", "own"):
             lines.append(" wire flag%d;" % counter)
         lines.append(" wire [4:0] next%d = step(state%d, event%d, %s, clear);"
                      % (counter, counter, counter, STOP[counters].replace("N", str(counter))))
-        if counters == "flag":
+        if counters in ("flag", "own"):
             lines.append(" wire flag_next%d = %s;" % (counter, FLAG[flag].replace("N", str(counter))))
 
     following = {"event0": "1'b0", "event1": "1'b0", "clear_seen": "clear_toggle", "clear_toggle": "clear_toggle",
@@ -125,6 +129,31 @@ def test_flags_on_the_chains_pass(simulator, tmp_path):
     assert ("PASS pattern 1, every counter at 0x3_3, events high: 5 of 5 flops as the reference, "
             "2 of 2 counters and 2 of 2 flags as specified, 2 where the reference wraps") in result.stdout
     assert "PASS scan_capture toy: 14 patterns, 5 flops as the reference, 2 saturation flags" in result.stdout
+
+
+def test_own_flag_registers_pass(simulator, tmp_path):
+    reference = write_toy(tmp_path, "own_reference.v", counters="own")
+    result = run("scan_capture/scan_capture.py", "--simulator", simulator, "--name", "toy",
+                 "--netlist", write_toy(tmp_path, "own.v", counters="own"), "--chains", write_chains(tmp_path, "chains.json", OWN),
+                 "--reference", reference, "--reference-chains", write_chains(tmp_path, "reference_chains.json", OWN),
+                 "--reference-counters", "saturate", "--result", tmp_path / "result.txt", "--work", tmp_path / "work")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert ("saturation flags of both netlists' counters: counter 0 u_control.u_event_counters.saturated[0], "
+            "counter 1 u_control.u_event_counters.saturated[1]") in result.stdout
+    assert ("PASS pattern 1, every counter at 0x3_3, events high: 5 of 5 flops as the reference, "
+            "2 of 2 counters and 2 of 2 flags as specified, 0 where the reference differs") in result.stdout
+
+
+def test_own_flag_register_stuck_fails(simulator, tmp_path):
+    reference = write_toy(tmp_path, "own_reference.v", counters="own")
+    result = run("scan_capture/scan_capture.py", "--simulator", simulator, "--name", "toy",
+                 "--netlist", write_toy(tmp_path, "own_low.v", counters="own", flag="low"),
+                 "--chains", write_chains(tmp_path, "chains.json", OWN),
+                 "--reference", reference, "--reference-chains", write_chains(tmp_path, "reference_chains.json", OWN),
+                 "--reference-counters", "saturate", "--result", tmp_path / "result.txt", "--work", tmp_path / "work")
+    assert result.returncode == 1, result.stdout + result.stderr
+    assert ("counter 0 (event_halfwave): loaded 0x3_3, event 1, clear 0: "
+            "the flag u_control.u_event_counters.saturated[0] captures 0, the specification's next count gives 1") in result.stdout
 
 
 def test_wrapping_counters_fail(simulator, tmp_path):
