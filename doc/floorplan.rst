@@ -265,6 +265,83 @@ On the final layouts the sign-off command counts each bank at the top as a load 
      - 1.70%
      - top-signoff-3, limit 2%
 
+Power grid of the 1 GHz grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The 1 GHz block draws 325 mW on the uniform workload, 38.7 mW in each bank and 16 mW in the spine. On the 800 MHz grid its static drop reads 2.35% on VDD and 2.34% on VSS, against the block's share of 1.9%. The worst points do not lie under the bump array but in the spine's rows just below the north banks. The flip-flops and repeaters of the north ports crowd those rows at up to 17 uW per micron of rail, and each rail there is fed only every 18.7 um, by every other stack. The M1 and M2 rails (28 ohm per micron together) and the stack's single V5 cut take most of the drop. With ideal rails the worst drop falls to 1.21% at the bank pins, while ideal M8 and M9 would still leave 1.62% and 1.84%. Wider straps on M8 and M9 alone took the drop down by 0.4% in a trial layout, so the grade also feeds the spine's rails more often. The rails' outer ends were weak too: an end could hang up to 17.7 um from its first stack, and the input stage at the west end read 2.23% on VSS.
+
+The grade changes the grid through settings of its own in ``flow/top_1ghz/config.mk``, which ``top_grid.tcl`` takes from the environment. The pin, grid and bump scripts therefore draw the same straps. Without the settings the 800 MHz grid is built as before.
+
+.. list-table:: Grid settings
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - setting
+     - 800 MHz
+     - 1 GHz
+     - effect
+   * - ``TOP_UPPER_WIDTH``
+     - 1.44
+     - 2.0
+     - width of the M8 and M9 straps, um
+   * - ``TOP_UPPER_PERIOD``
+     - 5.0
+     - 6.25
+     - period of the M8 and M9 straps of each net, um
+   * - ``TOP_STACK_BAND``
+     - 0
+     - 13.5
+     - depth of the band below the north banks in which every rail keeps all its stacks, um
+   * - ``TOP_STACK_ENDS``
+     - 0
+     - 1
+     - each rail piece keeps its outermost stacks
+   * - ``TOP_STACK_V5_CUTS``
+     - 1
+     - 6
+     - V5 cuts in each stack
+
+The M8 and M9 straps are 2.0 um wide, the widest that M8 allows, and 1.125 um apart, above the 1.0 um that the spacing table asks for wide wires. Eight periods of 6.25 um make the bump pitch, so every bump still has the same straps of its own net under its pad, three inside the array and two in the outer row and column. Each net takes 32% of each layer instead of 28.8%, and the arrays from M7 to M8 and from M8 to M9 grow from 19 by 7 and 12 by 13 cuts to 26 by 7 and 17 by 18. The feed points are 201 for VDD and 198 for VSS. ``TOP_UPPER_WIDTH=2.0 TOP_UPPER_PERIOD=6.25 tclsh flow/scripts/top_bumps.tcl 311.04`` prints them for the grade's sign-off configuration.
+
+In the spine, every rail within 13.5 um of the north banks keeps the stack under each strap of its net, so those rows are fed every 9.3 um. The band holds both groups of port rows. The rest of the spine keeps every other stack for the buses, but each rail piece keeps its outermost stacks, so no rail end lies more than one strap pitch from its feed. The kit's via rule gives V5 a single cut on the rail pad, 11.8 ohm of the stack's 19.6 ohm. ``top_pdn_stacks.tcl`` replaces each such via with a row of six cuts at 0.078 um, inside the pads that the other stack vias already draw, which takes the stack to about 9.8 ohm. The spine keeps 26,831 stack shapes instead of 20,937, and 6,245 V5 vias get six cuts.
+
+.. list-table:: Static drop of the 1 GHz block at 1.25 times peak, grids of both grades on the same netlist
+   :header-rows: 1
+   :widths: 40 15 15 15 15
+
+   * - part
+     - VDD before
+     - VSS before
+     - VDD after
+     - VSS after
+   * - block, worst anywhere (limit 1.9%)
+     - 2.35%
+     - 2.34%
+     - 1.52%
+     - 1.52%
+   * - where
+     - rows at y 169.3, x 211
+     - rows at y 169.0, x 216
+     - rows at y 179.0, x 93
+     - rows at y 178.7, x 98
+   * - block, at the pins of the worst bank
+     - 1.21% (``u_bank7``)
+     - 1.15% (``u_bank6``)
+     - 1.00% (``u_bank3``)
+     - 0.94% (``u_bank6``)
+   * - bank, fed over its M6 pins
+     - 1.00%
+     - 0.75%
+     - 1.00%
+     - 0.75%
+   * - whole path, bumps to a bank cell (limit 3%)
+     - 2.21%
+     - 1.90%
+     - 2.01%
+     - 1.70%
+
+The bank's own figures come from its sign-off run, and the block's from the sign-off command's power and drop checks on the layouts of both grids, each with its own feed points. The worst points after the change still lie in the port rows below the north banks. With ideal M8 and M9 they would read 0.97% and 1.06%, and with ideal rails the worst drop would be the banks' pins at 0.98% and 0.93%. Both grids pass the grid check. With the 1 GHz grid the global route ends with 28 gcell edges one track over the derated capacity, against 22 with the 800 MHz grid, all of them with free tracks, and detailed routing ends with no violation.
+
 Clock distribution
 ------------------
 

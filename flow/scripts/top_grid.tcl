@@ -6,6 +6,24 @@ set ::top_upper_period 5.0
 set ::top_bump_pitch 50.0
 set ::top_pad 16.0
 
+# via stacks of the spine
+set ::top_stack_band 0.0
+set ::top_stack_ends 0
+set ::top_stack_v5_cuts 1
+
+# a grade's own values, from its flow settings
+foreach {name variable} {
+  TOP_UPPER_WIDTH top_upper_width
+  TOP_UPPER_PERIOD top_upper_period
+  TOP_STACK_BAND top_stack_band
+  TOP_STACK_ENDS top_stack_ends
+  TOP_STACK_V5_CUTS top_stack_v5_cuts
+} {
+  if {[info exists ::env($name)] && $::env($name) ne ""} {
+    set ::$variable $::env($name)
+  }
+}
+
 proc strap_centres {first period low high} {
   set half [expr {$period / 2.0}]
   set k [expr {int(ceil(($low - $first) / $half))}]

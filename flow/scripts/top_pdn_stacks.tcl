@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] top_grid.tcl]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -70,7 +72,11 @@ set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 # stacks and every rail is fed every 18.7 um. One stack in three cleared the same overflow with
 # a higher drop. The rails beside the bank halos are short pieces in the channels and
 # end columns, and each piece keeps at least one stack.
+# A grade that draws more current can keep every stack in a band below the north banks, where the
+# north port buffers and their repeaters crowd the rows, and the outermost stacks of each piece,
+# so that no rail end hangs more than one strap pitch from its feed.
 set every 2
+set band [expr {round($::top_stack_band * $dbu)}]
 set removed 0
 set kept 0
 foreach net [$block getNets] {
@@ -134,8 +140,10 @@ foreach net [$block getNets] {
     set rail [expr {$row / 2}]
     set chosen {}
     set listed [lsort -integer [dict keys $found]]
+    set ends [list [lindex $listed 0] [lindex $listed end]]
+    set full [expr {$band > 0 && $row * $row_height >= $spine_top - $band}]
     foreach strap $listed {
-      if {($strap + $rail) % $every == 0} {
+      if {$full || ($::top_stack_ends && $strap in $ends) || ($strap + $rail) % $every == 0} {
         lappend chosen $strap
       }
     }
@@ -158,6 +166,44 @@ foreach net [$block getNets] {
   }
 }
 puts "grid: $removed via and pad shapes removed in the spine, $kept kept"
+
+# more cuts from M5 to M6
+# The kit's via rule gives V5 a single cut on a rail pad, the largest resistance in a stack. A grade
+# may ask for a row of cuts along the pad instead, at the 0.078 um pitch of the stack's other vias.
+if {$::top_stack_v5_cuts > 1} {
+  set cuts $::top_stack_v5_cuts
+  set wider [dict create]
+  set swapped 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} {
+      continue
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL" || ![$via hasParams]} {
+          continue
+        }
+        set params [$via getViaParams]
+        if {[[$params getCutLayer] getName] ne "V5" || [$params getNumCutCols] != 1} {
+          continue
+        }
+        if {![dict exists $wider $via]} {
+          $params setNumCutCols $cuts
+          set wide [odb::dbVia_create $block "[$via getName]_$cuts"]
+          $wide setViaParams $params
+          dict set wider $via $wide
+        }
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set type [$box getWireShapeType]
+        odb::dbSBox_destroy $box
+        odb::dbSBox_create $swire [dict get $wider $via] $x $y $type
+        incr swapped
+      }
+    }
+  }
+  puts "grid: $swapped vias from M5 to M6 with $cuts cuts"
+}
 
 source [file join [file dirname [info script]] top_clock_row.tcl]
 source [file join [file dirname [info script]] top_unread_pins.tcl]

@@ -10,3 +10,14 @@ export FLOW_CONSTRAINTS = $(SDC_FILE)
 # The flow's estimates read setup up to 55 ps better than the sign-off extraction on the north
 # inputs of the first 1 GHz layouts, so timing repair aims 30 ps past zero.
 export SETUP_SLACK_MARGIN = 30
+
+# supply grid
+# At 1 GHz the spine's rails, not the bump grid, set the worst drop: the north port buffers crowd the
+# rows below the north banks, between stacks 18.7 um apart. Those rows and the ends of each rail keep
+# every stack, the stacks get six V5 cuts for the kit's one, and M8 and M9 take the widest straps
+# that their 1.0 um spacing allows at a period that divides the bump pitch (floorplan manual, Power grid).
+export TOP_UPPER_WIDTH = 2.0
+export TOP_UPPER_PERIOD = 6.25
+export TOP_STACK_BAND = 13.5
+export TOP_STACK_ENDS = 1
+export TOP_STACK_V5_CUTS = 6
