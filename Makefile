@@ -153,13 +153,31 @@ $$($(1)_dir)/route.stamp: $$($(1)_dir)/cts.stamp $$($(1)_dir)/route.inputs
 	$$(call flow,$(1)) route
 	touch $$@
 
-$$($(1)_dir)/final.stamp: $$($(1)_dir)/route.stamp
+$$($(1)_dir)/final.inputs: flow/scripts/eco.tcl $$(final_patch_$(1)) FORCE
+	@$$(inputs)
+
+$$($(1)_dir)/final.stamp: $$($(1)_dir)/route.stamp $(if $(grade),$$($(1)_dir)/final.inputs)
 	rm -f $$($(1)_results)/6_*
 	$$(call flow,$(1)) finish
+	$$(if $$(final_patch_$(1)),$$(call final_eco,$(1)))
 	$$(call write_layout,$$($(1)_results)/6_final.odb,$$($(1)_dir)/final)
 	$$(PYTHON) flow/scripts/write_chains.py --def $$($(1)_dir)/final.def $(4) -o $$($(1)_dir)/chains.json
 	touch $$@
 endef
+
+# A grade mends its last violations on the finished layout by a metal-only change (floorplan manual,
+# Metal-only changes), whose patch stands in flow/eco/LEVEL_GRADE_final.patch. The change is applied to
+# the finished database, and the final report and GDS are written again from the result.
+final_patch_bank := $(if $(grade),$(wildcard flow/eco/bank$(grade)_final.patch))
+final_patch_top := $(if $(grade),$(wildcard flow/eco/top$(grade)_final.patch))
+final_eco = ECO_START=$($(1)_results)/6_final.odb ECO_PATCH=$(final_patch_$(1)) ECO_OUT=$($(1)_results) \
+  ECO_SIGNAL_LAYERS=M2-$(eco_layers_$(1)) ECO_CLOCK_LAYERS=M4-$(eco_layers_$(1)) ECO_LAYER_ADJUSTMENT=0.25 \
+  ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=$(eco_layers_$(1)) \
+  ECO_FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))" \
+  $(PNR_CMD) flow/scripts/eco.tcl > $($(1)_dir)/final_eco.log 2>&1 || (tail -20 $($(1)_dir)/final_eco.log; exit 1); \
+  grep "^eco: \(start\|global\|detailed\|fill\|[0-9]\)" $($(1)_dir)/final_eco.log; \
+  cp $($(1)_results)/6_final.sdc $($(1)_results)/6_1_fill.sdc; \
+  $(call flow,$(1)) do-6_report do-gds > $($(1)_dir)/final_eco_report.log 2>&1 || (tail -20 $($(1)_dir)/final_eco_report.log; exit 1)
 
 # DEF and netlist of a saved database, for the checks and sign-off
 write_layout = mkdir -p $(dir $(2)) && printf 'read_db %s\nwrite_def %s.def\nwrite_verilog %s.v\n' $(1) $(2) $(2) > $(2).tcl \

@@ -268,7 +268,7 @@ On the final layouts the sign-off command counts each bank at the top as a load 
 Power grid of the 1 GHz grade
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The 1 GHz block draws 325 mW on the uniform workload, 38.7 mW in each bank and 16 mW in the spine. On the 800 MHz grid its static drop reads 2.35% on VDD and 2.34% on VSS, against the block's share of 1.9%. The worst points do not lie under the bump array but in the spine's rows just below the north banks. The flip-flops and repeaters of the north ports crowd those rows at up to 17 uW per micron of rail, and each rail there is fed only every 18.7 um, by every other stack. The M1 and M2 rails (28 ohm per micron together) and the stack's single V5 cut take most of the drop. With ideal rails the worst drop falls to 1.21% at the bank pins, while ideal M8 and M9 would still leave 1.62% and 1.84%. Wider straps on M8 and M9 alone took the drop down by 0.4% in a trial layout, so the grade also feeds the spine's rails more often. The rails' outer ends were weak too: an end could hang up to 17.7 um from its first stack, and the input stage at the west end read 2.23% on VSS.
+The 1 GHz block draws 325 mW on the uniform workload, 38.7 mW in each bank and 16 mW in the spine. On the 800 MHz grid its static drop reads 2.35% on VDD and 2.34% on VSS, against the block's share of 1.9%. The worst points do not lie under the bump array but in the spine's rows just below the north banks. The flip-flops and repeaters of the north ports crowd those rows at up to 17 uW per micron of rail, and each rail there is fed only every 18.7 um, by every other stack. The M1 and M2 rails (28 ohm per micron together) and the stack's single V5 cut take most of the drop. With ideal rails the worst drop falls to 1.21% at the bank pins, while ideal M8 and M9 would still leave 1.62% and 1.84%. Wider straps on M8 and M9 alone gave 2.34% and 2.00% on the same netlist, so the grade also feeds the spine's rails more often. The rails' outer ends were weak too: an end could hang up to 17.7 um from its first stack, and the input stage at the west end read 2.23% on VSS.
 
 The grade changes the grid through settings of its own in ``flow/top_1ghz/config.mk``, which ``top_grid.tcl`` takes from the environment. The pin, grid and bump scripts therefore draw the same straps. Without the settings the 800 MHz grid is built as before.
 
@@ -301,11 +301,11 @@ The grade changes the grid through settings of its own in ``flow/top_1ghz/config
      - 6
      - V5 cuts in each stack
 
-The M8 and M9 straps are 2.0 um wide, the widest that M8 allows, and 1.125 um apart, above the 1.0 um that the spacing table asks for wide wires. Eight periods of 6.25 um make the bump pitch, so every bump still has the same straps of its own net under its pad, three inside the array and two in the outer row and column. Each net takes 32% of each layer instead of 28.8%, and the arrays from M7 to M8 and from M8 to M9 grow from 19 by 7 and 12 by 13 cuts to 26 by 7 and 17 by 18. The feed points are 201 for VDD and 198 for VSS. ``TOP_UPPER_WIDTH=2.0 TOP_UPPER_PERIOD=6.25 tclsh flow/scripts/top_bumps.tcl 311.04`` prints them for the grade's sign-off configuration.
+The M8 and M9 straps are 2.0 um wide, the widest that M8 allows, and 1.125 um apart, above the 1.0 um that the spacing table asks for wide wires. Eight periods of 6.25 um make the bump pitch, so every bump still has the same straps of its own net under its pad, three inside the array and two in the west and east columns. Each net takes 32% of each layer instead of 28.8%, and the arrays from M7 to M8 and from M8 to M9 grow from 19 by 7 and 12 by 13 cuts to 26 by 7 and 17 by 18. The feed points are 201 for VDD and 198 for VSS. ``TOP_UPPER_WIDTH=2.0 TOP_UPPER_PERIOD=6.25 tclsh flow/scripts/top_bumps.tcl 311.04`` prints them for the grade's sign-off configuration.
 
-In the spine, every rail within 13.5 um of the north banks keeps the stack under each strap of its net, so those rows are fed every 9.3 um. The band holds both groups of port rows. The rest of the spine keeps every other stack for the buses, but each rail piece keeps its outermost stacks, so no rail end lies more than one strap pitch from its feed. The kit's via rule gives V5 a single cut on the rail pad, 11.8 ohm of the stack's 19.6 ohm. ``top_pdn_stacks.tcl`` replaces each such via with a row of six cuts at 0.078 um, inside the pads that the other stack vias already draw, which takes the stack to about 9.8 ohm. The spine keeps 26,831 stack shapes instead of 20,937, and 6,245 V5 vias get six cuts.
+In the spine, every rail within 13.5 um of the north banks keeps the stack under each strap of its net, so those rows are fed every 9.3 um. The band holds both groups of port rows. The rest of the spine keeps every other stack for the buses, but each rail piece keeps its outermost stacks, so no rail end lies more than one strap pitch from its feed. The kit's via rule gives V5 a single cut on the rail pad, 11.8 ohm of the stack's 19.6 ohm. ``top_pdn_stacks.tcl`` replaces each such via with a row of six cuts at 0.078 um, inside the pads that the other stack vias already draw, which takes the stack to about 9.7 ohm. The spine keeps 26,831 via and pad shapes instead of 20,937, and 6,245 V5 vias get six cuts.
 
-.. list-table:: Static drop of the 1 GHz block at 1.25 times peak, grids of both grades on the same netlist
+.. list-table:: Static drop of the 1 GHz block, grids of both grades on the same netlist
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -586,6 +586,8 @@ Metal-only changes
 ------------------
 
 A change after the base layers are fixed is made on the routed database of either level by ``make eco``. The patch names new nets, the pins to move onto a net (``connect INST PIN NET``) and the pins to take off their nets (``cut INST PIN``). ``flow/scripts/eco.tcl`` starts incremental global routing from the routed layout, applies the patch (releasing the used spares and their tie nets from dont_touch), removes the wiring of every net whose pins changed, the spares' tie nets included, and routes them again globally and then in detail. Fill is placed again where gaps opened, and since a metal-only change opens none, the stage stops if any cell was added, moved, resized or removed. The result is written as the fill database of a flow variant of its own, and the flow's final report and GDS merge then give the variant's layout, extraction and netlist, beside the base layout, which is left as it was.
+
+A speed grade mends its last violations the same way, inside its own flow. ``make GRADE=1ghz top`` applies ``flow/eco/top_1ghz_final.patch`` to the finished block with the same script, writes the result over the final stage's fill database, and runs the final report and GDS merge again, so that every later step reads the changed layout. Its patch only moves load pins onto the nets ahead of buffers that add delay on a failing path, and leaves those buffers without a load (run grade-1ghz-closure).
 
 The start is a released layout rebuilt from its own commit. ``make base`` extracts the commit that ``runs/releases.csv`` gives for ``ECO_BASE`` (1.1) into ``build/base-1.1/src``, runs that checkout's own ``make top`` there, and holds both levels' final DEF and GDS to the digests that were taken from the release's run (``runs/release-1.1-layout.txt``, written by ``flow/scripts/layout_digest.py``, which leaves the write dates of the GDS headers out). The base's flow also gives the variant's final report. The bank of this checkout must equal the bank of the base, byte for byte, before the patch is applied. ``ECO_START=build`` starts from this checkout's own build instead, as the rehearsal did.
 

@@ -58,3 +58,37 @@ Third layout
 The third layout passed ``slack`` (90 of 90), ``clocks`` (49 of 49) and ``electrical`` (31 of 31) in 18.5 minutes. The north inputs' worst class at global routing read +18.4 ps, and the spine then took 788.9 ps after ``rec_announce``, with 99.8 ps to spare through the bank's arc, because repair stops once the whole path meets. The time that the spine takes on a path with slack is therefore an upper figure for its need, not the need itself.
 
 On the same layouts the grade's lockup, scan shift and four-state reset checks passed: 17 crossings with 17 latches in the bank and 20 with 20 in the block, 16 chains of 2,572 to 2,574 flops, and no control output unknown after reset.
+
+Fourth layout: the new grid, and the last violations by a metal-only change
+---------------------------------------------------------------------------
+
+The block grid designed again for the 1 GHz current (floorplan manual, Power grid of the 1 GHz grade) keeps every via stack in the 13.5 um of spine rows below the north banks. Built with it, the block missed one bound in sign-off:
+
+::
+
+    fail output_setup/func/SS: -0.015537 ns (at least 0), rst_n to fill_credit; 1 of 395 endpoints miss, by 0.01554 ns in all
+
+``rst_n`` and ``fill_credit`` both have their pins on the north edge, so the path runs 131 um down to the spine and back, and has 320 ps: one core period less the 680 ps north budget. In between, placement had stacked five of the reset tree's repeaters beside the port buffer, where the repair before global routing had put them for the wire over the bank, which has no rows. They added 79 ps. Two other ways were tried first. A band of stacks half as deep passed setup (+12.8 ps) but dropped 2.19% on VDD against 1.9%. Letting the repair after the clock tree remove buffers, with the port buffers held, kept it from sizing them, and it ended at -334 ps.
+
+The change that mended it is a metal-only change of the finished block, ``flow/eco/top_1ghz_final.patch``, which the grade's flow applies after the final stage and before the final report and GDS (``make GRADE=1ghz top``). The two reset gates of ``fill_credit`` take ``rst_n`` straight from the port buffer, past their repeaters. The flat timing check then found six ``fill_data`` inputs 0.4 to 3.5 ps short at SS in ``capture``, with 36 to 38 ps of hold at FF: flat, the budget counts from the mean clock edge of all the block's registers, 10 ps after the spine's own. Each of the six flops now takes its data past the second of its two hold buffers. No cell is added, moved or resized, and 15 nets are routed again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - figure
+     - before the change
+     - after
+   * - ``rst_n`` to ``fill_credit``, sign-off at SS
+     - -15.5 ps
+     - passes
+   * - ``rst_n`` to ``fill_credit`` and ``miss_valid``, flow extraction
+     - -10.1 and +0.8 ps
+     - +57.8 and +71.8 ps
+   * - flat timing, worst setup at SS, flow extraction
+     - -10.1 ps
+     - +3.0 ps
+   * - flat timing, worst hold at FF
+     - +3.6 ps
+     - +3.6 ps
+

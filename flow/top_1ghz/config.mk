@@ -12,10 +12,10 @@ export FLOW_CONSTRAINTS = $(SDC_FILE)
 export SETUP_SLACK_MARGIN = 30
 
 # supply grid
-# At 1 GHz the spine's rails, not the bump grid, set the worst drop: the north port buffers crowd the
-# rows below the north banks, between stacks 18.7 um apart. Those rows and the ends of each rail keep
-# every stack, the stacks get six V5 cuts for the kit's one, and M8 and M9 take the widest straps
-# that their 1.0 um spacing allows at a period that divides the bump pitch (floorplan manual, Power grid).
+# At 1 GHz the worst drop lies in the spine's rails below the north banks, where the north ports'
+# flip-flops and repeaters crowd rows fed every 18.7 um. Those rows and the ends of each rail keep
+# every stack, each stack gets six V5 cuts, and M8 and M9 take their widest straps at a period that
+# divides the bump pitch (floorplan manual, Power grid).
 export TOP_UPPER_WIDTH = 2.0
 export TOP_UPPER_PERIOD = 6.25
 export TOP_STACK_BAND = 13.5
