@@ -387,3 +387,33 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 17
      - 0
      - 4,152.5
+   * - `grade-1ghz-placement <grade-1ghz-placement.rst>`_ (first placement of the 1 GHz grade)
+     - 12-21
+     - both
+     - global route; bank signed off but for its record
+     - -56.4
+     - -12,342
+     - 
+     - 
+     - 
+     - 
+   * - `grade-1ghz-closure <grade-1ghz-closure.rst>`_ (setup closure of the 1 GHz block, four layouts)
+     - 12-21
+     - top
+     - sign-off timing, then a metal-only change of the finished block
+     - +11.7
+     - 0
+     - +7.5
+     - 28
+     - 0
+     - 4,170.1
+   * - `grade-1ghz-grid <grade-1ghz-grid.rst>`_ (block grid for the 1 GHz current)
+     - 12-21
+     - top
+     - drop, four grids on one netlist
+     - 
+     - 
+     - 
+     - 28
+     - 
+     - 
