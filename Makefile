@@ -423,6 +423,7 @@ grade-root:
 	  ln -s $(ROOT)/constraints/dsu_$${level}$(grade) $(grade_root)/constraints/dsu_$$level; \
 	done
 	ln -s $(ROOT)/constraints/variation.sdc $(grade_root)/constraints/variation.sdc
+	ln -s $(BUILD)/handoff$(grade) $(grade_root)/handoff
 
 signoff: $(bank_dir)/final.stamp views $(top_dir)/final.stamp
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_bank$(grade).toml
@@ -712,6 +713,7 @@ RELEASE ?= release-2.0
 release:
 	$(MAKE) signoff
 	$(MAKE) handoff HANDOFF_RUNS="dsu_bank=$(RELEASE) dsu_top=$(RELEASE)"
+	$(MAKE) grade-root
 	$(MAKE) -k check-abstract check-liberty-ports check-liberty-ports-bank check-targets check-floorplan
 	$(MAKE) pictures
 	$(MAKE) GRADE= $(base_build)/dsu_top/$(VARIANT)/layout.stamp
