@@ -279,9 +279,9 @@ The 1 GHz grade (levels ``dsu_bank_1ghz`` and ``dsu_top_1ghz``) runs the core cl
 
 At 1 GHz the north budget leaves 1000 - 680 - 40 = 280 ps for the wire from the pin to the first flip-flop, its setup and the skew of that flip-flop's clock against the mean. The north ports therefore meet flip-flops with no logic ahead of them, and leave from flip-flops (interface specification, Line requests and fills). In ``capture`` the register interface has 1000 - 450 - 40 = 510 ps from its ports, so the read decode starts from a registered address.
 
-The bank's budgets were derived again from the 1 GHz block. ``make GRADE=1ghz bank-budgets`` times the routed block at SS with the flow's extraction and the bank's views, and gives for each group of bank pins the time that the spine takes on its side: for an input, the latest arrival at any bank's pin after the mean clock edge of the block's registers, and for an output, the delay outside the bank that the spine's path from the pin to its register sets. Timing repair stops once a path through the bank's real arcs meets, so on a path with slack this time is an upper figure for the spine's need. With the 800 MHz shares the spine fitted every group but ``rec_announce``, which took 730 to 789 ps after the bank's pin on three layouts, against the 640 ps of its 64% share. The announcement decides the ordering head's take in the same cycle, across the spine. The bank had 33 ps left on it at 76%, so at 1 GHz it gets a share of its own, 78%, which leaves the bank 220 ps for its register's clock to output.
+The bank's budgets were derived again from the 1 GHz block. ``make GRADE=1ghz bank-budgets`` times the routed block at SS with the flow's extraction and the bank's views, and gives for each group of bank pins the time that the spine takes on its side: for an input, the latest arrival at any bank's pin after the mean clock edge of the block's registers, and for an output, the delay outside the bank that the spine's path from the pin to its register sets. Timing repair stops once a path through the bank's real arcs meets, so on a path with slack this time is an upper figure for the spine's need. With the 800 MHz shares the spine fitted every group but ``rec_announce``, which took 730 to 789 ps after the bank's pin on the layouts before the final one, against the 640 ps of its 64% share. The announcement decides the ordering head's take in the same cycle, across the spine. The bank had 33 ps left on it at 76%, so at 1 GHz it gets a share of its own, 78%, which leaves the bank 220 ps for its register's clock to output.
 
-.. list-table:: Bank port budgets at 1 GHz, with the spine's time on the block of run grade-1ghz-closure
+.. list-table:: Bank port budgets at 1 GHz, with the spine's time on the final block of run release-2.0
    :header-rows: 1
    :widths: 36 8 10 10 12 24
 
@@ -295,37 +295,37 @@ The bank's budgets were derived again from the 1 GHz block. ``make GRADE=1ghz ba
      - in
      - 64%
      - 640
-     - 596.6
+     - 566.7
      - 360, port to register
    * - ``rec_take``
      - in
      - 56%
      - 560
-     - 434.9
+     - 457.0
      - 440, enable fan-out and queue pop
    * - ``rst_n``, ``scan_en``
      - in
      - 56%
      - 560
-     - 119.0
+     - 159.6
      - 440, the bank's own buffer tree
    * - ``rec_data``
      - out
      - 76%
      - 760
-     - 673.0
+     - 637.6
      - 240, clock to output and pin drive
    * - ``rec_announce``
      - out
      - 78%
      - 780
-     - 788.9
+     - 767.6
      - 220, clock to output and pin drive
    * - ``req_credit``, ``miss_*``, ``fill_dropped``, ``inv_idle``, ``bist_*``
      - out
      - 64%
      - 640
-     - 487.2
+     - 502.5
      - 360, register to port
    * - ``scan_in*``, ``scan_out*``
      - in, out
@@ -334,7 +334,7 @@ The bank's budgets were derived again from the 1 GHz block. ``make GRADE=1ghz ba
      - 
      - as at the top
 
-On that layout the slack at the bank's pins, with the bank's real arcs, was at least 129.0 ps on the inputs and 99.8 ps on the outputs (``rec_announce``). The bank signed off at these budgets (run ``dsu_bank_1ghz``).
+On that layout the slack at the bank's pins, with the bank's real arcs, is at least 155.8 ps on the inputs and 91.3 ps on the outputs (``rec_announce``), and the bank signed off at these budgets in the same run.
 
 Build files
 -----------

@@ -417,3 +417,23 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 28
      - 
      - 
+   * - `release-2.0 <release-2.0.rst>`_ (1 GHz bank)
+     - 12-21
+     - bank
+     - SIGNOFF PASS, release bars, clean clone of v2.0
+     - +23.5
+     - 0
+     - +7.5
+     - 78
+     - 0
+     - 3,056.5
+   * - `release-2.0 <release-2.0.rst>`_ (1 GHz block)
+     - 12-21
+     - top
+     - SIGNOFF PASS, release bars, clean clone of v2.0; every project check passes; release 1.3 rebuilt to its digests
+     - +11.7
+     - 0
+     - +7.5
+     - 28
+     - 0
+     - 4,170.1
