@@ -261,7 +261,7 @@ Resets
 
 No scan flop of the kit has an asynchronous reset, so the core's resets act only on ``clk`` edges. ``clk`` must therefore run while ``rst_n`` is low, and ``rst_n`` must stay low across at least three rising edges of ``clk`` for the reset to reach every register. ``axi_phase`` must keep running through the reset. In ``test_mode`` the synchronizers are bypassed and both internal resets follow ``rst_n`` directly.
 
-From the moment ``rst_n`` falls, ``hw_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``fill_credit``, ``rec_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are low and ``fill_valid`` is ignored. A RUN_BIST request made before or during the reset is discarded. A BIST that runs when ``trst_n`` alone is asserted goes on, and traffic, registers and the cache are not affected by ``trst_n``.
+From the moment ``rst_n`` falls, ``hw_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``fill_credit``, ``rec_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are low and ``fill_valid`` is ignored. A RUN_BIST request made before the fourth rising edge of ``clk`` after ``rst_n`` rises is discarded (interface specification, section Resets). A BIST that runs when ``trst_n`` alone is asserted goes on, and traffic, registers and the cache are not affected by ``trst_n``.
 
 At power-up, the resets must be applied in this order:
 
@@ -346,7 +346,7 @@ The register interface is an AXI4-Lite slave with 32-bit data and a 12-bit byte 
 Test access
 -----------
 
-The test access port follows IEEE 1149.1 with a 4-bit instruction register and the instructions ``IDCODE`` (0001, captures 0x1D5B0001), ``RUN_BIST`` (0010), ``BIST_RESULT`` (0011) and ``BYPASS``. ``tdo`` is driven low outside Shift-DR and Shift-IR, because the block has no three-state port. A chip-level scan of several TAPs must take that into account.
+The test access port follows IEEE 1149.1, with the departures stated in the interface specification (section Test access port), with a 4-bit instruction register and the instructions ``IDCODE`` (0001, captures 0x1D5B0001), ``RUN_BIST`` (0010), ``BIST_RESULT`` (0011) and ``BYPASS``. ``tdo`` is driven low outside Shift-DR and Shift-IR, because the block has no three-state port. A chip-level scan of several TAPs must take that into account.
 
 BIST runs March C- on all 40 memories at once at 800 MHz, 641 cycles for the 64-word memories (design plan, Test). The block closes ``hw_ready`` and drains its traffic before it starts, and opens again at the end. Scan has 16 chains of 2,571 to 2,573 flops, shifted at 100 MHz with ``test_mode`` and ``scan_en`` high (scan shift check on the layout of top-signoff-3). In functional use both are held at 0.
 

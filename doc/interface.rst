@@ -91,7 +91,7 @@ Ports
    * - ``tck``, ``tms``, ``tdi``, ``trst_n``, ``tdo``
      - in, out
      - 1
-     - IEEE 1149.1 test access port; ``trst_n`` active low
+     - test access port (see Test access port); ``trst_n`` active low
    * - ``test_mode``
      - in
      - 1
@@ -427,13 +427,13 @@ Each bank caches 64 descriptors and 64 sampler states, each in 32 sets of two wa
 
 A partition whose descriptor or sampler state is not cached makes one line request for each missing line, unless a request for that line is already outstanding in the bank, in which case it waits for that request's fill. A bank has at most four line requests outstanding.
 
-``miss_addr`` is ``resource_base + 32*h`` for descriptor h, and ``sampler_base + 32*floor(h/2)`` for sampler state h, with the active bases. ``miss_id`` is ``{bank[2:0], index[1:0]}``, where index is the bank's line-request slot. An ID is not reused until its fill has arrived.
+``miss_addr`` is ``resource_base + 32*h`` for descriptor h, and ``sampler_base + 32*floor(h/2)`` for sampler state h, with the active bases, each sum taken modulo 2^48. ``miss_id`` is ``{bank[2:0], index[1:0]}``, where index is the bank's line-request slot. An ID is not reused until its fill has arrived.
 
 A fill returns the aligned 32 bytes at ``miss_addr`` on ``fill_data``. For a sampler state, the bank takes ``fill_data[127:0]`` when h is even and ``fill_data[255:128]`` when h is odd.
 
 The L1 holds fill credits. Its counter starts at ``FILL_CREDITS`` = 4 when ``rst_n`` is released, it sends a fill only with a credit in hand, and each fill spends one. The DSU returns one credit, by a one-cycle pulse on ``fill_credit`` in the second cycle after the fill, for each fill that it has taken in, including one that it drops. It sends no credits after reset. Fills are taken in order of arrival, one per cycle at most.
 
-A fill whose ID names no outstanding request (an unused slot, or one whose fill has already arrived) is dropped and counted in ``FILL_DROP_COUNT``, and its credit is returned.
+A fill whose ID names no outstanding request (an unused slot, or one whose fill has already arrived) is dropped and counted in ``FILL_DROP_COUNT``, and its credit is returned. A fill with the ID of a request that the L1 has not yet taken is either dropped or taken as that request's answer.
 
 The L1 side of the miss and fill channels must be reset by the same ``rst_n``, so that no fill for a request made before a reset arrives after it.
 
@@ -461,7 +461,7 @@ A read takes the register's value at the register-interface edge after the one t
    * - 0x004
      - ``STATUS``
      - RO
-     - [0] invalidate busy, [1] BIST busy, [2] BIST done, [3] BIST failed (some result bit set), [4] input open
+     - [0] invalidate busy, [1] BIST busy, [2] BIST done, [3] BIST failed (some result bit set), [4] input open: 0 while an invalidate or BIST holds the input closed; back-pressure does not clear it
    * - 0x008
      - ``COMMAND``
      - WO, reads 0
@@ -527,14 +527,14 @@ A read takes the register's value at the register-interface edge after the one t
      - RO
      - ``clk`` cycles with ``hw_valid`` high and ``hw_ready`` low
 
-Counters are 32 bits and saturate. A counter at 0xFFFF_FFFF stays there on further events, and a read returns 0xFFFF_FFFF until the counter is cleared, so a long run never reads as a small count. ``COMMAND[1]`` clears all eight in one cycle, a saturated counter like any other. An event in that cycle is lost. Releases up to 1.1 wrap to zero instead.
+Counters are 32 bits and saturate. A counter at 0xFFFF_FFFF stays there on further events, and a read returns 0xFFFF_FFFF until the counter is cleared, so a long run never reads as a small count. ``COMMAND[1]`` clears all eight in one cycle, a saturated counter like any other. An event in that cycle is lost. A read counts every event that happened at least four ``clk`` edges before the register-interface edge that takes its value, and may count later ones.
 
 Invalidate
 ----------
 
 Writing 1 to ``COMMAND[0]`` requests an invalidate, and ``STATUS[0]`` reads 1 from the cycle that the write response is valid. The DSU then drops ``hw_ready``, waits until every half-wave, partition and record inside it has left and no line request is outstanding, copies the shadow bases to the active bases, clears every cached descriptor and sampler state, and raises ``hw_ready`` again. ``STATUS[0]`` then reads 0. Every record of a half-wave accepted before the write response uses the old bases and cache; every half-wave accepted after ``STATUS[0]`` falls uses the new ones. No half-wave is accepted in between.
 
-While an invalidate is requested or running, a write to ``COMMAND[0]`` or to a base register changes nothing and returns SLVERR, whatever its byte strobes. A write counts as one to ``COMMAND[0]`` when ``axi_wstrb[0]`` and ``axi_wdata[0]`` are both 1, and such a write is refused whole, so its ``COMMAND[1]`` is not carried out either. A write to ``COMMAND[1]`` alone is still carried out. An invalidate requested while BIST runs waits until BIST ends. When an invalidate and a BIST are both waiting, the invalidate runs first.
+While an invalidate is requested or running, a write to ``COMMAND[0]`` or to a base register changes nothing and returns SLVERR, whatever its byte strobes. A write counts as one to ``COMMAND[0]`` when ``axi_wstrb[0]`` and ``axi_wdata[0]`` are both 1, and such a write is refused whole, so its ``COMMAND[1]`` is not carried out either. A write to ``COMMAND[1]`` alone is still carried out. Invalidates and BIST runs take turns in the order of their requests: an invalidate requested while ``STATUS[1]`` reads 1 waits until BIST ends, and RUN_BIST during an invalidate starts after it. Requests that arrive in the same cycle run the invalidate first.
 
 Memory BIST
 -----------
@@ -544,7 +544,7 @@ BIST is started through the test access port (instruction ``RUN_BIST``). ``STATU
 Test access port
 ----------------
 
-The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` low, or five ``tck`` edges with ``tms`` high, put it in Test-Logic-Reset, which selects ``IDCODE``. The instruction register captures 0b0001. Shifting is LSB first, and ``tdo`` changes on the falling edge of ``tck``. Outside Shift-DR and Shift-IR ``tdo`` is driven low, because the block has no three-state port.
+The TAP follows IEEE 1149.1 with a 4-bit instruction register. It is an embedded TAP without a boundary-scan register, so SAMPLE/PRELOAD and EXTEST are absent (code 0000 selects BYPASS), and the manufacturer field of IDCODE, 0x000, is no JEDEC code. ``trst_n`` low, or five ``tck`` edges with ``tms`` high, put it in Test-Logic-Reset, which selects ``IDCODE``. The instruction register captures 0b0001. Shifting is LSB first, and ``tdo`` changes on the falling edge of ``tck``. Outside Shift-DR and Shift-IR ``tdo`` is driven low, because the block has no three-state port.
 
 .. list-table::
    :header-rows: 1
@@ -574,9 +574,9 @@ The TAP follows IEEE 1149.1 with a 4-bit instruction register. ``trst_n`` low, o
 Resets
 ------
 
-``rst_n`` is asynchronous in its assertion. From the moment it is low, ``hw_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``fill_credit``, ``rec_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are low, and ``fill_valid`` is ignored. The DSU stays in reset through the third rising edge of ``clk`` after ``rst_n`` rises, and ``hw_ready`` can first be high in the cycle that ends at the fourth. The register interface takes its first transfer on the first register-interface edge from the sixth on, which is the sixth or the seventh by the phase of ``axi_phase``. Its ports open one register-interface edge after its registers leave reset, so that no port accepts a transfer while the registers behind it are still in reset. It then has no half-wave, partition, record or line request in flight, nothing cached, bases and counters at zero, no BIST result, and the traffic state idle. The register-interface clock keeps running through reset, and its phase follows ``axi_phase`` at all times. A half-wave offered in the first cycle after reset is accepted, looked up as a miss, and served normally. A RUN_BIST request made before or during an ``rst_n`` reset is discarded: the TAP must pass through Run-Test/Idle again.
+``rst_n`` is asynchronous in its assertion. From the moment it is low, ``hw_ready``, ``axi_awready``, ``axi_wready``, ``axi_arready``, ``fill_credit``, ``rec_valid``, ``miss_valid``, ``axi_bvalid`` and ``axi_rvalid`` are low, and ``fill_valid`` is ignored. The DSU stays in reset through the third rising edge of ``clk`` after ``rst_n`` rises, and ``hw_ready`` can first be high in the cycle that ends at the fourth. The register interface takes its first transfer on the first register-interface edge from the sixth on, which is the sixth or the seventh by the phase of ``axi_phase``. Its ports open one register-interface edge after its registers leave reset, so that no port accepts a transfer while the registers behind it are still in reset. It then has no half-wave, partition, record or line request in flight, nothing cached, bases and counters at zero, no BIST result, and the traffic state idle. The register-interface clock keeps running through reset, and its phase follows ``axi_phase`` at all times. A half-wave offered in the first cycle after reset is accepted, looked up as a miss, and served normally. A RUN_BIST request made before the fourth rising edge of ``clk`` after ``rst_n`` rises is discarded, and one made after it is carried out; one that meets that edge may be either. A discarded request needs the TAP to pass through Run-Test/Idle again.
 
-``trst_n`` resets the TAP alone. It is sampled on ``tck``, so it must stay low across at least one rising edge of ``tck``; the TAP is then in Test-Logic-Reset from the second rising edge. This departs from the asynchronous TRST of IEEE 1149.1, which the embedded TAP does not need. At power-up, ``trst_n`` must be held low across at least two rising edges of ``tck`` before ``rst_n`` is released, because a TAP left in a random state could otherwise request BIST as the core leaves reset. A BIST that is running goes on, and its results stay readable. Traffic, registers and the cache are not affected.
+``trst_n`` resets the TAP alone. It is sampled on ``tck``, so it must stay low across at least one rising edge of ``tck``; the TAP is then in Test-Logic-Reset from the second rising edge. ``tdo`` is low from the falling edge of ``tck`` after the first rising edge that samples ``trst_n`` low. This departs from the asynchronous TRST of IEEE 1149.1, which the embedded TAP does not need. At power-up, ``trst_n`` must be held low across at least two rising edges of ``tck`` before ``rst_n`` is released, because a TAP left in a random state could otherwise request BIST as the core leaves reset. A BIST that is running goes on, and its results stay readable. Traffic, registers and the cache are not affected.
 
 Test modes
 ----------
@@ -586,7 +586,7 @@ Test modes
 Latency and throughput
 ----------------------
 
-With ``rec_ready`` high, no line request outstanding and no other traffic, the record of a partition that hits is accepted at the east port within 12 rising edges of ``clk`` after its half-wave was accepted. The DSU accepts a uniform half-wave (one partition) every cycle, and a half-wave of k partitions every k cycles, and returns one record per cycle, whichever banks the partitions go to.
+With ``rec_ready`` high, no line request outstanding and no other traffic, the record of the first partition of a half-wave that hits is accepted at the east port within 12 rising edges of ``clk`` after the half-wave was accepted, and the record of partition n (from 0) within 12 + n. The DSU accepts a uniform half-wave (one partition) every cycle, and a half-wave of k partitions every k cycles, and returns one record per cycle, whichever banks the partitions go to.
 
 Where requests meet
 -------------------
@@ -605,6 +605,8 @@ Where requests meet
      - the lookup misses and requests its line again; it never returns the new line's data
    * - a fill with an ID that names no outstanding request
      - dropped, counted, credit returned
+   * - a fill with the ID of a request that the L1 has not yet taken
+     - dropped, or taken as that request's answer
    * - a base-register write, or a second invalidate, while an invalidate is requested or running
      - SLVERR, no change
    * - an invalidate requested during BIST
@@ -614,9 +616,9 @@ Where requests meet
    * - RUN_BIST while BIST is busy
      - ignored
    * - memory in the heap changed without an invalidate
-     - a record may carry the old or the new value
-   * - an AXI read that takes a counter's value in the cycle of one of its events
-     - the old or the new value
+     - a record may carry the old or the new value. Within a bank, no record carries the old value of a line after a record has carried the new one, as long as the L1 returns the new value
+   * - an AXI read that takes a counter's value within four ``clk`` edges of one of its events
+     - the event may or may not be counted
    * - an event at a counter that reads 0xFFFF_FFFF
      - the counter stays at 0xFFFF_FFFF
    * - ``COMMAND[1]`` while a counter reads 0xFFFF_FFFF, with or without an event in the clear cycle

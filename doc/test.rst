@@ -1,7 +1,7 @@
 Test
 ====
 
-The DSU is tested through 16 scan chains, a March C- memory BIST on its 40 memories and an IEEE 1149.1 test access port (TAP). Scan loads and unloads the flops of the spine and of the eight banks at 100 MHz on ``clk`` and captures at 800 MHz. BIST is started and read through the TAP, which is not scanned. The cell order of every chain, its lockup latches and the position and result bit of every memory are listed in the generated appendix ``doc/test_descriptions.rst``.
+The DSU is tested through 16 scan chains, a March C- memory BIST on its 40 memories and an IEEE 1149.1 test access port (TAP), with the departures stated in the interface specification (section Test access port). Scan loads and unloads the flops of the spine and of the eight banks at 100 MHz on ``clk`` and captures at 800 MHz. BIST is started and read through the TAP, which is not scanned. The cell order of every chain, its lockup latches and the position and result bit of every memory are listed in the generated appendix ``doc/test_descriptions.rst``.
 
 Test access port
 ----------------
@@ -228,7 +228,7 @@ Each sequence starts and ends in Run-Test/Idle. The counts are ``tck`` cycles, a
 
 The request is made at the ``tck`` edge that enters Run-Test/Idle after Update-IR. The DSU then drains, runs March C- for 641 cycles of ``clk`` and raises done. From the RTL this takes 655 ``clk`` edges after the request reaches the core on an idle block, or 818.75 ns at 800 MHz, and done reaches the TAP two ``tck`` edges later. The data register captures at the thirteenth ``tck`` edge of the result read, so at least 10 cycles in Run-Test/Idle are needed before it. The 32 cycles of the start sequence are a margin over this count. If bit 0 of the result is 0, the data scan of 41 bits is repeated without a new instruction scan. Starting and reading BIST takes 98 cycles, or 3,920 ns, on an idle block.
 
-A request while BIST is busy is ignored, and a request made before or during an ``rst_n`` reset is discarded, so the TAP must pass through Run-Test/Idle again after ``rst_n`` rises.
+A request while BIST is busy is ignored, and a request made before the fourth rising edge of ``clk`` after ``rst_n`` rises is discarded (interface specification, section Resets), so the TAP must then pass through Run-Test/Idle again.
 
 Test procedure
 --------------
