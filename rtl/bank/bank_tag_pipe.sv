@@ -114,7 +114,10 @@ module bank_tag_pipe (
   logic [1:0]  head;
   logic [1:0]  tail;
 
-  // line request slots
+  // line request slots: a slot is reserved at its allocation edge, which keeps the allocator
+  // off it, and busy from the next edge, when its handle, way and kind are written; fills read
+  // only busy slots, so that every reader of a slot's fields sees them written
+  logic [3:0]  slot_reserved;
   logic [3:0]  slot_busy;
   logic [3:0]  slot_sampler;
   logic [3:0]  slot_way;
@@ -216,7 +219,7 @@ module bank_tag_pipe (
     second_free_valid = 1'b0;
     second_free = 2'd0;
     for (int s = 3; s >= 0; s--) begin
-      if (!slot_busy[s]) begin
+      if (!slot_reserved[s]) begin
         second_free_valid = first_free_valid;
         second_free = first_free;
         first_free_valid = 1'b1;
@@ -495,22 +498,23 @@ module bank_tag_pipe (
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      slot_busy <= 4'd0;
+      slot_reserved <= 4'd0;
     end else begin
       if (fill_hit) begin
-        slot_busy[fill_index_q] <= 1'b0;
+        slot_reserved[fill_index_q] <= 1'b0;
       end
       if (allocate_resource) begin
-        slot_busy[resource_slot] <= 1'b1;
+        slot_reserved[resource_slot] <= 1'b1;
       end
       if (allocate_sampler) begin
-        slot_busy[sampler_slot] <= 1'b1;
+        slot_reserved[sampler_slot] <= 1'b1;
       end
     end
   end
 
   // the allocation is registered before it fills in its slots and the send
-  // queue, to keep that work out of the compare cycle; the busy bits are set at once
+  // queue, to keep that work out of the compare cycle; the reservations are made at once,
+  // and a slot turns busy with its fields
   logic        requested_resource;
   logic        requested_sampler;
   logic [1:0]  requested_resource_slot;
@@ -535,6 +539,22 @@ module bank_tag_pipe (
     requested_resource_way <= resource_way;
     requested_sampler_way <= sampler_way;
     requested_handles <= tag_request[31:0];
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_busy <= 4'd0;
+    end else begin
+      if (fill_hit) begin
+        slot_busy[fill_index_q] <= 1'b0;
+      end
+      if (requested_resource) begin
+        slot_busy[requested_resource_slot] <= 1'b1;
+      end
+      if (requested_sampler) begin
+        slot_busy[requested_sampler_slot] <= 1'b1;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -630,6 +650,6 @@ module bank_tag_pipe (
   assign state_read_address = next_sampler_address;
   assign data_load = data_advance;
 
-  assign idle = !tag_valid && !data_valid && entry_valid == 4'd0 && slot_busy == 4'd0 && !requested_resource && !requested_sampler && send_count == 3'd0 && !fill_valid_q;
+  assign idle = !tag_valid && !data_valid && entry_valid == 4'd0 && slot_reserved == 4'd0 && !requested_resource && !requested_sampler && send_count == 3'd0 && !fill_valid_q;
 
 endmodule

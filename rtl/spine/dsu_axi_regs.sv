@@ -89,11 +89,15 @@ module dsu_axi_regs (
   logic         read_unmapped;
 
   // port enable
-  // the raw rst_n closes the port at once, before the synchronized reset reaches these
-  // flops. released keeps it closed until they leave reset, and is clocked here so that
-  // no core-clock path reaches the ports
+  // The raw rst_n closes the ports at once, before the synchronized reset reaches these
+  // flops. released keeps them closed until the flops have left reset: the raw reset clears
+  // it at the first edge of its low phase, so that it is clear when rst_n rises however short
+  // the reset, and the synchronized reset holds it clear until it is released itself. It is
+  // clocked here, so that no core-clock path reaches the ports. It can go metastable only at
+  // the fall of rst_n, while the raw reset holds the ports closed, and settles before the
+  // next edge, which still lies in the low phase.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !port_rst_n) begin
       released <= 1'b0;
     end else begin
       released <= 1'b1;

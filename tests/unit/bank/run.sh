@@ -128,6 +128,11 @@ for seed in 1 2 3; do
   simulate "cases_seed$seed" pass "$here/files.f" +seed=$seed +queue_depth=$design_depth
 done
 
+# fills with the id of a request not yet sent, in every cycle around its allocation
+for seed in 1 2; do
+  simulate "early_fill_seed$seed" pass "$here/files.f" +case=early_fill +seed=$seed +queue_depth=$design_depth
+done
+
 # the bench must fail on a wrong fill and on each broken protocol rule
 simulate corrupt_fill "differs from the reference" "$here/files.f" +corrupt
 if variant no_wait_gate rtl/bank/bank_tag_pipe.sv -e 's/ \&\& !any_waiting//'; then
@@ -146,6 +151,16 @@ if variant no_fresh_read rtl/bank/bank_tag_pipe.sv -e 's/data_valid \&\& data_fr
   simulate no_fresh_read "differs from the reference" "$work/no_fresh_read/files.f" +queue_depth=$design_depth
 else
   record no_fresh_read "edit matched nothing"
+fi
+
+# and on fills judged against a slot that is reserved but not yet written
+if variant fill_reads_reserved rtl/bank/bank_tag_pipe.sv \
+     -e '/assign fill_hit = /s/slot_busy\[fill_index_q\]/slot_reserved[fill_index_q]/' \
+     -e '/fill_dropped <= /s/slot_busy\[fill_index_q\]/slot_reserved[fill_index_q]/'; then
+  simulate fill_reads_reserved "early fill at [0-9]+ cycles to slot [0-3], (resource|sampler) line: bank did not drain" \
+    "$work/fill_reads_reserved/files.f" +case=early_fill +seed=1 +queue_depth=$design_depth
+else
+  record fill_reads_reserved "edit matched nothing"
 fi
 
 if variant idle_without_pipeline rtl/bank/dsu_bank.sv -e 's/ \&\& pipe_idle//'; then

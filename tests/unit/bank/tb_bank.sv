@@ -231,6 +231,10 @@ module tb_bank;
   int  credit_due;
   bit  bogus_pending;
   logic [1:0] bogus_index;
+  bit  credit_hold;
+  int  early_due;
+  logic [1:0] early_index;
+  logic [255:0] early_data;
 
   function automatic logic [255:0] line_of(input line_request_t request);
     logic [11:0] even;
@@ -270,7 +274,7 @@ module tb_bank;
         line_requests++;
         credit_due = cycle + 2;
       end
-      if (credit_due != 0 && cycle >= credit_due) begin
+      if (credit_due != 0 && cycle >= credit_due && !credit_hold) begin
         miss_credit = 1'b1;
         credit_due = 0;
       end
@@ -279,6 +283,12 @@ module tb_bank;
         fill_index = bogus_index;
         fill_data = '1;
         bogus_pending = 1'b0;
+      end
+      if (early_due >= 0 && cycle == early_due) begin
+        fill_valid = 1'b1;
+        fill_index = early_index;
+        fill_data = early_data;
+        early_due = -1;
       end
       foreach (outstanding[i]) begin
         if (!fill_valid && cycle >= outstanding[i].due
@@ -631,6 +641,109 @@ module tb_bank;
     drain("after reset");
   endtask
 
+  // a fill with the id of a line request that the l1 has not yet taken, in every cycle from
+  // the partition's request on and to every slot; line requests are held off by keeping the
+  // credit of the one before, whose line the slot still names. the fill is dropped or taken as
+  // the answer of the request its id names: either way the record leaves with the reference
+  // data, one of the two fills is dropped, and the lines cached before hit with their own data
+  task automatic early_fill_once(input bit sampler_slot, input int offset, input int index, inout int early_dropped, inout int early_taken);
+    string         name;
+    logic [19:0]   resources [3];
+    logic [11:0]   samplers [3];
+    line_request_t line;
+    int            requests;
+    int            dropped_before;
+    int            errors_before;
+    int            request_cycle;
+    int            limit;
+    name = $sformatf("early fill at %0d cycles to slot %0d, %s line", offset, index, sampler_slot ? "sampler" : "resource");
+    if (!sampler_slot) begin
+      resources = '{resource_handle(28, 1), resource_handle(29, 1), resource_handle(30, 1)};
+      samplers = '{sampler_handle(28, 1), sampler_handle(28, 1), sampler_handle(28, 1)};
+    end else begin
+      resources = '{resource_handle(28, 2), resource_handle(28, 2), resource_handle(28, 2)};
+      samplers = '{sampler_handle(28, 2), sampler_handle(29, 2), sampler_handle(30, 3)};
+    end
+    line.sampler = sampler_slot;
+    line.handle = sampler_slot ? {8'd0, samplers[2]} : resources[2];
+    reset_bank();
+    send(resources[0], samplers[0]);
+    drain({name, ", first pair"});
+    credit_hold = 1'b1;
+    send(resources[1], samplers[1]);
+    drain({name, ", second pair"});
+
+    // the request is written at the negedge of cycle request_cycle, the fill offset cycles later
+    requests = line_requests;
+    dropped_before = dropped;
+    errors_before = errors;
+    @(posedge clk);
+    #1;
+    request_cycle = cycle;
+    early_due = request_cycle + offset;
+    early_index = 2'(index);
+    early_data = line_of(line);
+    send(resources[2], samplers[2]);
+    wait_cycles(20);
+    if (send_cycle != request_cycle || early_due != -1) begin
+      fail($sformatf("%s: request at cycle %0d, not %0d, or fill not sent", name, send_cycle, request_cycle));
+      early_due = -1;
+    end
+    if (line_requests != requests) begin
+      fail($sformatf("%s: line request taken with its credit held", name));
+    end
+    if (dropped - dropped_before == 1) begin
+      early_dropped++;
+    end else begin
+      early_taken++;
+    end
+    credit_hold = 1'b0;
+    drain(name);
+    if (errors != errors_before) begin
+      // a record held for ever holds every one after it, until the next reset
+      return;
+    end
+    limit = 0;
+    while (outstanding.size() != 0 && limit < 200) begin
+      @(negedge clk);
+      limit++;
+    end
+    drain(name);
+    if (line_requests - requests != 1) begin
+      fail($sformatf("%s: %0d line requests, not 1", name, line_requests - requests));
+    end
+    if (dropped - dropped_before != 1) begin
+      fail($sformatf("%s: %0d fills dropped, not one of the early fill and the answer", name, dropped - dropped_before));
+    end
+
+    // the lines cached before and the new one hit, with the reference data
+    requests = line_requests;
+    for (int i = 0; i < 3; i++) begin
+      send(resources[i], samplers[i]);
+    end
+    drain({name, ", cached lines"});
+    if (line_requests != requests) begin
+      fail($sformatf("%s: %0d cached lines requested again", name, line_requests - requests));
+    end
+  endtask
+
+  task automatic case_early_fill();
+    int early_dropped;
+    int early_taken;
+    for (int kind = 0; kind < 2; kind++) begin
+      early_dropped = 0;
+      early_taken = 0;
+      for (int offset = 0; offset <= 12; offset++) begin
+        for (int index = 0; index < 4; index++) begin
+          early_fill_once(kind[0], offset, index, early_dropped, early_taken);
+        end
+      end
+      expect_event(kind == 0 ? "an early fill to a resource line dropped" : "an early fill to a sampler line dropped", early_dropped);
+      expect_event(kind == 0 ? "an early fill to a resource line taken as its answer" : "an early fill to a sampler line taken as its answer", early_taken);
+    end
+    credit_hold = 1'b0;
+  endtask
+
   initial begin
     string name;
     int seed;
@@ -660,6 +773,10 @@ module tb_bank;
     credit_due = 0;
     bogus_pending = 1'b0;
     bogus_index = '0;
+    credit_hold = 1'b0;
+    early_due = -1;
+    early_index = '0;
+    early_data = '0;
     req_valid = 1'b0;
     req_resource = '0;
     req_sampler = '0;
@@ -703,6 +820,7 @@ module tb_bank;
     if (name == "all" || name == "invalidate") case_invalidate();
     if (name == "all" || name == "bist") case_bist();
     if (name == "all" || name == "reset") case_reset();
+    if (name == "all" || name == "early_fill") case_early_fill();
     drain("end");
 
     if (checked == 0) begin

@@ -108,14 +108,15 @@ check lint lint "$work/lint.warnings"
 # each test in a run of its own
 for test in reset_and_first_access register_access counters counter_carries invalidate invalidate_against_traffic \
             invalidate_closing_cycle tap bist bist_and_invalidate trst_during_bist reset_during_bist \
-            reset_mid_transfer read_pipeline; do
+            reset_mid_transfer read_pipeline short_reset; do
   simulate "$test" pass "$here/files.f" +test=$test
 done
 
 # the bench must fail on a core released a cycle early, on register-interface ports opened
-# before their flops leave reset, on a drain counted too short, on a counter whose low
-# half never carries, on a read decoded from the live address, and on a second read taken
-# before the first response
+# before their flops leave reset, on ports that a reset of three or four edges leaves open
+# before their flops leave it, on a drain counted too short, on a counter whose low half
+# never carries, on a read decoded from the live address, and on a second read taken before
+# the first response
 if variant early_release rtl/spine/dsu_clock_reset.sv -e 's/assign core_rst_n = test_mode ? rst_n : core_released;/assign core_rst_n = test_mode ? rst_n : core_synchronized;/'; then
   simulate early_release "core out of reset in the cycle that ends at the third edge" "$work/early_release/files.f" +test=reset_and_first_access
 else
@@ -125,6 +126,11 @@ if variant no_release rtl/spine/dsu_axi_regs.sv -e 's/assign enable = port_rst_n
   simulate no_release "first transfers after reset on edges" "$work/no_release/files.f" +test=reset_and_first_access
 else
   record no_release "edit matched nothing"
+fi
+if variant release_without_rst_n rtl/spine/dsu_axi_regs.sv -e 's/if (!rst_n || !port_rst_n) begin/if (!rst_n) begin/'; then
+  simulate release_without_rst_n "short reset, .* before the first transfer edge" "$work/release_without_rst_n/files.f" +test=short_reset
+else
+  record release_without_rst_n "edit matched nothing"
 fi
 if variant short_drain rtl/spine/dsu_traffic_ctrl.sv -e "s/DRAIN_CYCLES = 3'd5;/DRAIN_CYCLES = 3'd2;/"; then
   simulate short_drain "invalidate clear with work in flight" "$work/short_drain/files.f" +test=invalidate_closing_cycle

@@ -1224,6 +1224,190 @@ module tb_control;
     check(input_open && resource_base === 48'd0 && sampler_base === 48'd0, "invalidate survived rst_n");
   endtask
 
+  // rst_n low across only a few clk edges, from a state with a response waiting, with a write
+  // and a read offered through the reset, or idle: every register-interface output is low from
+  // the fall to the first register-interface edge from the sixth after the rise, nothing from
+  // before the reset is left, and the transfers offered are taken at that edge and answered
+  task automatic short_reset_closed(input string name, input string where);
+    check(!axi_awready && !axi_wready && !axi_arready && !axi_bvalid && !axi_rvalid,
+          $sformatf("short reset, %s: awready %b wready %b arready %b bvalid %b rvalid %b %s, before the first transfer edge",
+                    name, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, where));
+  endtask
+
+  task automatic short_reset_once(input int low_edges, input logic release_phase, input int state);
+    string       states [4] = '{"idle", "write response waiting", "read response waiting", "write and read offered"};
+    string       name;
+    logic [31:0] value;
+    int          open_edge;
+    int          address_edge;
+    int          data_edge;
+    int          read_edge;
+    int          response_edge;
+    int          read_data_edge;
+    int          reopen_edge;
+    name = $sformatf("%0d edges low, phase %0d at the last, %s", low_edges, release_phase, states[state]);
+    value = 32'h2468_A000 | 32'((16 * low_edges + 4 * release_phase + state) << 5);
+
+    // the state at the reset
+    if (state == 1) begin
+      #0.1;
+      axi_awvalid = 1'b1;
+      axi_awaddr = SAMPLER_BASE_LO;
+      axi_wvalid = 1'b1;
+      axi_wdata = 32'h0000_4440;
+      axi_wstrb = 4'hF;
+      do begin
+        master_edge();
+      end while (!(axi_awready && axi_wready));
+      #0.1;
+      axi_awvalid = 1'b0;
+      axi_wvalid = 1'b0;
+      do begin
+        master_edge();
+      end while (!axi_bvalid);
+    end
+    if (state == 2) begin
+      #0.1;
+      axi_arvalid = 1'b1;
+      axi_araddr = STATUS;
+      do begin
+        master_edge();
+      end while (!axi_arready);
+      #0.1;
+      axi_arvalid = 1'b0;
+      do begin
+        master_edge();
+      end while (!axi_rvalid);
+    end
+
+    // rst_n falls after an edge and rises after the low_edges-th edge from there
+    @(posedge clk);
+    while (axi_phase !== (release_phase ^ low_edges[0])) begin
+      @(posedge clk);
+    end
+    #0.1;
+    if (state == 3) begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = RESOURCE_BASE_LO;
+      axi_wvalid = 1'b1;
+      axi_wdata = value;
+      axi_wstrb = 4'hF;
+      axi_arvalid = 1'b1;
+      axi_araddr = ID;
+    end
+    #0.05;
+    rst_n = 1'b0;
+    #0.05;
+    short_reset_closed(name, "as rst_n falls");
+    for (int edge_number = 1 - low_edges; edge_number <= 0; edge_number++) begin
+      @(posedge clk);
+      if (edge_number == 0) begin
+        check(axi_phase === release_phase, "short reset: the last low edge at the wrong phase");
+      end
+      short_reset_closed(name, $sformatf("at edge %0d, with rst_n low", edge_number));
+    end
+
+    // from the rise the master offers a write and a read (or keeps them offered), withdraws
+    // each at the edge that takes it, and takes responses at once
+    #0.1;
+    rst_n = 1'b1;
+    if (state != 0) begin
+      axi_awvalid = 1'b1;
+      axi_awaddr = RESOURCE_BASE_LO;
+      axi_wvalid = 1'b1;
+      axi_wdata = value;
+      axi_wstrb = 4'hF;
+      axi_arvalid = 1'b1;
+      axi_araddr = ID;
+    end
+    axi_bready = 1'b1;
+    axi_rready = 1'b1;
+
+    // edges counted from the rise; what is seen at an edge that axi_clk does not pass belongs
+    // to the register-interface cycle that ends at the next edge, which may be the open one
+    open_edge = 0;
+    address_edge = 0;
+    data_edge = 0;
+    read_edge = 0;
+    response_edge = 0;
+    read_data_edge = 0;
+    reopen_edge = 0;
+    for (int edge_number = 1; edge_number <= 24; edge_number++) begin
+      @(posedge clk);
+      if (axi_phase && edge_number >= 6 && open_edge == 0) begin
+        open_edge = edge_number;
+        check(axi_awready && axi_wready && axi_arready && !axi_bvalid && !axi_rvalid,
+              $sformatf("short reset, %s: awready %b wready %b arready %b bvalid %b rvalid %b at edge %0d, the first transfer edge",
+                        name, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid, edge_number));
+      end else if (open_edge == 0 && (axi_phase || edge_number < 5)) begin
+        short_reset_closed(name, $sformatf("at edge %0d after the rise", edge_number));
+      end
+      if (axi_phase) begin
+        if (axi_bvalid) begin
+          check(address_edge != 0 && data_edge != 0 && response_edge == 0 && axi_bresp === OKAY,
+                $sformatf("short reset, %s: write response %0d at edge %0d, write taken at edges %0d and %0d",
+                          name, axi_bresp, edge_number, address_edge, data_edge));
+          response_edge = edge_number;
+        end
+        if (axi_rvalid) begin
+          check(read_edge != 0 && read_data_edge == 0 && edge_number == read_edge + 4
+                && axi_rdata === 32'h0D5B_0100 && axi_rresp === OKAY,
+                $sformatf("short reset, %s: read response 0x%08h/%0d at edge %0d, read of ID taken at edge %0d",
+                          name, axi_rdata, axi_rresp, edge_number, read_edge));
+          read_data_edge = edge_number;
+        end
+        if (read_edge != 0 && read_data_edge == 0 && axi_arready && reopen_edge == 0) begin
+          reopen_edge = edge_number;
+        end
+        if (axi_awvalid && axi_awready) begin
+          address_edge = edge_number;
+        end
+        if (axi_wvalid && axi_wready) begin
+          data_edge = edge_number;
+        end
+        if (axi_arvalid && axi_arready) begin
+          read_edge = edge_number;
+        end
+        #0.1;
+        axi_awvalid = axi_awvalid && address_edge != edge_number;
+        axi_wvalid = axi_wvalid && data_edge != edge_number;
+        axi_arvalid = axi_arvalid && read_edge != edge_number;
+      end
+    end
+    #0.1;
+    axi_awvalid = 1'b0;
+    axi_wvalid = 1'b0;
+    axi_arvalid = 1'b0;
+    axi_bready = 1'b0;
+    axi_rready = 1'b0;
+
+    if (state != 0) begin
+      check(address_edge == open_edge && data_edge == open_edge && read_edge == open_edge,
+            $sformatf("short reset, %s: write address, write data and read taken at edges %0d, %0d and %0d, not at the first transfer edge %0d",
+                      name, address_edge, data_edge, read_edge, open_edge));
+      check(read_edge == 0 || read_data_edge != 0, $sformatf("short reset, %s: read taken at edge %0d never answered", name, read_edge));
+      check(reopen_edge == 0, $sformatf("short reset, %s: arready at edge %0d with the read taken at edge %0d outstanding",
+                                        name, reopen_edge, read_edge));
+      check(address_edge == 0 || response_edge != 0, $sformatf("short reset, %s: write taken at edge %0d never answered", name, address_edge));
+    end else begin
+      read_expect(ID, 32'h0D5B_0100, OKAY, $sformatf("short reset, %s: first read", name));
+      write_expect(RESOURCE_BASE_LO, value, 4'hF, OKAY, $sformatf("short reset, %s: first write", name));
+    end
+    read_expect(RESOURCE_BASE_LO, value, OKAY, $sformatf("short reset, %s: first write", name));
+    read_expect(SAMPLER_BASE_LO, 32'd0, OKAY, $sformatf("short reset, %s: base written before the reset", name));
+  endtask
+
+  task automatic test_short_reset();
+    apply_reset(1'b0);
+    for (int low_edges = 3; low_edges <= 6; low_edges++) begin
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int state = 0; state < 4; state++) begin
+          short_reset_once(low_edges, phase[0], state);
+        end
+      end
+    end
+  endtask
+
   // +test=NAME runs one test, and every test runs without it
   initial begin
     string test;
@@ -1244,6 +1428,7 @@ module tb_control;
     if (test == "all" || test == "reset_during_bist") test_reset_during_bist();
     if (test == "all" || test == "reset_mid_transfer") test_reset_mid_transfer();
     if (test == "all" || test == "read_pipeline") test_read_pipeline();
+    if (test == "all" || test == "short_reset") test_short_reset();
     $display("tb_control: %0d passed, %0d failed", passed, failed);
     if (failed != 0 || passed == 0) begin
       $error("control unit bench failed");
