@@ -55,7 +55,9 @@ Resets
 
 ``core_rst_n`` and ``axi_rst_n`` rise after the third rising edge of ``clk`` that samples ``rst_n`` high. The core is held in reset through that edge, which is the edge at which the interface specification (section Resets) has it leave reset, and runs from the next. Assertion takes the same three edges, while the port gates hold the ports closed. Every register takes these resets synchronously, because no scan flop of the kit has an asynchronous reset. In ``test_mode`` both follow ``rst_n`` directly, so the tester controls reset during scan.
 
-The port gates take the raw ``rst_n``, so that ``hw_ready``, the AXI ready outputs and ``fill_credit`` fall at once. The acceptance logic behind those ports, and the registers that it feeds in the same cycle (a few thousand across the spine and the banks), see the raw reset too. Such a register can go metastable only in the cycle in which ``rst_n`` falls, while the gates hold the ports closed, and the synchronized reset clears it three edges later. The crossing check lists these paths with that reason.
+The port gates take the raw ``rst_n``, so that ``hw_ready``, ``rec_valid``, ``miss_valid``, ``fill_credit`` and the register-interface ready and valid outputs fall at once, with no register between. The registers that take a transfer at those ports (the input skid's entries, count and write pointer, the gather's east queue, the line-request handshake, the fill path's ``arrived_open``, the register interface's address and data registers and the half-wave, record and stall events) therefore see the raw reset, and so does the register interface's release register, which the raw reset clears so that a reset of only three edges leaves it clear. Each can go metastable only at the fall of ``rst_n``, while the gates already hold its port closed, and the synchronized reset clears the state behind them from the third edge. At the rise the synchronized reset still holds the gates and the release register, so no port opens on the raw edge. The crossing configuration of the block names exactly these registers, in the modes that use the synchronizers (``func``, ``mbist`` and ``tap``), with that reason. In ``shift`` and ``capture`` the raw reset reaches every register through the ``test_mode`` bypass, which has an entry of its own.
+
+The bypass is built as an OR on each side and an AND, with both sides kept through synthesis, so that ``test_mode`` low closes the raw reset's side. A mux would map to a cell with a consensus term that reads ``rst_n`` whatever ``test_mode`` is, which gives the raw reset a path into every synchronous reset in functional use.
 
 ``tap_rst_n`` follows ``trst_n`` at each rising edge of ``tck``, so the test access port is in Test-Logic-Reset at the second rising edge after ``trst_n`` falls, and it takes ``tms`` again at the second rising edge after ``trst_n`` rises. ``trst_n`` must be low across at least one rising edge of ``tck``. A second synchronizer stage would hold the port in reset through one more edge after release, where a controller expects it to move on. The one flop has a whole ``tck`` period to settle before the port samples it, and every register of the port sees the same edge.
 
@@ -210,8 +212,8 @@ No path inside one clock is excepted. The only exceptions are for asynchronous i
      - to
      - structure
    * - ``rst_n``
-     - reset synchronizer, port gates; every reset in ``shift`` and ``capture``
-     - two-stage synchronizer and release register on ``clk``; unsynchronized at the port gates; ``test_mode`` bypass
+     - reset synchronizer, the acceptance registers behind the port gates and the register interface's release register; every reset in ``shift`` and ``capture``
+     - two-stage synchronizer and release register on ``clk``; unsynchronized at the port gates (see Resets); ``test_mode`` bypass
    * - ``trst_n``
      - ``u_tap_reset_retime``
      - one retiming flop on ``tck``

@@ -62,7 +62,12 @@ reason = "two-stage synchronizer on clk, followed by the release register, for t
 [[crossing]]
 scheme = "other"
 from = ["rst_n"]
-reason = "rst_n closes the half-wave, fill and register-interface ports at once, so the acceptance logic behind them, and the registers that it feeds, see it unsynchronized; they can go metastable only in the cycle of assertion, while the raw reset holds the ports closed, and the synchronized reset clears them"
+to = ["u_input_skid.entry*", "u_input_skid.count*", "u_input_skid.room", "u_input_skid.write_pointer*",
+      "u_gather.east_*", "u_gather.room", "u_miss_arbiter.offered", "u_fill_path.arrived_open",
+      "u_control.u_axi_regs.write_*", "u_control.u_axi_regs.read_pending", "u_control.u_axi_regs.read_word*",
+      "u_control.u_axi_regs.released", "event_halfwave", "event_record", "event_stall"]
+modes = ["func", "mbist", "tap"]
+reason = "rst_n closes the half-wave, record, line-request, fill and register-interface ports through gates with no register between, so the registers that take a transfer at those ports, and the register interface's release register, see it unsynchronized; each can go metastable only at the fall of rst_n, while the gates already hold its port closed, and the synchronized reset clears the state behind them from the third edge; at the rise the synchronized reset still holds the gates and the release register, so no port opens on the raw edge"
 
 [[crossing]]
 scheme = "other"

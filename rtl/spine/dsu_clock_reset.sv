@@ -40,8 +40,17 @@ module dsu_clock_reset (
     .q   (core_released)
   );
 
-  assign core_rst_n = test_mode ? rst_n : core_released;
-  assign axi_rst_n = test_mode ? rst_n : core_released;
+  // test-mode bypass
+  // Built as an OR on each side and an AND, with the two sides kept, so that test_mode low closes the
+  // raw reset's side. A mux maps to a cell with a consensus term that reads rst_n whatever test_mode
+  // is, which leaves the raw reset a path into every synchronous reset in functional use.
+  (* keep *) logic rst_in_test;
+  (* keep *) logic released_in_use;
+
+  assign rst_in_test = rst_n | ~test_mode;
+  assign released_in_use = core_released | test_mode;
+  assign core_rst_n = rst_in_test & released_in_use;
+  assign axi_rst_n = core_rst_n;
 
   // tap reset
   // One flop only, so the tap leaves Test-Logic-Reset on the second tck edge after trst_n rises. Its output has a

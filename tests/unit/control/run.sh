@@ -117,7 +117,7 @@ done
 # before their flops leave it, on a drain counted too short, on a counter whose low half
 # never carries, on a read decoded from the live address, and on a second read taken before
 # the first response
-if variant early_release rtl/spine/dsu_clock_reset.sv -e 's/assign core_rst_n = test_mode ? rst_n : core_released;/assign core_rst_n = test_mode ? rst_n : core_synchronized;/'; then
+if variant early_release rtl/spine/dsu_clock_reset.sv -e 's/assign released_in_use = core_released | test_mode;/assign released_in_use = core_synchronized | test_mode;/'; then
   simulate early_release "core out of reset in the cycle that ends at the third edge" "$work/early_release/files.f" +test=reset_and_first_access
 else
   record early_release "edit matched nothing"
