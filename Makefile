@@ -7,7 +7,7 @@ PYTHON ?= python3
 include $(ROOT)/tools/tools.mk
 include $(ROOT)/checks/checks.mk
 
-.PHONY: ci-tests ci-build ci-grades grade-root bank-budgets path-classes-bank path-classes-top eco eco-signoff tags base variant-root check-eco-patch relink-slack all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
+.PHONY: ci-tests ci-build ci-grades grade-root bank-budgets path-classes-bank path-classes-top tags all synth-bank synth-top bank top views pictures equivalence model sim ci ci-bank ci-top unit unit-control ci-flow check-floorplan early signoff handoff release power-modes scan-power test-descriptions clean
 .DELETE_ON_ERROR:
 
 # A stage depends on a stamp of its inputs' content, which is rewritten only
@@ -62,9 +62,6 @@ $(bank_dir)/synth/dsu_bank.v: $(bank_dir)/synth.inputs
 	  $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	@cat $(@D)/summary.txt
 
-# A given top layout (TOP_GIVEN=1, the checks of a metal-only variant) is read as it is: its
-# synthesis and stages are not remade.
-ifeq ($(TOP_GIVEN),)
 # the bank is a black box at the top, timed by its slow view
 $(top_dir)/synth.inputs: $(SPINE_RTL) $(COMMON_RTL) rtl/bank/dsu_bank.sv $(TOP_SDC_FILES) tools/synth.tcl tools/tools.mk FORCE
 	@$(inputs)
@@ -78,7 +75,6 @@ $(top_dir)/synth/dsu_top.v: $(top_dir)/synth.inputs $(bank_views)/dsu_bank_slow.
 	  $(SYNTH_CMD) > $(@D)/synth.log 2>&1 || (tail -30 $(@D)/synth.log; exit 1)
 	@cat $(@D)/summary.txt
 
-endif
 
 # The stock flow runs one job at a time (-j1 above), since its rules are not written for parallel make.
 # The stock flow would rebuild its own netlist, so ours is copied in and the
@@ -156,7 +152,7 @@ $$($(1)_dir)/route.stamp: $$($(1)_dir)/cts.stamp $$($(1)_dir)/route.inputs
 $$($(1)_dir)/final.inputs: flow/scripts/eco.tcl $$(final_patch_$(1)) FORCE
 	@$$(inputs)
 
-$$($(1)_dir)/final.stamp: $$($(1)_dir)/route.stamp $(if $(grade),$$($(1)_dir)/final.inputs)
+$$($(1)_dir)/final.stamp: $$($(1)_dir)/route.stamp $$($(1)_dir)/final.inputs
 	rm -f $$($(1)_results)/6_*
 	$$(call flow,$(1)) finish
 	$$(if $$(final_patch_$(1)),$$(call final_eco,$(1)))
@@ -165,11 +161,13 @@ $$($(1)_dir)/final.stamp: $$($(1)_dir)/route.stamp $(if $(grade),$$($(1)_dir)/fi
 	touch $$@
 endef
 
-# A grade mends its last violations on the finished layout by a metal-only change (floorplan manual,
-# Metal-only changes), whose patch stands in flow/eco/LEVEL_GRADE_final.patch. The change is applied to
+# A level mends its last violations on the finished layout by a metal-only change (floorplan manual,
+# Metal-only changes), whose patch stands in flow/eco/LEVEL[_GRADE]_final.patch. The change is applied to
 # the finished database, and the final report and GDS are written again from the result.
-final_patch_bank := $(if $(grade),$(wildcard flow/eco/bank$(grade)_final.patch))
-final_patch_top := $(if $(grade),$(wildcard flow/eco/top$(grade)_final.patch))
+final_patch_bank := $(wildcard flow/eco/bank$(grade)_final.patch)
+final_patch_top := $(wildcard flow/eco/top$(grade)_final.patch)
+eco_layers_top := M7
+eco_layers_bank := M6
 final_eco = ECO_START=$($(1)_results)/6_final.odb ECO_PATCH=$(final_patch_$(1)) ECO_OUT=$($(1)_results) \
   ECO_SIGNAL_LAYERS=M2-$(eco_layers_$(1)) ECO_CLOCK_LAYERS=M4-$(eco_layers_$(1)) ECO_LAYER_ADJUSTMENT=0.25 \
   ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=$(eco_layers_$(1)) \
@@ -185,12 +183,7 @@ write_layout = mkdir -p $(dir $(2)) && printf 'read_db %s\nwrite_def %s.def\nwri
 
 bank_view_files := $(bank_views)/dsu_bank.lef $(foreach corner,slow fast typical,$(bank_views)/dsu_bank_$(corner).lib)
 $(eval $(call stages,bank,,,))
-ifeq ($(TOP_GIVEN),)
 $(eval $(call stages,top,$(bank_view_files),$(bank_dir)/chains.json,--block $(bank_dir)/chains.json))
-else
-$(top_dir)/synth/dsu_top.v $(top_dir)/place.stamp $(top_dir)/final.stamp:
-	@test -e $@ || { echo "$@: missing from the given layout"; exit 1; }
-endif
 
 bank: bank-final
 top: top-final
@@ -391,24 +384,15 @@ model:
 sim:
 	bash tb/run.sh
 
-# Everything to GDS at both levels, ECOs included, then sign-off. The block that the present release signs
-# off is release 1.1's layout with the metal-only changes of the releases after it (make eco); make top implements this checkout's RTL
-# afresh, as a new base layout that no release has taken yet. A release run adds --release, which
-# allows no open item at either level. The project's checks read the variant as a build folder of its
-# own (variant-root), with release 1.1's block as the reference of the scan capture check.
+# Everything to GDS at both levels, then sign-off, for the grade chosen by GRADE. A release run adds
+# --release, which allows no open item at either level. The project's checks read the grade through a
+# folder of links laid out like a build (grade-root); scan capture is compared with the other grade's
+# block, built here from the same RTL.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_ARGS ?=
-ifeq ($(GRADE),)
-signoff: $(bank_dir)/final.stamp views synth-top variant-root
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_bank.toml
-	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) $(variant_config)
-	$(variant_make) -k checks check-scan-capture CAPTURE_REFERENCE=$(base_build)/dsu_top/final.v \
-	  CAPTURE_REFERENCE_CHAINS=$(base_build)/dsu_top/chains.json
-else
-# A speed grade is built and signed off here at both levels, from this checkout. The project's checks
-# read it through a folder of links laid out like a build (grade-root). Scan capture is compared with
-# the 800 MHz block built here from the same RTL, whose event counters saturate.
-grade_root := $(BUILD)/grade$(grade)
+other_grade := $(if $(GRADE),,1ghz)
+other_top := $(BUILD)/dsu_top$(if $(other_grade),_$(other_grade))
+grade_root := $(BUILD)/grade$(or $(grade),_800)
 CHECKS_BUILD := $(grade_root)
 CHECKS_CONSTRAINTS := $(grade_root)/constraints
 CHECKS_RESULTS := $(BUILD)/checks$(grade)
@@ -429,10 +413,9 @@ signoff: $(bank_dir)/final.stamp views $(top_dir)/final.stamp
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_bank$(grade).toml
 	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/dsu_top$(grade).toml
 	$(MAKE) grade-root
-	$(MAKE) -C $(ROOT) GRADE= top
-	$(MAKE) -k checks check-scan-capture CAPTURE_REFERENCE=$(BUILD)/dsu_top/final.v \
-	  CAPTURE_REFERENCE_CHAINS=$(BUILD)/dsu_top/chains.json CAPTURE_REFERENCE_COUNTERS=saturate
-endif
+	$(MAKE) -C $(ROOT) GRADE=$(other_grade) top
+	$(MAKE) -k checks check-scan-capture CAPTURE_REFERENCE=$(other_top)/final.v \
+	  CAPTURE_REFERENCE_CHAINS=$(other_top)/chains.json CAPTURE_REFERENCE_COUNTERS=saturate
 
 # chain and BIST descriptions for the tester, and their appendix in doc/
 test-descriptions: $(top_dir)/final.stamp $(bank_dir)/final.stamp $(top_dir)/bist.json flow/scripts/write_test_descriptions.py
@@ -467,7 +450,9 @@ handoff: $(bank_view_files) $(top_view_files) $(handoff_model_files) $(top_dir)/
 	    cp $$lib $${lib%.lib}_margin.txt $$out/; \
 	    cp $$signed/parasitics/$${pair#*:}.spef $$out/dsu_$${level}_$$corner.spef; \
 	  done; \
-	  cp -r constraints/dsu_$${level}$(grade) constraints/variation.sdc $$out/constraints/; \
+	  $(PYTHON) flow/scripts/handoff_sdc.py --engine "$(OPENROAD_EXE)" --jobs 4 --run $$signed --netlist $$signed/layout/final.v \
+	    $$(test $$level = top && echo "--liberty $(bank_views)/dsu_bank_{corner}.lib") --out $$out/constraints \
+	    --work $(BUILD)/work/handoff_sdc$(grade)/$$level; \
 	  cp $(BUILD)/dsu_$${level}$(grade)/chains.json $$out/dsu_$${level}_chains.json; \
 	done
 	cp $(top_dir)/bist.json $(BUILD)/handoff$(grade)/dsu_top/dsu_top_bist.json
@@ -475,7 +460,7 @@ handoff: $(bank_view_files) $(top_view_files) $(handoff_model_files) $(top_dir)/
 	cp $(top_dir)/bist_test.json $(BUILD)/handoff$(grade)/dsu_top/dsu_top_bist_test.json
 	$(PYTHON) flow/scripts/write_manifest.py $(BUILD)/handoff$(grade) $(foreach run,$(HANDOFF_RUNS),--run $(run)) \
 	  --note "dsu_LEVEL_slow.spef, _typical.spef and _fast.spef are one extraction: the kit has a single RC set" \
-	  --note "constraints/dsu_top/ports.sdc and constraints/dsu_bank/ports.sdc source /opt/signoff/sdc.tcl of the sign-off installation, which is not in this folder" \
+	  --note "constraints/MODE_CORNER.sdc are the constraints that sign-off's timing session of each mode and corner held, in ps and fF, with every port budget resolved against sign-off's reference register" \
 	  -o $(BUILD)/handoff$(grade)/MANIFEST.json
 
 # Releases, each with its commit and run record. A clone may come without tags: make tags sets them.
@@ -491,175 +476,6 @@ tags:
 	    git tag -a "v$$version" "$$commit" -m "Release $$version, run record $$record" && echo "v$$version $$commit (set)"; \
 	  fi; \
 	done
-
-# The layout of a release rebuilt from its own commit, in a checkout of its own under build/, and held
-# to the digests of that release's layouts. A metal-only change starts from it.
-ECO_BASE ?= 1.1
-base_root := $(BUILD)/base-$(ECO_BASE)
-base_source := $(base_root)/src
-base_build := $(base_source)/build
-base_digests := runs/release-$(ECO_BASE)-layout.txt
-
-base: $(base_root)/top.stamp
-$(base_root).commit: FORCE
-	@test -n "$(call release_commit,$(ECO_BASE))" || { echo "$(RELEASES) lists no release $(ECO_BASE)"; exit 1; }
-	@mkdir -p $(@D)
-	@echo "$(call release_commit,$(ECO_BASE))" | cmp -s - $@ || echo "$(call release_commit,$(ECO_BASE))" > $@
-
-$(base_root)/top.stamp: $(base_root).commit
-	rm -rf $(base_root)
-	mkdir -p $(base_source)
-	git archive $(call release_commit,$(ECO_BASE)) | tar -x -C $(base_source)
-	env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL /usr/bin/time -f "base $(ECO_BASE): %e s" $(MAKE) -C $(base_source) top \
-	  > $(base_root)/top.log 2>&1 || (tail -20 $(base_root)/top.log; exit 1)
-	tail -1 $(base_root)/top.log
-	$(PYTHON) flow/scripts/layout_digest.py --build $(base_build) --check $(base_digests)
-	touch $@
-
-# Metal-only change of a routed level (floorplan manual, Metal-only changes): the patch wires spare cells
-# into the start layout, a flow variant of its own takes the result through the final report and the GDS,
-# and the variant's sign-off configuration freezes what the change must leave as it was. Each release after
-# 1.1 is a metal-only change of the release before it: 1.2 makes the event counters saturate on release
-# 1.1 rebuilt from its commit (ECO_START=base), and 1.3 rejoins the chain at a link on its own clock branch
-# for each saturation flag of 1.2 that crossed one (ECO_START=release-1.2). Both run in the 1.1 checkout's
-# build, whose flow also gives the final report. ECO_START=build starts from this checkout's own build, as
-# the rehearsal did: make eco ECO_START=build ECO_VARIANT=eco ECO_PATCH=flow/eco/top_rehearsal.patch
-# ECO_KEEP=base_layers,pins,outline,pin_order,ports,placement,logic ECO_REASON="...".
-#
-# Release 1.2 changes the function (the change notice in its release notes), so logic is not frozen in
-# either variant; equiv and rtl hold the variant to this checkout's synthesis and RTL. [frozen] compares
-# each variant with release 1.1's block. The bank is built here, and must equal the bank of the 1.1
-# checkout. The result of 1.2's patch is held to release 1.2's digests before 1.3's patch starts from it.
-VARIANT := release-1.3
-ECO_LEVEL ?= top
-ECO_VARIANT ?= $(VARIANT)
-eco_start_release-1.2 := base
-eco_start_release-1.3 := release-1.2
-eco_reason_release-1.2 := metal-only change of release 1.2: the event counters saturate, so the function changes and logic is not kept; spare cells are wired in, and no base layer, placement, pin or outline may change
-eco_reason_release-1.3 := metal-only change of release 1.3 on release 1.2, which made the event counters saturate, so the function differs from release 1.1 and logic is not kept; scan inputs are rewired, and no base layer, placement, pin or outline may change
-ECO_START ?= $(eco_start_$(ECO_VARIANT))
-ECO_PATCH ?= flow/eco/$(ECO_LEVEL)_$(ECO_VARIANT).patch
-ECO_CHECKS ?= frozen,equiv,rtl,lvs,routing,slack,drc
-ECO_KEEP ?= base_layers,placement,pins,pin_order,outline,ports
-ECO_REASON ?= $(eco_reason_$(ECO_VARIANT))
-eco_from_base = $(filter-out build,$(ECO_START))
-eco_source = $(if $(eco_from_base),$(base_source),$(ROOT))
-eco_build = $(if $(eco_from_base),$(base_build),$(BUILD))
-eco_start_variant = $(filter-out base build,$(ECO_START))
-eco_start_stamp = $(if $(filter base,$(ECO_START)),$(base_root)/top.stamp $(bank_dir)/final.stamp,$(if $(eco_start_variant),$(base_build)/dsu_$(ECO_LEVEL)/$(ECO_START)/layout.stamp $(bank_dir)/final.stamp,$(BUILD)/dsu_$(ECO_LEVEL)/final.stamp))
-eco_dir = $(eco_build)/dsu_$(ECO_LEVEL)/$(ECO_VARIANT)
-eco_results = $(eco_build)/dsu_$(ECO_LEVEL)/results/asap7/dsu_$(ECO_LEVEL)/$(ECO_VARIANT)
-eco_base_results = $(eco_build)/dsu_$(ECO_LEVEL)/results/asap7/dsu_$(ECO_LEVEL)/$(or $(eco_start_variant),base)
-eco_config = $(eco_dir)/signoff.toml
-eco_layers_top = M7
-eco_layers_bank = M6
-
-# the change is made again when the content of its patch or scripts changes, not their dates
-eco_inputs = $(eco_build)/dsu_$(ECO_LEVEL)/$(ECO_VARIANT).inputs
-$(eco_inputs): $(ECO_PATCH) flow/scripts/eco.tcl flow/scripts/variant_config.py FORCE
-	@$(inputs)
-
-eco: $(eco_dir)/final.def
-$(eco_dir)/final.def: $(eco_start_stamp) $(eco_inputs)
-	$(if $(eco_from_base),cmp $(bank_dir)/final.def $(base_build)/dsu_bank/final.def)
-	rm -rf $(eco_dir) $(eco_results)
-	mkdir -p $(eco_dir) $(eco_results)
-	ECO_START=$(eco_base_results)/6_final.odb ECO_PATCH=$(ECO_PATCH) ECO_OUT=$(eco_results) \
-	  ECO_SIGNAL_LAYERS=M2-$(eco_layers_$(ECO_LEVEL)) ECO_CLOCK_LAYERS=M4-$(eco_layers_$(ECO_LEVEL)) ECO_LAYER_ADJUSTMENT=0.25 \
-	  ECO_BOTTOM_LAYER=M2 ECO_TOP_LAYER=$(eco_layers_$(ECO_LEVEL)) \
-	  ECO_FILL_CELLS="$(foreach vt,R L SL,FILLERxp5_ASAP7_75t_$(vt) FILLER_ASAP7_75t_$(vt))" \
-	  $(PNR_CMD) flow/scripts/eco.tcl > $(eco_dir)/eco.log 2>&1 || (tail -20 $(eco_dir)/eco.log; exit 1)
-	grep "^eco: \(start\|global\|detailed\|fill\|[0-9]\)" $(eco_dir)/eco.log
-	cp $(eco_base_results)/6_final.sdc $(eco_results)/6_1_fill.sdc
-	cp $(eco_base_results)/6_final.sdc $(eco_results)/6_final.sdc
-	/usr/bin/time -f "eco: final report and GDS %e s" $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile \
-	  DESIGN_CONFIG=$(eco_source)/flow/$(ECO_LEVEL)/config.mk WORK_HOME=$(eco_build)/dsu_$(ECO_LEVEL) FLOW_VARIANT=$(ECO_VARIANT) \
-	  do-6_report do-gds > $(eco_dir)/finish.log 2>&1 || (tail -20 $(eco_dir)/finish.log; exit 1)
-	tail -1 $(eco_dir)/finish.log
-	$(call write_layout,$(eco_results)/6_final.odb,$(eco_dir)/final.part)
-	$(PYTHON) flow/scripts/variant_config.py signoff/dsu_$(ECO_LEVEL).toml $(eco_config) \
-	  --name dsu_$(ECO_LEVEL)-$(ECO_VARIANT) --def $(eco_dir)/final.def --gds $(eco_results)/6_final.gds \
-	  --start $(eco_build)/dsu_$(ECO_LEVEL)/final.def --keep $(ECO_KEEP) --reason "$(ECO_REASON)"
-	mv $(eco_dir)/final.part.v $(eco_dir)/final.v
-	mv $(eco_dir)/final.part.def $(eco_dir)/final.def
-
-# A released variant that a later change starts from, rebuilt by its own settings and held to the digests
-# of its release's layout (runs/RELEASE-layout.txt), so that it stays buildable.
-.PRECIOUS: $(base_build)/dsu_top/release-%.inputs $(base_build)/dsu_top/release-%.digest.inputs
-$(base_build)/dsu_top/release-%.inputs: flow/eco/top_release-%.patch flow/scripts/eco.tcl flow/scripts/variant_config.py FORCE
-	@$(inputs)
-
-$(base_build)/dsu_top/release-%.digest.inputs: runs/release-%-layout.txt flow/scripts/layout_digest.py FORCE
-	@$(inputs)
-
-$(base_build)/dsu_top/release-%/layout.stamp: $(base_root)/top.stamp $(bank_dir)/final.stamp $(base_build)/dsu_top/release-%.inputs \
-    $(base_build)/dsu_top/release-%.digest.inputs
-	$(MAKE) --no-print-directory eco ECO_VARIANT=release-$*
-	$(PYTHON) flow/scripts/layout_digest.py --build $(base_build) --variant release-$* --check runs/release-$*-layout.txt
-	touch $@
-
-eco-signoff:
-	signoff run -j $(SIGNOFF_JOBS) $(eco_config) --only $(ECO_CHECKS) --out $(BUILD)/signoff/dsu_$(ECO_LEVEL)-$(ECO_VARIANT)-only
-
-# The committed patches are what their generators write: release 1.2's from the rebuilt 1.1 layout, and
-# release 1.3's from the rebuilt 1.2 variant.
-check-eco-patch: $(base_root)/top.stamp $(base_build)/dsu_top/release-1.2/layout.stamp
-	mkdir -p $(BUILD)/eco-patch
-	$(PYTHON) flow/scripts/counter_patch.py --netlist $(base_build)/dsu_top/final.v --def $(base_build)/dsu_top/final.def \
-	  --platform $(PLATFORM_DIR) -o $(BUILD)/eco-patch/top_release-1.2.patch --table $(BUILD)/eco-patch/spares.csv
-	cmp flow/eco/top_release-1.2.patch $(BUILD)/eco-patch/top_release-1.2.patch
-	@echo "PASS flow/eco/top_release-1.2.patch is what flow/scripts/counter_patch.py writes from release 1.1"
-	$(PYTHON) flow/scripts/relink_patch.py --netlist $(base_build)/dsu_top/release-1.2/final.v \
-	  --def $(base_build)/dsu_top/release-1.2/final.def -o $(BUILD)/eco-patch/top_release-1.3.patch --table $(BUILD)/eco-patch/links.csv
-	cmp flow/eco/top_release-1.3.patch $(BUILD)/eco-patch/top_release-1.3.patch
-	@echo "PASS flow/eco/top_release-1.3.patch is what flow/scripts/relink_patch.py writes from release 1.2"
-
-# Shift-mode slack of the scan inputs that release 1.3's patch rewires, before (release 1.2) and after
-# (release 1.3), each timed flat with the banks on its own sign-off extraction: release 1.2's is made
-# here by the sign-off command's parasitics check, release 1.3's comes from make signoff, which must
-# have run. The table (build/relink/slack.rst) is the one in the run record of the change.
-relink_build = $(BUILD)/relink
-relink-slack: check-eco-patch
-	$(MAKE) --no-print-directory VARIANT=release-1.2 variant-root
-	signoff run -j $(SIGNOFF_JOBS) $(base_build)/dsu_top/release-1.2/signoff.toml --only parasitics \
-	  --out $(BUILD)/signoff/dsu_top-release-1.2
-	test -d $(BUILD)/signoff/dsu_top-$(VARIANT)/parasitics || { echo "no sign-off extraction of $(VARIANT): run make signoff"; exit 1; }
-	rm -rf $(relink_build) && mkdir -p $(relink_build)
-	set -e; patterns=$$($(PYTHON) flow/scripts/relink_slack_table.py --links $(BUILD)/eco-patch/links.csv --patterns); \
-	for side in before:release-1.2 after:$(VARIANT); do \
-	  set -- $$(echo $$side | tr : ' '); \
-	  $(PYTHON) checks/flat_timing/flat_timing.py --engine "$(OPENROAD_EXE)" --jobs 2 --level top --build $(BUILD)/$$2 \
-	    --mode shift --endpoints "$$patterns" --result $(relink_build)/$$1.txt --work $(relink_build)/$$1; \
-	done
-	$(PYTHON) flow/scripts/relink_slack_table.py --links $(BUILD)/eco-patch/links.csv \
-	  --before $(relink_build)/before --after $(relink_build)/after -o $(relink_build)/slack.rst
-	cat $(relink_build)/slack.rst
-
-variant_dir = $(base_build)/dsu_top/$(VARIANT)
-variant_results = $(base_build)/dsu_top/results/asap7/dsu_top/$(VARIANT)
-variant_config = $(variant_dir)/signoff.toml
-
-# The variant seen as a build folder of its own, so that the project's checks, the views, the hand-off and
-# the pictures read it where they read a build: the bank and synthesis are this checkout's, the block
-# is the variant's, with its chains traced again and the placement of its start.
-variant_root := $(BUILD)/$(VARIANT)
-variant_make = $(MAKE) --no-print-directory BUILD=$(variant_root) TOP_GIVEN=1
-variant-root: $(variant_dir)/final.def
-	rm -rf $(variant_root)
-	mkdir -p $(variant_root)/dsu_top/results/asap7/dsu_top $(variant_root)/signoff
-	ln -s $(BUILD)/dsu_bank $(variant_root)/dsu_bank
-	ln -s $(BUILD)/dsu_top/synth $(variant_root)/dsu_top/synth
-	ln -s $(variant_results) $(variant_root)/dsu_top/results/asap7/dsu_top/base
-	ln -s $(base_build)/dsu_top/objects $(variant_root)/dsu_top/objects
-	ln -s $(variant_dir)/final.def $(variant_root)/dsu_top/final.def
-	ln -s $(variant_dir)/final.v $(variant_root)/dsu_top/final.v
-	set -e; for file in placed.def placed.v placed_chains.json; do \
-	  cp $(base_build)/dsu_top/$$file $(variant_root)/dsu_top/; done
-	$(PYTHON) flow/scripts/write_chains.py --def $(variant_dir)/final.def --block $(bank_dir)/chains.json \
-	  -o $(variant_root)/dsu_top/chains.json
-	ln -s $(BUILD)/signoff/dsu_bank $(variant_root)/signoff/dsu_bank
-	ln -s $(BUILD)/signoff/dsu_top-$(VARIANT) $(variant_root)/signoff/dsu_top
-	touch $(variant_root)/dsu_top/place.stamp $(variant_root)/dsu_top/final.stamp
 
 # Power in the other modes, by the sign-off command's power check on copies of the
 # configurations that differ only in their [power] table. The windows are those of
@@ -693,31 +509,16 @@ scan-power:
 	$(call scan_power,top,capture,$(bank_views)/dsu_bank_typical.lib,1.25,0)
 	grep -H "^Total\|^Macro\|^Sequential\|^Combinational\|^Clock" $(BUILD)/power-modes/scan_*.log
 
-# everything a release holds, from committed files: both levels signed off,
-# the project's checks, the hand-off views, their checks and the pictures, all of the variant
-# The targets check runs again once the hand-off models exist, to compare the tck tree with them.
+# everything a release holds, from committed files: both levels signed off, the project's checks,
+# the hand-off with its constraints and models and their checks, and the pictures.
 # Any failed check stops the release, once all of them have run.
-ifeq ($(GRADE),)
-RELEASE ?= $(VARIANT)
-release:
-	$(MAKE) check-eco-patch
-	$(MAKE) signoff
-	$(variant_make) handoff HANDOFF_RUNS="dsu_bank=$(RELEASE) dsu_top=$(RELEASE)"
-	$(variant_make) -k check-abstract check-liberty-ports check-liberty-ports-bank check-targets check-floorplan
-	$(variant_make) pictures
-else
-# A speed grade's release: both levels built and signed off from this checkout, the project's checks,
-# the hand-off and its checks, the pictures, and the 800 MHz release rebuilt to its digests from the
-# commits that it lists, so that it stays buildable beside the grade.
-RELEASE ?= release-2.0
+RELEASE ?= $(if $(GRADE),release-2.1,release-1.4)
 release:
 	$(MAKE) signoff
 	$(MAKE) handoff HANDOFF_RUNS="dsu_bank=$(RELEASE) dsu_top=$(RELEASE)"
 	$(MAKE) grade-root
-	$(MAKE) -k check-abstract check-liberty-ports check-liberty-ports-bank check-targets check-floorplan
+	$(MAKE) -k check-abstract check-liberty-ports check-liberty-ports-bank check-targets check-floorplan check-handoff-sdc
 	$(MAKE) pictures
-	$(MAKE) GRADE= $(base_build)/dsu_top/$(VARIANT)/layout.stamp
-endif
 
 clean:
 	rm -rf $(bank_dir) $(top_dir) $(BUILD)/handoff

@@ -113,3 +113,20 @@ check-liberty-ports-all:
 	$(PYTHON) checks/liberty_ports/liberty_ports.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --level bank --build $(CHECKS_BUILD) --sdc $(CHECKS_CONSTRAINTS)/dsu_bank/flow.sdc --all-ports \
 	  --result $(CHECKS_RESULTS)/liberty_ports_all_bank.txt --work $(CHECKS_WORK)/liberty_ports_all_bank > /dev/null || status=1; \
 	tail -n 1 $(CHECKS_RESULTS)/liberty_ports_all_top.txt $(CHECKS_RESULTS)/liberty_ports_all_bank.txt; exit $$status
+
+# the hand-off's constraints of each level, each file read alone, against sign-off's timing sessions;
+# CHECKS_HANDOFF holds dsu_bank and dsu_top as make handoff writes them
+CHECKS_HANDOFF ?= $(CHECKS_BUILD)/handoff
+.PHONY: check-handoff-sdc check-handoff-sdc-bank check-handoff-sdc-top
+check-handoff-sdc: check-handoff-sdc-bank check-handoff-sdc-top
+
+check-handoff-sdc-bank:
+	$(PYTHON) checks/handoff_sdc/handoff_sdc.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --name bank \
+	  --handoff $(CHECKS_HANDOFF)/dsu_bank --signoff $(CHECKS_BUILD)/signoff/dsu_bank \
+	  --result $(CHECKS_RESULTS)/handoff_sdc_bank.txt --work $(CHECKS_WORK)/handoff_sdc_bank
+
+check-handoff-sdc-top:
+	$(PYTHON) checks/handoff_sdc/handoff_sdc.py --engine "$(OPENROAD_EXE)" --jobs $(CHECKS_JOBS) --name top \
+	  --handoff $(CHECKS_HANDOFF)/dsu_top --liberty '$(CHECKS_HANDOFF)/dsu_bank/dsu_bank_{corner}.lib' \
+	  --signoff $(CHECKS_BUILD)/signoff/dsu_top \
+	  --result $(CHECKS_RESULTS)/handoff_sdc_top.txt --work $(CHECKS_WORK)/handoff_sdc_top

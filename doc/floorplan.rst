@@ -585,32 +585,11 @@ Spare cells are counted apart from the logic. The size figures of synthesis and 
 Metal-only changes
 ------------------
 
-A change after the base layers are fixed is made on the routed database of either level by ``make eco``. The patch names new nets, the pins to move onto a net (``connect INST PIN NET``) and the pins to take off their nets (``cut INST PIN``). ``flow/scripts/eco.tcl`` starts incremental global routing from the routed layout, applies the patch (releasing the used spares and their tie nets from dont_touch), removes the wiring of every net whose pins changed, the spares' tie nets included, and routes them again globally and then in detail. Fill is placed again where gaps opened, and since a metal-only change opens none, the stage stops if any cell was added, moved, resized or removed. The result is written as the fill database of a flow variant of its own, and the flow's final report and GDS merge then give the variant's layout, extraction and netlist, beside the base layout, which is left as it was.
+A change after the base layers are fixed is made on the routed database by ``flow/scripts/eco.tcl``. The patch names new nets, the pins to move onto a net (``connect INST PIN NET``) and the pins to take off their nets (``cut INST PIN``). The script starts incremental global routing from the routed layout, applies the patch (releasing the used spares and their tie nets from dont_touch), removes the wiring of every net whose pins changed, the spares' tie nets included, and routes them again globally and then in detail. Fill is placed again where gaps opened, and since a metal-only change opens none, the stage stops if any cell was added, moved, resized or removed.
 
-A speed grade mends its last violations the same way, inside its own flow. ``make GRADE=1ghz top`` applies ``flow/eco/top_1ghz_final.patch`` to the finished block with the same script, writes the result over the final stage's fill database, and runs the final report and GDS merge again, so that every later step reads the changed layout. Its patch only moves load pins onto the nets ahead of buffers that add delay on a failing path, and leaves those buffers without a load (run grade-1ghz-closure).
+The flow applies such a patch as the last step of a level's final stage when ``flow/eco/LEVEL_final.patch`` exists (``flow/eco/LEVEL_GRADE_final.patch`` for a speed grade). The result is written over the final stage's fill database, and the final report and GDS merge run again, so that every later step reads the changed layout. A patch names cells of one layout, so it must be written again after any change of RTL or flow settings. The layouts of this checkout need none, and no such file is present.
 
-The start is a released layout rebuilt from its own commit. ``make base`` extracts the commit that ``runs/releases.csv`` gives for ``ECO_BASE`` (1.1) into ``build/base-1.1/src``, runs that checkout's own ``make top`` there, and holds both levels' final DEF and GDS to the digests that were taken from the release's run (``runs/release-1.1-layout.txt``, written by ``flow/scripts/layout_digest.py``, which leaves the write dates of the GDS headers out). The base's flow also gives the variant's final report. The bank of this checkout must equal the bank of the base, byte for byte, before the patch is applied. ``ECO_START=build`` starts from this checkout's own build instead, as the rehearsal did.
-
-The variant's sign-off configuration is the level's own with the variant's DEF and GDS and a ``[frozen]`` table, written by ``flow/scripts/variant_config.py``. The table starts from the base layout's DEF, since the sign-off command's reader can't open the router's database. For a fix that keeps the function, it keeps the base layers, placement, pins, pin order, ports, outline and logic of the base layout, where logic allows only the kinds of change that such a fix makes (inverter pairs, buffers, sizes). A change of function leaves ``logic`` out (``ECO_KEEP``) and is compared by ``equiv`` with this checkout's synthesized netlist and by ``rtl`` with its RTL. ``make eco-signoff`` runs the checks that a metal-only change needs, ``frozen``, ``equiv``, ``rtl``, ``lvs``, ``routing``, ``slack`` and ``drc`` by default (``ECO_CHECKS``), and ``make signoff`` runs the whole configuration.
-
-Release 1.2 is such a change of function (``ECO_VARIANT`` release-1.2). Its patch, ``flow/eco/top_release-1.2.patch``, is written by ``flow/scripts/counter_patch.py`` from the rebuilt 1.1 netlist and DEF, and ``make check-eco-patch`` shows that the committed file is what the script writes. Each event counter gets its saturation flag on a spare flip-flop of one spare group, with six gates of the same group:
-
-.. list-table::
-   :header-rows: 1
-   :widths: 30 70
-
-   * - cells
-     - function
-   * - NOR2, NOR2, INV, AND2
-     - the flag's next state, low_full's next state (the net at that register's D pin) with the high half all ones, from the outputs of high bits 15 and 14 and the inverted AND of high bits 13 to 0 that the high half's incrementer forms
-   * - SDFHx1
-     - the flag, clocked by ``clk`` like the spare's group, and put into the nearest scan chain link between two of the block's flip-flops, with that link's scan enable
-   * - INV, NAND2
-     - the event gated by the flag, to which every load of the event inside the counter moves; an INVx4 more where a load takes the event in true polarity (the fill counter)
-
-The flag is a register because the AND of the high half comes from a ripple chain late in the cycle, and the event's own path to the registers is long: gated at the event, the first patch missed setup by 114.4 ps at SS (run top-eco-1.2). The RTL keeps the flag in the same way, so that the synthesized netlist and the patched one have the same registers. The high bits are taken from the registers' own outputs, because the small inverters after them could not drive the wire to a spare group within the slew limit (0.60 ns at SS against 0.32 on the second patch).
-
-Release 1.2 chose each flag's chain link by distance alone, and the fill counter's flag, on a ``clk`` leaf, joined a link between two register-interface flops behind the ``axi_clk`` gate, so the chain crossed a clock branch twice without a lockup latch (checks manual, Lockup latches). Release 1.3 (``ECO_VARIANT`` release-1.3, the default) is a metal-only change of release 1.2 that mends this: its patch, ``flow/eco/top_release-1.3.patch``, written by ``flow/scripts/relink_patch.py`` from the release 1.2 netlist and DEF, takes every flag whose link crosses a branch out of that link, whose two flops are then joined again as in release 1.1, and puts it into the link that passes nearest to it among the links whose two flops are on the flag's own branch. Only scan inputs are rewired, and the flag keeps its scan enable. ``make eco`` builds release 1.2 in the base checkout's build (``ECO_START=base``), holds its block to the digests of release 1.2 (``runs/release-1.2-layout.txt``), and applies the 1.3 patch to it (``ECO_START=release-1.2``). The ``[frozen]`` table of each variant starts from release 1.1's block. Any later change that wires a flop into a chain must join it at a link of its own branch, or add a lockup latch from the spares (a DLLx1 is not among them), and ``make check-lockup`` judges the result.
+The patches of earlier releases stay in ``flow/eco`` with the scripts that wrote them, outside the build and CI, and run only at the commits that the README names: ``top_release-1.2.patch`` (``flow/scripts/counter_patch.py``) and ``top_release-1.3.patch`` (``flow/scripts/relink_patch.py``) on release 1.1's block rebuilt from its commit, with ``variant_config.py``, ``layout_digest.py`` and ``relink_slack_table.py`` and their tests in ``flow/eco/tests``, and ``top_1ghz_release-2.0.patch``, which the 1 GHz flow of release 2.0 applied as ``top_1ghz_final.patch``. The release notes of 1.2, 1.3 and 2.0 describe each change.
 
 Flow steps
 ----------
@@ -644,8 +623,8 @@ Flow steps
      - ``POST_GLOBAL_PLACE_TCL``
      - after global placement
    * - ``eco.tcl``
-     - ``make eco``
-     - on the routed database, for a metal-only change
+     - ``flow/eco/LEVEL_final.patch``, when present
+     - end of the final stage, for a metal-only change
 
 The flow needs a first outline before the floorplan script replaces it, so ``CORE_UTILIZATION`` (53 in the bank), ``CORE_ASPECT_RATIO`` and a ``CORE_MARGIN`` of 0 stay set. In the bank, ``MACRO_ROWS_HALO_X`` and ``MACRO_ROWS_HALO_Y`` are 1.08, so that the rows are cut at the halo. At the top the halos are placement blockages set by the floorplan script, which also removes the rows north of the spine. Pins are fixed by their scripts, and the pin placer leaves them alone.
 

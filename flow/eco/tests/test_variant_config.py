@@ -3,7 +3,7 @@ import sys
 import tomllib
 from pathlib import Path
 
-ROOT = Path(__file__).resolve().parents[1]
+ROOT = Path(__file__).resolve().parents[3]
 SCRIPT = ROOT / "flow" / "scripts" / "variant_config.py"
 CONFIG = ROOT / "signoff" / "dsu_top.toml"
 
