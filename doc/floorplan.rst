@@ -182,7 +182,7 @@ The north pins must run over the north banks on M7 to reach the spine, since the
 Power grid
 ----------
 
-Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating in a checkerboard. In the 311.04 um square that is 7 by 7 bumps from 5.52 um, 25 for VDD and 24 for VSS. The drop analysis feeds each bump at the M9 straps of its own net under its 16 um pad, at the pad centre and 4 um either side. A pad in the outer row or column reaches 2.48 um past the die edge, and only the straps that the grid draws on the die are fed, so those bumps have two straps of their net instead of three. That gives 213 points for VDD and 198 for VSS. ``flow/scripts/top_bumps.tcl`` prints this list for the sign-off configuration from the side of the block (``tclsh flow/scripts/top_bumps.tcl 311.04``), from the same strap pattern as the grid script, and stops if a bump has no strap of its net on the die.
+Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating in a checkerboard. In the 311.04 um square that is 7 by 7 bumps from 5.52 um, 25 for VDD and 24 for VSS. The drop analysis feeds each bump at the M9 straps of its own net under its 16 um pad, at the pad centre and 4 um either side. A pad in the outer row or column reaches 2.48 um past the die edge, and only the straps that the grid draws on the die are fed, so those bumps have two straps of their net instead of three. That gives 201 points for VDD and 198 for VSS. ``flow/scripts/top_bumps.tcl`` prints this list for the sign-off configurations of both grades from the side of the block and the strap settings (``TOP_UPPER_WIDTH=2.0 TOP_UPPER_PERIOD=6.25 tclsh flow/scripts/top_bumps.tcl 311.04``), from the same strap pattern as the grid script, and stops if a bump has no strap of its net on the die.
 
 .. list-table:: Straps
    :header-rows: 1
@@ -209,13 +209,13 @@ Bumps lie at 50 um pitch over the whole block, VDD and VSS alternating in a chec
      - 9.344 um
      - VDD and VSS alternate every 4.672 um, 2.336 um either side of the middle channel centre. Eight pairs come close to the 74.304 um bank pitch, so every channel and end column holds both nets. Via stacks join them to the M2 rails (under every other strap inside the spine), and vias to the banks' M6 pins.
    * - M8, M9 (block)
-     - 1.44
-     - 5.0 um
-     - VDD and VSS alternate every 2.5 um, 1.25 um either side of each bump row and column
+     - 2.0
+     - 6.25 um
+     - VDD and VSS alternate every 3.125 um, and eight periods make the bump pitch (see Grid below the north banks)
 
 The grid snaps M7 straps to the M7 tracks, so the M7 period is a whole number of track pairs (73 pairs of 0.128 um), and the pattern drifts by 0.45 um a bank pitch from the channel centres. The pin script uses the same period and offset, from a procedure that both scripts share.
 
-The spine has no straps below M7, because its M4 and M6 tracks carry the buses. Its rails reach M7 through via stacks, each of which blocks three M4 and three M6 tracks across the strap. With a stack at every crossing, the strap columns were the only places where the first global route overflowed on M4 and M6. ``top_pdn_stacks.tcl`` therefore keeps, inside the spine, the stack under every other strap of each rail's net, alternating from one rail of a net to the next, so every strap column keeps half of its stacks and every rail is fed every 18.7 um. A short rail piece beside a bank halo keeps at least one stack. Keeping one stack in three also cleared the overflow but left a higher drop. A strap within a micron of the west or east edge would cover the M4 and M6 pins there with its via stacks and their landing pads, so the same script removes those stacks. The rails under them are fed by the next strap inward. In the present outline no strap is that close. The M7 straps take about 12% of the M7 tracks and the bank's M5 and M6 straps about 15% and 16% of theirs. The M8 and M9 straps are 1.06 um apart, above the 1.0 um that their spacing table asks for wide wires. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, where the default arrays break the cut spacing rules. The platform gives M8 and M9 no resistance, so ``flow/scripts/top_layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um from the extraction rules before any drop analysis.
+The spine has no straps below M7, because its M4 and M6 tracks carry the buses. Its rails reach M7 through via stacks, each of which blocks three M4 and three M6 tracks across the strap. With a stack at every crossing, the strap columns were the only places where the first global route overflowed on M4 and M6. ``top_pdn_stacks.tcl`` therefore keeps, inside the spine, the stack under every other strap of each rail's net, alternating from one rail of a net to the next, so every strap column keeps half of its stacks and every rail is fed every 18.7 um, except below the north banks and at the rail ends (see Grid below the north banks). A short rail piece beside a bank halo keeps at least one stack. Keeping one stack in three also cleared the overflow but left a higher drop. A strap within a micron of the west or east edge would cover the M4 and M6 pins there with its via stacks and their landing pads, so the same script removes those stacks. The rails under them are fed by the next strap inward. In the present outline no strap is that close. The M7 straps take about 12% of the M7 tracks and the bank's M5 and M6 straps about 15% and 16% of theirs. The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9 0.114 um, where the default arrays break the cut spacing rules. The platform gives M8 and M9 no resistance, so ``flow/scripts/top_layer_rc.tcl`` sets 8.4e-3 and 8.9e-3 kohm/um from the extraction rules before any drop analysis.
 
 The static drop limit of 3% at 1.25 times peak is split into 1.0% in the bank and 2.0% in the block grid above it. The drop was analysed on the stand-in layouts with set instance powers, which are estimates: each memory at 1.25 times its budget (3.0, 1.25 and 0.625 mW), 8 mW of bank logic, 14.75 mW per bank and 10 mW for the spine, 128 mW in all at 0.7 V.
 
@@ -265,20 +265,20 @@ On the final layouts the sign-off command counts each bank at the top as a load 
      - 1.70%
      - top-signoff-3, limit 2%
 
-Power grid of the 1 GHz grade
-^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+Grid below the north banks
+^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The 1 GHz block draws 325 mW on the uniform workload, 38.7 mW in each bank and 16 mW in the spine. On the 800 MHz grid its static drop reads 2.35% on VDD and 2.34% on VSS, against the block's share of 1.9%. The worst points do not lie under the bump array but in the spine's rows just below the north banks. The flip-flops and repeaters of the north ports crowd those rows at up to 17 uW per micron of rail, and each rail there is fed only every 18.7 um, by every other stack. The M1 and M2 rails (28 ohm per micron together) and the stack's single V5 cut take most of the drop. With ideal rails the worst drop falls to 1.21% at the bank pins, while ideal M8 and M9 would still leave 1.62% and 1.84%. Wider straps on M8 and M9 alone gave 2.34% and 2.00% on the same netlist, so the grade also feeds the spine's rails more often. The rails' outer ends were weak too: an end could hang up to 17.7 um from its first stack, and the input stage at the west end read 2.23% on VSS.
+The grid was first built with 1.44 um M8 and M9 straps at 5.0 um, every other stack in the spine and one V5 cut a stack. That grid fails at both grades once the north ports' flip-flops load every cycle. The 1 GHz block draws 325 mW on the uniform workload, 38.7 mW in each bank and 16 mW in the spine. On the first grid its static drop reads 2.35% on VDD and 2.34% on VSS, against the block's share of 1.9%. The worst points do not lie under the bump array but in the spine's rows just below the north banks. The flip-flops and repeaters of the north ports crowd those rows at up to 17 uW per micron of rail, and each rail there is fed only every 18.7 um, by every other stack. The M1 and M2 rails (28 ohm per micron together) and the stack's single V5 cut take most of the drop. With ideal rails the worst drop falls to 1.21% at the bank pins, while ideal M8 and M9 would still leave 1.62% and 1.84%. Wider straps on M8 and M9 alone gave 2.34% and 2.00% on the same netlist, so the grade also feeds the spine's rails more often. The rails' outer ends were weak too: an end could hang up to 17.7 um from its first stack, and the input stage at the west end read 2.23% on VSS.
 
-The grade changes the grid through settings of its own in ``flow/top_1ghz/config.mk``, which ``top_grid.tcl`` takes from the environment. The pin, grid and bump scripts therefore draw the same straps. Without the settings the 800 MHz grid is built as before.
+The settings below, in ``flow/top/config.mk`` for both grades, change the grid, and ``top_grid.tcl`` takes them from the environment, so the pin, grid and bump scripts draw the same straps. The 800 MHz block of the same RTL read 4.18% on VDD and 3.65% on VSS on the first grid, at rows y 179.0, x 97.4 and 101.1, against its share of 2.0%.
 
 .. list-table:: Grid settings
    :header-rows: 1
    :widths: 26 14 14 46
 
    * - setting
-     - 800 MHz
-     - 1 GHz
+     - first grid
+     - both grades
      - effect
    * - ``TOP_UPPER_WIDTH``
      - 1.44
@@ -301,11 +301,11 @@ The grade changes the grid through settings of its own in ``flow/top_1ghz/config
      - 6
      - V5 cuts in each stack
 
-The M8 and M9 straps are 2.0 um wide, the widest that M8 allows, and 1.125 um apart, above the 1.0 um that the spacing table asks for wide wires. Eight periods of 6.25 um make the bump pitch, so every bump still has the same straps of its own net under its pad, three inside the array and two in the west and east columns. Each net takes 32% of each layer instead of 28.8%, and the arrays from M7 to M8 and from M8 to M9 grow from 19 by 7 and 12 by 13 cuts to 26 by 7 and 17 by 18. The feed points are 201 for VDD and 198 for VSS. ``TOP_UPPER_WIDTH=2.0 TOP_UPPER_PERIOD=6.25 tclsh flow/scripts/top_bumps.tcl 311.04`` prints them for the grade's sign-off configuration.
+The M8 and M9 straps are 2.0 um wide, the widest that M8 allows, and 1.125 um apart, above the 1.0 um that the spacing table asks for wide wires. Eight periods of 6.25 um make the bump pitch, so every bump still has the same straps of its own net under its pad, three inside the array and two in the west and east columns. Each net takes 32% of each layer instead of 28.8%, and the arrays from M7 to M8 and from M8 to M9 grow from 19 by 7 and 12 by 13 cuts to 26 by 7 and 17 by 18. The feed points are 201 for VDD and 198 for VSS.
 
 In the spine, every rail within 13.5 um of the north banks keeps the stack under each strap of its net, so those rows are fed every 9.3 um. The band holds both groups of port rows. The rest of the spine keeps every other stack for the buses, but each rail piece keeps its outermost stacks, so no rail end lies more than one strap pitch from its feed. The kit's via rule gives V5 a single cut on the rail pad, 11.8 ohm of the stack's 19.6 ohm. ``top_pdn_stacks.tcl`` replaces each such via with a row of six cuts at 0.078 um, inside the pads that the other stack vias already draw, which takes the stack to about 9.7 ohm. The spine keeps 26,831 via and pad shapes instead of 20,937, and 6,245 V5 vias get six cuts.
 
-.. list-table:: Static drop of the 1 GHz block, grids of both grades on the same netlist
+.. list-table:: Static drop of the 1 GHz block of release 2.0, first and present grid on the same netlist (run grade-1ghz-grid)
    :header-rows: 1
    :widths: 40 15 15 15 15
 
@@ -340,7 +340,7 @@ In the spine, every rail within 13.5 um of the north banks keeps the stack under
      - 2.01%
      - 1.70%
 
-The bank's own figures come from its sign-off run, and the block's from the sign-off command's power and drop checks on the layouts of both grids, each with its own feed points. The worst points after the change still lie in the port rows below the north banks. With ideal M8 and M9 they would read 0.97% and 1.06%, and with ideal rails the worst drop would be the banks' pins at 0.98% and 0.93%. Both grids pass the grid check. With the 1 GHz grid the global route ends with 28 gcell edges one track over the derated capacity, against 22 with the 800 MHz grid, all of them with free tracks, and detailed routing ends with no violation.
+The bank's own figures come from its sign-off run, and the block's from the sign-off command's power and drop checks on the layouts of both grids, each with its own feed points. The worst points after the change still lie in the port rows below the north banks. With ideal M8 and M9 they would read 0.97% and 1.06%, and with ideal rails the worst drop would be the banks' pins at 0.98% and 0.93%. Both grids pass the grid check. With the present grid the global route ends with 28 gcell edges one track over the derated capacity, against 22 with the first grid, all of them with free tracks, and detailed routing ends with no violation.
 
 Clock distribution
 ------------------

@@ -114,61 +114,62 @@ names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is a 32-bit word and byte lanes are chosen by axi_wstrb, so address bits 1 and 0 are ignored"
 
 # Bumps at 50 um pitch over the whole block, VDD and VSS in a checkerboard. Each feeds the M9 straps of its own
-# net under its 16 um pad. The sources are generated for the 311.04 um outline by
-# tclsh flow/scripts/top_bumps.tcl 311.04
+# net under its 16 um pad. The sources are generated for the 311.04 um outline and the M8 and M9 straps
+# (flow/top/config.mk) by
+# TOP_UPPER_WIDTH=2.0 TOP_UPPER_PERIOD=6.25 tclsh flow/scripts/top_bumps.tcl 311.04
 [power]
 mode = "func"
 workload = "test=workload_uniform"
 sources.VDD = [
-  ["M9", 4.270, 1.520], ["M9", 4.270, 5.520], ["M9", 4.270, 9.520], ["M9", 9.270, 1.520], ["M9", 9.270, 5.520], ["M9", 9.270, 9.520],
-  ["M9", 4.270, 101.520], ["M9", 4.270, 105.520], ["M9", 4.270, 109.520], ["M9", 9.270, 101.520], ["M9", 9.270, 105.520], ["M9", 9.270, 109.520],
-  ["M9", 4.270, 201.520], ["M9", 4.270, 205.520], ["M9", 4.270, 209.520], ["M9", 9.270, 201.520], ["M9", 9.270, 205.520], ["M9", 9.270, 209.520],
-  ["M9", 4.270, 301.520], ["M9", 4.270, 305.520], ["M9", 4.270, 309.520], ["M9", 9.270, 301.520], ["M9", 9.270, 305.520], ["M9", 9.270, 309.520],
-  ["M9", 49.270, 51.520], ["M9", 49.270, 55.520], ["M9", 49.270, 59.520], ["M9", 54.270, 51.520], ["M9", 54.270, 55.520], ["M9", 54.270, 59.520], ["M9", 59.270, 51.520], ["M9", 59.270, 55.520], ["M9", 59.270, 59.520],
-  ["M9", 49.270, 151.520], ["M9", 49.270, 155.520], ["M9", 49.270, 159.520], ["M9", 54.270, 151.520], ["M9", 54.270, 155.520], ["M9", 54.270, 159.520], ["M9", 59.270, 151.520], ["M9", 59.270, 155.520], ["M9", 59.270, 159.520],
-  ["M9", 49.270, 251.520], ["M9", 49.270, 255.520], ["M9", 49.270, 259.520], ["M9", 54.270, 251.520], ["M9", 54.270, 255.520], ["M9", 54.270, 259.520], ["M9", 59.270, 251.520], ["M9", 59.270, 255.520], ["M9", 59.270, 259.520],
-  ["M9", 99.270, 1.520], ["M9", 99.270, 5.520], ["M9", 99.270, 9.520], ["M9", 104.270, 1.520], ["M9", 104.270, 5.520], ["M9", 104.270, 9.520], ["M9", 109.270, 1.520], ["M9", 109.270, 5.520], ["M9", 109.270, 9.520],
-  ["M9", 99.270, 101.520], ["M9", 99.270, 105.520], ["M9", 99.270, 109.520], ["M9", 104.270, 101.520], ["M9", 104.270, 105.520], ["M9", 104.270, 109.520], ["M9", 109.270, 101.520], ["M9", 109.270, 105.520], ["M9", 109.270, 109.520],
-  ["M9", 99.270, 201.520], ["M9", 99.270, 205.520], ["M9", 99.270, 209.520], ["M9", 104.270, 201.520], ["M9", 104.270, 205.520], ["M9", 104.270, 209.520], ["M9", 109.270, 201.520], ["M9", 109.270, 205.520], ["M9", 109.270, 209.520],
-  ["M9", 99.270, 301.520], ["M9", 99.270, 305.520], ["M9", 99.270, 309.520], ["M9", 104.270, 301.520], ["M9", 104.270, 305.520], ["M9", 104.270, 309.520], ["M9", 109.270, 301.520], ["M9", 109.270, 305.520], ["M9", 109.270, 309.520],
-  ["M9", 149.270, 51.520], ["M9", 149.270, 55.520], ["M9", 149.270, 59.520], ["M9", 154.270, 51.520], ["M9", 154.270, 55.520], ["M9", 154.270, 59.520], ["M9", 159.270, 51.520], ["M9", 159.270, 55.520], ["M9", 159.270, 59.520],
-  ["M9", 149.270, 151.520], ["M9", 149.270, 155.520], ["M9", 149.270, 159.520], ["M9", 154.270, 151.520], ["M9", 154.270, 155.520], ["M9", 154.270, 159.520], ["M9", 159.270, 151.520], ["M9", 159.270, 155.520], ["M9", 159.270, 159.520],
-  ["M9", 149.270, 251.520], ["M9", 149.270, 255.520], ["M9", 149.270, 259.520], ["M9", 154.270, 251.520], ["M9", 154.270, 255.520], ["M9", 154.270, 259.520], ["M9", 159.270, 251.520], ["M9", 159.270, 255.520], ["M9", 159.270, 259.520],
-  ["M9", 199.270, 1.520], ["M9", 199.270, 5.520], ["M9", 199.270, 9.520], ["M9", 204.270, 1.520], ["M9", 204.270, 5.520], ["M9", 204.270, 9.520], ["M9", 209.270, 1.520], ["M9", 209.270, 5.520], ["M9", 209.270, 9.520],
-  ["M9", 199.270, 101.520], ["M9", 199.270, 105.520], ["M9", 199.270, 109.520], ["M9", 204.270, 101.520], ["M9", 204.270, 105.520], ["M9", 204.270, 109.520], ["M9", 209.270, 101.520], ["M9", 209.270, 105.520], ["M9", 209.270, 109.520],
-  ["M9", 199.270, 201.520], ["M9", 199.270, 205.520], ["M9", 199.270, 209.520], ["M9", 204.270, 201.520], ["M9", 204.270, 205.520], ["M9", 204.270, 209.520], ["M9", 209.270, 201.520], ["M9", 209.270, 205.520], ["M9", 209.270, 209.520],
-  ["M9", 199.270, 301.520], ["M9", 199.270, 305.520], ["M9", 199.270, 309.520], ["M9", 204.270, 301.520], ["M9", 204.270, 305.520], ["M9", 204.270, 309.520], ["M9", 209.270, 301.520], ["M9", 209.270, 305.520], ["M9", 209.270, 309.520],
-  ["M9", 249.270, 51.520], ["M9", 249.270, 55.520], ["M9", 249.270, 59.520], ["M9", 254.270, 51.520], ["M9", 254.270, 55.520], ["M9", 254.270, 59.520], ["M9", 259.270, 51.520], ["M9", 259.270, 55.520], ["M9", 259.270, 59.520],
-  ["M9", 249.270, 151.520], ["M9", 249.270, 155.520], ["M9", 249.270, 159.520], ["M9", 254.270, 151.520], ["M9", 254.270, 155.520], ["M9", 254.270, 159.520], ["M9", 259.270, 151.520], ["M9", 259.270, 155.520], ["M9", 259.270, 159.520],
-  ["M9", 249.270, 251.520], ["M9", 249.270, 255.520], ["M9", 249.270, 259.520], ["M9", 254.270, 251.520], ["M9", 254.270, 255.520], ["M9", 254.270, 259.520], ["M9", 259.270, 251.520], ["M9", 259.270, 255.520], ["M9", 259.270, 259.520],
-  ["M9", 299.270, 1.520], ["M9", 299.270, 5.520], ["M9", 299.270, 9.520], ["M9", 304.270, 1.520], ["M9", 304.270, 5.520], ["M9", 304.270, 9.520], ["M9", 309.270, 1.520], ["M9", 309.270, 5.520], ["M9", 309.270, 9.520],
-  ["M9", 299.270, 101.520], ["M9", 299.270, 105.520], ["M9", 299.270, 109.520], ["M9", 304.270, 101.520], ["M9", 304.270, 105.520], ["M9", 304.270, 109.520], ["M9", 309.270, 101.520], ["M9", 309.270, 105.520], ["M9", 309.270, 109.520],
-  ["M9", 299.270, 201.520], ["M9", 299.270, 205.520], ["M9", 299.270, 209.520], ["M9", 304.270, 201.520], ["M9", 304.270, 205.520], ["M9", 304.270, 209.520], ["M9", 309.270, 201.520], ["M9", 309.270, 205.520], ["M9", 309.270, 209.520],
-  ["M9", 299.270, 301.520], ["M9", 299.270, 305.520], ["M9", 299.270, 309.520], ["M9", 304.270, 301.520], ["M9", 304.270, 305.520], ["M9", 304.270, 309.520], ["M9", 309.270, 301.520], ["M9", 309.270, 305.520], ["M9", 309.270, 309.520],
+  ["M9", 3.958, 1.520], ["M9", 3.958, 5.520], ["M9", 3.958, 9.520], ["M9", 10.208, 1.520], ["M9", 10.208, 5.520], ["M9", 10.208, 9.520],
+  ["M9", 3.958, 101.520], ["M9", 3.958, 105.520], ["M9", 3.958, 109.520], ["M9", 10.208, 101.520], ["M9", 10.208, 105.520], ["M9", 10.208, 109.520],
+  ["M9", 3.958, 201.520], ["M9", 3.958, 205.520], ["M9", 3.958, 209.520], ["M9", 10.208, 201.520], ["M9", 10.208, 205.520], ["M9", 10.208, 209.520],
+  ["M9", 3.958, 301.520], ["M9", 3.958, 305.520], ["M9", 3.958, 309.520], ["M9", 10.208, 301.520], ["M9", 10.208, 305.520], ["M9", 10.208, 309.520],
+  ["M9", 47.708, 51.520], ["M9", 47.708, 55.520], ["M9", 47.708, 59.520], ["M9", 53.958, 51.520], ["M9", 53.958, 55.520], ["M9", 53.958, 59.520], ["M9", 60.208, 51.520], ["M9", 60.208, 55.520], ["M9", 60.208, 59.520],
+  ["M9", 47.708, 151.520], ["M9", 47.708, 155.520], ["M9", 47.708, 159.520], ["M9", 53.958, 151.520], ["M9", 53.958, 155.520], ["M9", 53.958, 159.520], ["M9", 60.208, 151.520], ["M9", 60.208, 155.520], ["M9", 60.208, 159.520],
+  ["M9", 47.708, 251.520], ["M9", 47.708, 255.520], ["M9", 47.708, 259.520], ["M9", 53.958, 251.520], ["M9", 53.958, 255.520], ["M9", 53.958, 259.520], ["M9", 60.208, 251.520], ["M9", 60.208, 255.520], ["M9", 60.208, 259.520],
+  ["M9", 97.708, 1.520], ["M9", 97.708, 5.520], ["M9", 97.708, 9.520], ["M9", 103.958, 1.520], ["M9", 103.958, 5.520], ["M9", 103.958, 9.520], ["M9", 110.208, 1.520], ["M9", 110.208, 5.520], ["M9", 110.208, 9.520],
+  ["M9", 97.708, 101.520], ["M9", 97.708, 105.520], ["M9", 97.708, 109.520], ["M9", 103.958, 101.520], ["M9", 103.958, 105.520], ["M9", 103.958, 109.520], ["M9", 110.208, 101.520], ["M9", 110.208, 105.520], ["M9", 110.208, 109.520],
+  ["M9", 97.708, 201.520], ["M9", 97.708, 205.520], ["M9", 97.708, 209.520], ["M9", 103.958, 201.520], ["M9", 103.958, 205.520], ["M9", 103.958, 209.520], ["M9", 110.208, 201.520], ["M9", 110.208, 205.520], ["M9", 110.208, 209.520],
+  ["M9", 97.708, 301.520], ["M9", 97.708, 305.520], ["M9", 97.708, 309.520], ["M9", 103.958, 301.520], ["M9", 103.958, 305.520], ["M9", 103.958, 309.520], ["M9", 110.208, 301.520], ["M9", 110.208, 305.520], ["M9", 110.208, 309.520],
+  ["M9", 147.708, 51.520], ["M9", 147.708, 55.520], ["M9", 147.708, 59.520], ["M9", 153.958, 51.520], ["M9", 153.958, 55.520], ["M9", 153.958, 59.520], ["M9", 160.208, 51.520], ["M9", 160.208, 55.520], ["M9", 160.208, 59.520],
+  ["M9", 147.708, 151.520], ["M9", 147.708, 155.520], ["M9", 147.708, 159.520], ["M9", 153.958, 151.520], ["M9", 153.958, 155.520], ["M9", 153.958, 159.520], ["M9", 160.208, 151.520], ["M9", 160.208, 155.520], ["M9", 160.208, 159.520],
+  ["M9", 147.708, 251.520], ["M9", 147.708, 255.520], ["M9", 147.708, 259.520], ["M9", 153.958, 251.520], ["M9", 153.958, 255.520], ["M9", 153.958, 259.520], ["M9", 160.208, 251.520], ["M9", 160.208, 255.520], ["M9", 160.208, 259.520],
+  ["M9", 197.708, 1.520], ["M9", 197.708, 5.520], ["M9", 197.708, 9.520], ["M9", 203.958, 1.520], ["M9", 203.958, 5.520], ["M9", 203.958, 9.520], ["M9", 210.208, 1.520], ["M9", 210.208, 5.520], ["M9", 210.208, 9.520],
+  ["M9", 197.708, 101.520], ["M9", 197.708, 105.520], ["M9", 197.708, 109.520], ["M9", 203.958, 101.520], ["M9", 203.958, 105.520], ["M9", 203.958, 109.520], ["M9", 210.208, 101.520], ["M9", 210.208, 105.520], ["M9", 210.208, 109.520],
+  ["M9", 197.708, 201.520], ["M9", 197.708, 205.520], ["M9", 197.708, 209.520], ["M9", 203.958, 201.520], ["M9", 203.958, 205.520], ["M9", 203.958, 209.520], ["M9", 210.208, 201.520], ["M9", 210.208, 205.520], ["M9", 210.208, 209.520],
+  ["M9", 197.708, 301.520], ["M9", 197.708, 305.520], ["M9", 197.708, 309.520], ["M9", 203.958, 301.520], ["M9", 203.958, 305.520], ["M9", 203.958, 309.520], ["M9", 210.208, 301.520], ["M9", 210.208, 305.520], ["M9", 210.208, 309.520],
+  ["M9", 247.708, 51.520], ["M9", 247.708, 55.520], ["M9", 247.708, 59.520], ["M9", 253.958, 51.520], ["M9", 253.958, 55.520], ["M9", 253.958, 59.520], ["M9", 260.207, 51.520], ["M9", 260.207, 55.520], ["M9", 260.207, 59.520],
+  ["M9", 247.708, 151.520], ["M9", 247.708, 155.520], ["M9", 247.708, 159.520], ["M9", 253.958, 151.520], ["M9", 253.958, 155.520], ["M9", 253.958, 159.520], ["M9", 260.207, 151.520], ["M9", 260.207, 155.520], ["M9", 260.207, 159.520],
+  ["M9", 247.708, 251.520], ["M9", 247.708, 255.520], ["M9", 247.708, 259.520], ["M9", 253.958, 251.520], ["M9", 253.958, 255.520], ["M9", 253.958, 259.520], ["M9", 260.207, 251.520], ["M9", 260.207, 255.520], ["M9", 260.207, 259.520],
+  ["M9", 297.707, 1.520], ["M9", 297.707, 5.520], ["M9", 297.707, 9.520], ["M9", 303.957, 1.520], ["M9", 303.957, 5.520], ["M9", 303.957, 9.520],
+  ["M9", 297.707, 101.520], ["M9", 297.707, 105.520], ["M9", 297.707, 109.520], ["M9", 303.957, 101.520], ["M9", 303.957, 105.520], ["M9", 303.957, 109.520],
+  ["M9", 297.707, 201.520], ["M9", 297.707, 205.520], ["M9", 297.707, 209.520], ["M9", 303.957, 201.520], ["M9", 303.957, 205.520], ["M9", 303.957, 209.520],
+  ["M9", 297.707, 301.520], ["M9", 297.707, 305.520], ["M9", 297.707, 309.520], ["M9", 303.957, 301.520], ["M9", 303.957, 305.520], ["M9", 303.957, 309.520],
 ]
 sources.VSS = [
-  ["M9", 6.770, 51.520], ["M9", 6.770, 55.520], ["M9", 6.770, 59.520], ["M9", 11.770, 51.520], ["M9", 11.770, 55.520], ["M9", 11.770, 59.520],
-  ["M9", 6.770, 151.520], ["M9", 6.770, 155.520], ["M9", 6.770, 159.520], ["M9", 11.770, 151.520], ["M9", 11.770, 155.520], ["M9", 11.770, 159.520],
-  ["M9", 6.770, 251.520], ["M9", 6.770, 255.520], ["M9", 6.770, 259.520], ["M9", 11.770, 251.520], ["M9", 11.770, 255.520], ["M9", 11.770, 259.520],
-  ["M9", 51.770, 1.520], ["M9", 51.770, 5.520], ["M9", 51.770, 9.520], ["M9", 56.770, 1.520], ["M9", 56.770, 5.520], ["M9", 56.770, 9.520], ["M9", 61.770, 1.520], ["M9", 61.770, 5.520], ["M9", 61.770, 9.520],
-  ["M9", 51.770, 101.520], ["M9", 51.770, 105.520], ["M9", 51.770, 109.520], ["M9", 56.770, 101.520], ["M9", 56.770, 105.520], ["M9", 56.770, 109.520], ["M9", 61.770, 101.520], ["M9", 61.770, 105.520], ["M9", 61.770, 109.520],
-  ["M9", 51.770, 201.520], ["M9", 51.770, 205.520], ["M9", 51.770, 209.520], ["M9", 56.770, 201.520], ["M9", 56.770, 205.520], ["M9", 56.770, 209.520], ["M9", 61.770, 201.520], ["M9", 61.770, 205.520], ["M9", 61.770, 209.520],
-  ["M9", 51.770, 301.520], ["M9", 51.770, 305.520], ["M9", 51.770, 309.520], ["M9", 56.770, 301.520], ["M9", 56.770, 305.520], ["M9", 56.770, 309.520], ["M9", 61.770, 301.520], ["M9", 61.770, 305.520], ["M9", 61.770, 309.520],
-  ["M9", 101.770, 51.520], ["M9", 101.770, 55.520], ["M9", 101.770, 59.520], ["M9", 106.770, 51.520], ["M9", 106.770, 55.520], ["M9", 106.770, 59.520], ["M9", 111.770, 51.520], ["M9", 111.770, 55.520], ["M9", 111.770, 59.520],
-  ["M9", 101.770, 151.520], ["M9", 101.770, 155.520], ["M9", 101.770, 159.520], ["M9", 106.770, 151.520], ["M9", 106.770, 155.520], ["M9", 106.770, 159.520], ["M9", 111.770, 151.520], ["M9", 111.770, 155.520], ["M9", 111.770, 159.520],
-  ["M9", 101.770, 251.520], ["M9", 101.770, 255.520], ["M9", 101.770, 259.520], ["M9", 106.770, 251.520], ["M9", 106.770, 255.520], ["M9", 106.770, 259.520], ["M9", 111.770, 251.520], ["M9", 111.770, 255.520], ["M9", 111.770, 259.520],
-  ["M9", 151.770, 1.520], ["M9", 151.770, 5.520], ["M9", 151.770, 9.520], ["M9", 156.770, 1.520], ["M9", 156.770, 5.520], ["M9", 156.770, 9.520], ["M9", 161.770, 1.520], ["M9", 161.770, 5.520], ["M9", 161.770, 9.520],
-  ["M9", 151.770, 101.520], ["M9", 151.770, 105.520], ["M9", 151.770, 109.520], ["M9", 156.770, 101.520], ["M9", 156.770, 105.520], ["M9", 156.770, 109.520], ["M9", 161.770, 101.520], ["M9", 161.770, 105.520], ["M9", 161.770, 109.520],
-  ["M9", 151.770, 201.520], ["M9", 151.770, 205.520], ["M9", 151.770, 209.520], ["M9", 156.770, 201.520], ["M9", 156.770, 205.520], ["M9", 156.770, 209.520], ["M9", 161.770, 201.520], ["M9", 161.770, 205.520], ["M9", 161.770, 209.520],
-  ["M9", 151.770, 301.520], ["M9", 151.770, 305.520], ["M9", 151.770, 309.520], ["M9", 156.770, 301.520], ["M9", 156.770, 305.520], ["M9", 156.770, 309.520], ["M9", 161.770, 301.520], ["M9", 161.770, 305.520], ["M9", 161.770, 309.520],
-  ["M9", 201.770, 51.520], ["M9", 201.770, 55.520], ["M9", 201.770, 59.520], ["M9", 206.770, 51.520], ["M9", 206.770, 55.520], ["M9", 206.770, 59.520], ["M9", 211.770, 51.520], ["M9", 211.770, 55.520], ["M9", 211.770, 59.520],
-  ["M9", 201.770, 151.520], ["M9", 201.770, 155.520], ["M9", 201.770, 159.520], ["M9", 206.770, 151.520], ["M9", 206.770, 155.520], ["M9", 206.770, 159.520], ["M9", 211.770, 151.520], ["M9", 211.770, 155.520], ["M9", 211.770, 159.520],
-  ["M9", 201.770, 251.520], ["M9", 201.770, 255.520], ["M9", 201.770, 259.520], ["M9", 206.770, 251.520], ["M9", 206.770, 255.520], ["M9", 206.770, 259.520], ["M9", 211.770, 251.520], ["M9", 211.770, 255.520], ["M9", 211.770, 259.520],
-  ["M9", 251.770, 1.520], ["M9", 251.770, 5.520], ["M9", 251.770, 9.520], ["M9", 256.770, 1.520], ["M9", 256.770, 5.520], ["M9", 256.770, 9.520], ["M9", 261.770, 1.520], ["M9", 261.770, 5.520], ["M9", 261.770, 9.520],
-  ["M9", 251.770, 101.520], ["M9", 251.770, 105.520], ["M9", 251.770, 109.520], ["M9", 256.770, 101.520], ["M9", 256.770, 105.520], ["M9", 256.770, 109.520], ["M9", 261.770, 101.520], ["M9", 261.770, 105.520], ["M9", 261.770, 109.520],
-  ["M9", 251.770, 201.520], ["M9", 251.770, 205.520], ["M9", 251.770, 209.520], ["M9", 256.770, 201.520], ["M9", 256.770, 205.520], ["M9", 256.770, 209.520], ["M9", 261.770, 201.520], ["M9", 261.770, 205.520], ["M9", 261.770, 209.520],
-  ["M9", 251.770, 301.520], ["M9", 251.770, 305.520], ["M9", 251.770, 309.520], ["M9", 256.770, 301.520], ["M9", 256.770, 305.520], ["M9", 256.770, 309.520], ["M9", 261.770, 301.520], ["M9", 261.770, 305.520], ["M9", 261.770, 309.520],
-  ["M9", 301.770, 51.520], ["M9", 301.770, 55.520], ["M9", 301.770, 59.520], ["M9", 306.770, 51.520], ["M9", 306.770, 55.520], ["M9", 306.770, 59.520],
-  ["M9", 301.770, 151.520], ["M9", 301.770, 155.520], ["M9", 301.770, 159.520], ["M9", 306.770, 151.520], ["M9", 306.770, 155.520], ["M9", 306.770, 159.520],
-  ["M9", 301.770, 251.520], ["M9", 301.770, 255.520], ["M9", 301.770, 259.520], ["M9", 306.770, 251.520], ["M9", 306.770, 255.520], ["M9", 306.770, 259.520],
+  ["M9", 7.083, 51.520], ["M9", 7.083, 55.520], ["M9", 7.083, 59.520], ["M9", 13.333, 51.520], ["M9", 13.333, 55.520], ["M9", 13.333, 59.520],
+  ["M9", 7.083, 151.520], ["M9", 7.083, 155.520], ["M9", 7.083, 159.520], ["M9", 13.333, 151.520], ["M9", 13.333, 155.520], ["M9", 13.333, 159.520],
+  ["M9", 7.083, 251.520], ["M9", 7.083, 255.520], ["M9", 7.083, 259.520], ["M9", 13.333, 251.520], ["M9", 13.333, 255.520], ["M9", 13.333, 259.520],
+  ["M9", 50.833, 1.520], ["M9", 50.833, 5.520], ["M9", 50.833, 9.520], ["M9", 57.083, 1.520], ["M9", 57.083, 5.520], ["M9", 57.083, 9.520], ["M9", 63.333, 1.520], ["M9", 63.333, 5.520], ["M9", 63.333, 9.520],
+  ["M9", 50.833, 101.520], ["M9", 50.833, 105.520], ["M9", 50.833, 109.520], ["M9", 57.083, 101.520], ["M9", 57.083, 105.520], ["M9", 57.083, 109.520], ["M9", 63.333, 101.520], ["M9", 63.333, 105.520], ["M9", 63.333, 109.520],
+  ["M9", 50.833, 201.520], ["M9", 50.833, 205.520], ["M9", 50.833, 209.520], ["M9", 57.083, 201.520], ["M9", 57.083, 205.520], ["M9", 57.083, 209.520], ["M9", 63.333, 201.520], ["M9", 63.333, 205.520], ["M9", 63.333, 209.520],
+  ["M9", 50.833, 301.520], ["M9", 50.833, 305.520], ["M9", 50.833, 309.520], ["M9", 57.083, 301.520], ["M9", 57.083, 305.520], ["M9", 57.083, 309.520], ["M9", 63.333, 301.520], ["M9", 63.333, 305.520], ["M9", 63.333, 309.520],
+  ["M9", 100.833, 51.520], ["M9", 100.833, 55.520], ["M9", 100.833, 59.520], ["M9", 107.083, 51.520], ["M9", 107.083, 55.520], ["M9", 107.083, 59.520], ["M9", 113.333, 51.520], ["M9", 113.333, 55.520], ["M9", 113.333, 59.520],
+  ["M9", 100.833, 151.520], ["M9", 100.833, 155.520], ["M9", 100.833, 159.520], ["M9", 107.083, 151.520], ["M9", 107.083, 155.520], ["M9", 107.083, 159.520], ["M9", 113.333, 151.520], ["M9", 113.333, 155.520], ["M9", 113.333, 159.520],
+  ["M9", 100.833, 251.520], ["M9", 100.833, 255.520], ["M9", 100.833, 259.520], ["M9", 107.083, 251.520], ["M9", 107.083, 255.520], ["M9", 107.083, 259.520], ["M9", 113.333, 251.520], ["M9", 113.333, 255.520], ["M9", 113.333, 259.520],
+  ["M9", 150.833, 1.520], ["M9", 150.833, 5.520], ["M9", 150.833, 9.520], ["M9", 157.083, 1.520], ["M9", 157.083, 5.520], ["M9", 157.083, 9.520], ["M9", 163.333, 1.520], ["M9", 163.333, 5.520], ["M9", 163.333, 9.520],
+  ["M9", 150.833, 101.520], ["M9", 150.833, 105.520], ["M9", 150.833, 109.520], ["M9", 157.083, 101.520], ["M9", 157.083, 105.520], ["M9", 157.083, 109.520], ["M9", 163.333, 101.520], ["M9", 163.333, 105.520], ["M9", 163.333, 109.520],
+  ["M9", 150.833, 201.520], ["M9", 150.833, 205.520], ["M9", 150.833, 209.520], ["M9", 157.083, 201.520], ["M9", 157.083, 205.520], ["M9", 157.083, 209.520], ["M9", 163.333, 201.520], ["M9", 163.333, 205.520], ["M9", 163.333, 209.520],
+  ["M9", 150.833, 301.520], ["M9", 150.833, 305.520], ["M9", 150.833, 309.520], ["M9", 157.083, 301.520], ["M9", 157.083, 305.520], ["M9", 157.083, 309.520], ["M9", 163.333, 301.520], ["M9", 163.333, 305.520], ["M9", 163.333, 309.520],
+  ["M9", 200.833, 51.520], ["M9", 200.833, 55.520], ["M9", 200.833, 59.520], ["M9", 207.083, 51.520], ["M9", 207.083, 55.520], ["M9", 207.083, 59.520], ["M9", 213.333, 51.520], ["M9", 213.333, 55.520], ["M9", 213.333, 59.520],
+  ["M9", 200.833, 151.520], ["M9", 200.833, 155.520], ["M9", 200.833, 159.520], ["M9", 207.083, 151.520], ["M9", 207.083, 155.520], ["M9", 207.083, 159.520], ["M9", 213.333, 151.520], ["M9", 213.333, 155.520], ["M9", 213.333, 159.520],
+  ["M9", 200.833, 251.520], ["M9", 200.833, 255.520], ["M9", 200.833, 259.520], ["M9", 207.083, 251.520], ["M9", 207.083, 255.520], ["M9", 207.083, 259.520], ["M9", 213.333, 251.520], ["M9", 213.333, 255.520], ["M9", 213.333, 259.520],
+  ["M9", 250.833, 1.520], ["M9", 250.833, 5.520], ["M9", 250.833, 9.520], ["M9", 257.082, 1.520], ["M9", 257.082, 5.520], ["M9", 257.082, 9.520], ["M9", 263.332, 1.520], ["M9", 263.332, 5.520], ["M9", 263.332, 9.520],
+  ["M9", 250.833, 101.520], ["M9", 250.833, 105.520], ["M9", 250.833, 109.520], ["M9", 257.082, 101.520], ["M9", 257.082, 105.520], ["M9", 257.082, 109.520], ["M9", 263.332, 101.520], ["M9", 263.332, 105.520], ["M9", 263.332, 109.520],
+  ["M9", 250.833, 201.520], ["M9", 250.833, 205.520], ["M9", 250.833, 209.520], ["M9", 257.082, 201.520], ["M9", 257.082, 205.520], ["M9", 257.082, 209.520], ["M9", 263.332, 201.520], ["M9", 263.332, 205.520], ["M9", 263.332, 209.520],
+  ["M9", 250.833, 301.520], ["M9", 250.833, 305.520], ["M9", 250.833, 309.520], ["M9", 257.082, 301.520], ["M9", 257.082, 305.520], ["M9", 257.082, 309.520], ["M9", 263.332, 301.520], ["M9", 263.332, 305.520], ["M9", 263.332, 309.520],
+  ["M9", 300.832, 51.520], ["M9", 300.832, 55.520], ["M9", 300.832, 59.520], ["M9", 307.082, 51.520], ["M9", 307.082, 55.520], ["M9", 307.082, 59.520],
+  ["M9", 300.832, 151.520], ["M9", 300.832, 155.520], ["M9", 300.832, 159.520], ["M9", 307.082, 151.520], ["M9", 307.082, 155.520], ["M9", 307.082, 159.520],
+  ["M9", 300.832, 251.520], ["M9", 300.832, 255.520], ["M9", 300.832, 259.520], ["M9", 307.082, 251.520], ["M9", 307.082, 255.520], ["M9", 307.082, 259.520],
 ]

@@ -116,8 +116,8 @@ names = ["axi_araddr[0]", "axi_araddr[1]", "axi_awaddr[0]", "axi_awaddr[1]"]
 reason = "every register is a 32-bit word and byte lanes are chosen by axi_wstrb, so address bits 1 and 0 are ignored"
 
 # Bumps at 50 um pitch over the whole block, VDD and VSS in a checkerboard. Each feeds the M9 straps of its own
-# net under its 16 um pad. The sources are generated for the 311.04 um outline and the grade's M8 and M9 straps
-# (flow/top_1ghz/config.mk) by
+# net under its 16 um pad. The sources are generated for the 311.04 um outline and the M8 and M9 straps
+# (flow/top/config.mk) by
 # TOP_UPPER_WIDTH=2.0 TOP_UPPER_PERIOD=6.25 tclsh flow/scripts/top_bumps.tcl 311.04
 [power]
 mode = "func"

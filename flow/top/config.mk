@@ -32,6 +32,17 @@ export PDN_TCL = $(scripts)/top_pdn.tcl
 export POST_PDN_TCL = $(scripts)/top_pdn_stacks.tcl
 export PRE_FINAL_REPORT_TCL = $(scripts)/top_layer_rc.tcl
 
+# supply grid
+# The worst drop lies in the spine's rails below the north banks, where the north ports' flip-flops,
+# which load every cycle, and their repeaters crowd rows fed every 18.7 um. Those rows and the ends
+# of each rail keep every stack, each stack gets six V5 cuts, and M8 and M9 take their widest straps
+# at a period that divides the bump pitch (floorplan manual, Power grid).
+export TOP_UPPER_WIDTH = 2.0
+export TOP_UPPER_PERIOD = 6.25
+export TOP_STACK_BAND = 13.5
+export TOP_STACK_ENDS = 1
+export TOP_STACK_V5_CUTS = 6
+
 # placement
 # Timing-driven placement and the repair after the tree both take out buffers, port buffers too,
 # which leaves a port straight on logic. Both are kept from doing so.

@@ -11,13 +11,3 @@ export FLOW_CONSTRAINTS = $(SDC_FILE)
 # inputs of the first 1 GHz layouts, so timing repair aims 30 ps past zero.
 export SETUP_SLACK_MARGIN = 30
 
-# supply grid
-# At 1 GHz the worst drop lies in the spine's rails below the north banks, where the north ports'
-# flip-flops and repeaters crowd rows fed every 18.7 um. Those rows and the ends of each rail keep
-# every stack, each stack gets six V5 cuts, and M8 and M9 take their widest straps at a period that
-# divides the bump pitch (floorplan manual, Power grid).
-export TOP_UPPER_WIDTH = 2.0
-export TOP_UPPER_PERIOD = 6.25
-export TOP_STACK_BAND = 13.5
-export TOP_STACK_ENDS = 1
-export TOP_STACK_V5_CUTS = 6
