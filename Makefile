@@ -512,7 +512,7 @@ scan-power:
 # everything a release holds, from committed files: both levels signed off, the project's checks,
 # the hand-off with its constraints and models and their checks, and the pictures.
 # Any failed check stops the release, once all of them have run.
-RELEASE ?= $(if $(GRADE),release-2.1,release-1.4)
+RELEASE ?= release-2.1
 release:
 	$(MAKE) signoff
 	$(MAKE) handoff HANDOFF_RUNS="dsu_bank=$(RELEASE) dsu_top=$(RELEASE)"

@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan added S1 to S5, the first RTL added E1, the functional change of release 1.2 added C1, the scan fault that release 1.2 brought added L1, and the review of the 1 GHz speed grade added G1 to G4. The last column names the bench run, model or flow run that covers the case. Bench runs are named by their ``+test`` plusarg (see the testbench manual).
+The plan was reviewed before design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below came with a failing case, and the plan was fixed before the RTL was written. A second reading of the plan added S1 to S5, the first RTL added E1, the functional change of release 1.2 added C1, the scan fault that release 1.2 brought added L1, and the review of the 1 GHz speed grade added G1 to G4, and a reading of the RTL, constraints and sign-off configuration of release 2.0 added F1 to F4. The last column names the bench run, model or flow run that covers the case. Bench runs are named by their ``+test`` plusarg (see the testbench manual).
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,23 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The split becomes 1.1% in the bank and 1.9% in the block grid, and the block's M8 and M9 straps, which carry power only, are designed again for the current.
      - static drop of both levels in the sign-off of ``dsu_bank_1ghz`` and ``dsu_top_1ghz``; bumps to a bank cell in the targets check on the grade, against 3%
+   * - F1
+     - ``rst_n`` low across exactly three or four rising edges of ``clk`` rises while the register interface's release register is still set, because the synchronized reset reaches it only at the third edge of the low phase. The ports follow the raw reset open with their state from before the reset: a waiting response is shown again, and transfers offered through the reset are taken and then wiped by the synchronized reset, so a read is never answered.
+     - high
+     - The raw reset clears the release register too, at the first register-interface edge of its low phase, and the synchronized reset holds it clear until it is released itself, so the ports open at the sixth or seventh edge after any reset of three edges or more.
+     - control unit bench ``short_reset`` (three to six edges low, both phases of ``axi_phase``, a response waiting, transfers offered through the reset, idle), failing on the release 2.0 RTL; four-state reset check; sign-off of both grades
+   * - F2
+     - A bank sets a line-request slot busy at its allocation edge but writes its handle, way and kind one edge later. A fill with that slot's ID judged in between takes the previous request's line, frees the slot, and leaves the new request's real fill to be dropped, so its partition's record never leaves and every later record, invalidate and BIST drain waits behind it.
+     - high
+     - A slot is reserved at allocation, which keeps the allocator off it, and busy from the edge that writes its fields. Fills read only busy slots, so a fill before then is dropped, and a fill after it answers the request that its ID names.
+     - bank unit bench ``early_fill`` (a fill swept over 13 cycles after the request and over every slot, for a descriptor and a sampler state), failing on the release 2.0 RTL; sign-off of both grades
+   * - F3
+     - The crossing entry that waives the raw ``rst_n`` names no register and no mode, so it waives every path from ``rst_n`` in every mode, including any added later, while its reason holds only for the port gates' acceptance registers. The ``test_mode`` bypass was also mapped to a cell whose consensus term gave ``rst_n`` a path into every synchronous reset in ``func``.
+     - medium
+     - The entry names the acceptance registers and the release register, in ``func``, ``mbist`` and ``tap``. The bypass is built from kept gates that ``test_mode`` low closes.
+     - crossing check of ``dsu_top`` and ``dsu_top_1ghz`` with the narrowed entry
+   * - F4
+     - The hand-off's constraints source the sign-off installation's helper for every port budget, so chip integration without it reads no input or output delay, and the reference register is chosen inside that helper from the layout.
+     - medium
+     - The hand-off carries, for each level, grade, mode and corner, the constraints that sign-off's timing session held, in ps, with every budget resolved against sign-off's reference register.
+     - hand-off constraints check at both levels of both grades (checks manual), failing on the project's own mode constraints
