@@ -587,7 +587,7 @@ Metal-only changes
 
 A change after the base layers are fixed is made on the routed database by ``flow/scripts/eco.tcl``. The patch names new nets, the pins to move onto a net (``connect INST PIN NET``) and the pins to take off their nets (``cut INST PIN``). The script starts incremental global routing from the routed layout, applies the patch (releasing the used spares and their tie nets from dont_touch), removes the wiring of every net whose pins changed, the spares' tie nets included, and routes them again globally and then in detail. Fill is placed again where gaps opened, and since a metal-only change opens none, the stage stops if any cell was added, moved, resized or removed.
 
-The flow applies such a patch as the last step of a level's final stage when ``flow/eco/LEVEL_final.patch`` exists (``flow/eco/LEVEL_GRADE_final.patch`` for a speed grade). The result is written over the final stage's fill database, and the final report and GDS merge run again, so that every later step reads the changed layout. A patch names cells of one layout, so it must be written again after any change of RTL or flow settings. The layouts of this checkout need none, and no such file is present.
+The flow applies such a patch as the last step of a level's final stage when ``flow/eco/LEVEL_final.patch`` exists (``flow/eco/LEVEL_GRADE_final.patch`` for a speed grade). The result is written over the final stage's fill database, and the final report and GDS merge run again, so that every later step reads the changed layout. A patch names cells of one layout, so it must be written again after any change of RTL or flow settings. The 800 MHz layouts of this checkout need none. The 1 GHz block has one (``flow/eco/top_1ghz_final.patch``): the gate that makes ``released_in_use`` takes the release register's output past two of the three repeaters of its net, because flat timing with the eight banks, whose registers bring the mean clock edge before the spine's own, read -1.4 ps on ``fill_credit`` at SS in ``func``, ``mbist`` and ``tap``.
 
 The patches of earlier releases stay in ``flow/eco`` with the scripts that wrote them, outside the build and CI, and run only at the commits that the README names: ``top_release-1.2.patch`` (``flow/scripts/counter_patch.py``) and ``top_release-1.3.patch`` (``flow/scripts/relink_patch.py``) on release 1.1's block rebuilt from its commit, with ``variant_config.py``, ``layout_digest.py`` and ``relink_slack_table.py`` and their tests in ``flow/eco/tests``, and ``top_1ghz_release-2.0.patch``, which the 1 GHz flow of release 2.0 applied as ``top_1ghz_final.patch``. The release notes of 1.2, 1.3 and 2.0 describe each change.
 
