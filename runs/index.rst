@@ -437,3 +437,13 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 28
      - 0
      - 4,170.1
+   * - `release-2.1 <release-2.1.rst>`_ (800 MHz block, mended RTL)
+     - 12-22
+     - top
+     - every check passed but ``record`` before the runs table was renewed; static drop 1.37% on the grid of the 1 GHz grade; flat timing +44.6 and +4.1 ps
+     - +111.7
+     - 0
+     - +6.5
+     - 17
+     - 0
+     - 4,166.4
