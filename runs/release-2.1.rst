@@ -67,3 +67,23 @@ Sign-off
 A run of ``make GRADE=1ghz release`` with ``--release --record`` stopped at once: the sign-off command refuses to write the record in a release run.
 
 Flat timing of the 800 MHz block: setup +44.6 ps, hold +4.1 ps over ten runs.
+
+Later runs in the working build
+-------------------------------
+
+``make release SIGNOFF_ARGS=--release SIGNOFF_JOBS=7`` (800 MHz, 94 minutes, beside the 1 GHz block's sign-off and the landing test) stopped after the project's checks, so the hand-off, its checks and the pictures did not run:
+
+.. code-block:: text
+
+   SIGNOFF PASS dsu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS dsu_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+   PASS lockup bank: 17 crossings, 17 lockup latches, 0 crossings without one, 0 faults
+   PASS lockup top: 20 crossings, 20 lockup latches, 0 crossings without one, 0 faults
+   PASS scan_shift top: 16 chains of 2574 to 2576 flops
+   PASS reset_x netlist: no control output unknown after reset
+   PASS flat_timing top: worst setup 54.4 ps, worst hold 2.8 ps over 10 runs
+   PASS scan_capture top: 14 patterns, 40923 flops as the reference, 8 saturation flags, 0 counter steps where the reference differs
+   insertion, clk pin to axi_clk flop (ps)  top    421.8           420                 FAIL     185 flops from 419.1
+   FAIL targets bank+top: 14 of 15 met
+
+The register interface's clock insertion misses its 420 ps target by 1.8 ps on the 800 MHz block, which is open. The whole sign-off of the 1 GHz block with its metal-only change, run with ``--record`` at seven threads, gave ``SIGNOFF PASS dsu_top_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record`` (setup +11.2 ps, hold +4.5 ps, 324.0 mW, 21,333 cells) and renewed the grade's rows of the runs table. Its release-bar run, the 1 GHz bank's release-bar run, the project's checks of the grade, both hand-offs and a clean-clone run were not made.
