@@ -288,7 +288,7 @@ After ``rst_n`` rises, the block counts ``clk`` edges as follows:
 Line requests and fills
 -----------------------
 
-The L1 serves line requests of 32 bytes. A request carries ``miss_addr``, the byte address of the line with bits [4:0] zero, and ``miss_id``, which is ``{bank[2:0], index[1:0]}``. Each bank has at most four requests outstanding and the block at most 32. An ID is not reused until its fill has arrived. The two sampler states in one 32-byte line are requested separately. The L1 may hold ``miss_ready`` low for as long as it needs.
+The L1 serves line requests of 32 bytes. A request carries ``miss_addr``, the byte address of the line with bits [4:0] zero, and ``miss_id``, which is ``{bank[2:0], index[1:0]}``. Each bank has at most four requests outstanding and the block at most 32. The L1 holds a request from the edge that takes it until it sends the request's fill, and no two requests that the L1 holds, or that the block has made and the L1 has not yet taken, have one ID. The two sampler states in one 32-byte line are requested separately. The L1 may hold ``miss_ready`` low for as long as it needs.
 
 The L1 has these duties:
 
@@ -297,7 +297,7 @@ The L1 has these duties:
 * It sends at most one fill per cycle, with ``fill_valid`` high in each cycle that carries one. The fill channel has no ready.
 * It takes the same ``rst_n`` as the block, so that no fill for a request made before a reset arrives after it (design review, R6 and S1).
 
-The block returns one credit, by a one-cycle pulse on ``fill_credit`` in the second cycle after the fill, for every fill that it takes in. A fill whose ID names no outstanding request is dropped and counted in ``FILL_DROP_COUNT``, and its credit is returned as well. The block sends no credits after reset. Fills are taken in order of arrival.
+The block returns one credit, by a one-cycle pulse on ``fill_credit`` in the second cycle after the fill, for every fill that it takes in. A fill whose ID names no request that the L1 holds is dropped and counted in ``FILL_DROP_COUNT``, and its credit is returned as well. The block sends no credits after reset. Fills are taken in order of arrival.
 
 The block reads the descriptor and sampler heaps through these requests only. Both bases must be 32-byte aligned. Heap memory that changes without an invalidate may be returned old or new. Software must therefore request an invalidate after changing a heap or a base (the specification, Invalidate).
 

@@ -427,13 +427,13 @@ Each bank caches 64 descriptors and 64 sampler states, each in 32 sets of two wa
 
 A partition whose descriptor or sampler state is not cached makes one line request for each missing line, unless a request for that line is already outstanding in the bank, in which case it waits for that request's fill. A bank has at most four line requests outstanding.
 
-``miss_addr`` is ``resource_base + 32*h`` for descriptor h, and ``sampler_base + 32*floor(h/2)`` for sampler state h, with the active bases, each sum taken modulo 2^48. ``miss_id`` is ``{bank[2:0], index[1:0]}``, where index is the bank's line-request slot. An ID is not reused until its fill has arrived.
+``miss_addr`` is ``resource_base + 32*h`` for descriptor h, and ``sampler_base + 32*floor(h/2)`` for sampler state h, with the active bases, each sum taken modulo 2^48. ``miss_id`` is ``{bank[2:0], index[1:0]}``, where index is the bank's line-request slot. A line request is outstanding from the cycle in which its bank makes it until a fill has answered it and the L1 no longer holds it. The L1 holds it from the edge that takes it until a fill with its ID arrives. No two outstanding requests have one ID.
 
 A fill returns the aligned 32 bytes at ``miss_addr`` on ``fill_data``. For a sampler state, the bank takes ``fill_data[127:0]`` when h is even and ``fill_data[255:128]`` when h is odd.
 
 The L1 holds fill credits. Its counter starts at ``FILL_CREDITS`` = 4 when ``rst_n`` is released, it sends a fill only with a credit in hand, and each fill spends one. The DSU returns one credit, by a one-cycle pulse on ``fill_credit`` in the second cycle after the fill, for each fill that it has taken in, including one that it drops. It sends no credits after reset. Fills are taken in order of arrival, one per cycle at most.
 
-A fill whose ID names no outstanding request (an unused slot, or one whose fill has already arrived) is dropped and counted in ``FILL_DROP_COUNT``, and its credit is returned. A fill with the ID of a request that the L1 has not yet taken is either dropped or taken as that request's answer.
+A fill answers the request that the L1 holds with its ID. A fill whose ID names no outstanding request is dropped and counted in ``FILL_DROP_COUNT``, and its credit is returned. A fill with the ID of a request that the L1 has not yet taken, while the L1 holds none with that ID, is dropped in the same way. So is a fill that arrives at the edge that takes the request with its ID, and the L1 then holds that request until a later fill answers it.
 
 The L1 side of the miss and fill channels must be reset by the same ``rst_n``, so that no fill for a request made before a reset arrives after it.
 
@@ -521,7 +521,7 @@ A read takes the register's value at the register-interface edge after the one t
    * - 0x058
      - ``FILL_DROP_COUNT``
      - RO
-     - fills dropped for an unknown ID
+     - fills dropped because the L1 holds no request with their ID
    * - 0x05C
      - ``STALL_COUNT``
      - RO
@@ -605,8 +605,10 @@ Where requests meet
      - the lookup misses and requests its line again; it never returns the new line's data
    * - a fill with an ID that names no outstanding request
      - dropped, counted, credit returned
-   * - a fill with the ID of a request that the L1 has not yet taken
-     - dropped, or taken as that request's answer
+   * - a fill with the ID of a request that the L1 has not yet taken, while the L1 holds none with that ID
+     - dropped, counted, credit returned
+   * - a fill that arrives at the edge that takes the request with its ID
+     - dropped, counted, credit returned; the L1 holds the request until a later fill with its ID
    * - a base-register write, or a second invalidate, while an invalidate is requested or running
      - SLVERR, no change
    * - an invalidate requested during BIST
