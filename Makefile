@@ -366,7 +366,7 @@ ci-grades:
 	  grep -h "^PASS\|^FAIL\|^SIGNOFF" $(BUILD)/early-$$grade.log; \
 	done
 
-# unit benches of the bank, its datapath and the spine
+# unit benches of the bank, its datapath, the spine, its control and the whole block's line requests
 unit_work := $(BUILD)/work/unit
 unit:
 	BANK_WORK=$(unit_work)/bank bash tests/unit/bank/run.sh
@@ -374,6 +374,7 @@ unit:
 	SPINE_WORK=$(unit_work)/spine bash tests/unit/spine/run.sh
 	CONTROL_WORK=$(unit_work)/control bash tests/unit/control/run.sh
 	COUNTERS_WORK=$(unit_work)/counters bash tests/unit/counters/run.sh
+	LINES_WORK=$(unit_work)/lines bash tests/unit/lines/run.sh
 
 unit-control:
 	CONTROL_WORK=$(unit_work)/control bash tests/unit/control/run.sh

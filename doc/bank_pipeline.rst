@@ -113,6 +113,8 @@ A fill is taken into the port register at one edge and written at the next, what
 - The way's pending bit is cleared and the slot is freed at the same edge.
 - A fill to a slot that is not outstanding writes nothing and pulses ``fill_dropped``.
 
+The spine passes a fill to its bank only if the L1 holds a request with its ID, that is, once the L1 has taken the slot's request and until the fill that answers it. A slot therefore stays outstanding until that answer, and a fill that arrives before the L1 has taken the request never reaches the bank.
+
 The descriptor macro has a single port, and a fill always gets it. When a fill writes it, the data stage loses its read and repeats it at the next edge, which holds the tag stage and the issue for one cycle. The sampler-state macros have a separate write port, so sampler fills take nothing from lookups. A fill writes only a pending way, which no partition in the data stage can have hit.
 
 A fill needs no bypass. A lookup that compares in the cycle before the fill's edge sees the pending bit, joins and enters the miss queue, and is ready as soon as it is queued. A lookup that compares after the edge hits, and reads the data at least one edge after it was written.

@@ -152,3 +152,8 @@ The plan was reviewed before design work by reviewers who had no part in it and 
      - medium
      - The hand-off carries, for each level, grade, mode and corner, the constraints that sign-off's timing session held, in ps, with every budget resolved against sign-off's reference register.
      - hand-off constraints check at both levels of both grades (checks manual), failing on the project's own mode constraints
+   * - F5
+     - A fill with the ID of a line request that the L1 had not yet taken was taken as that request's answer and freed the bank's slot while the request still waited in the bank's send queue or in the miss arbiter. The slot, and with it the ID, could then go to the next miss, so the L1 could hold two requests with one ID and its answer to one filled the other's way. Once the early-answered request had left the bank, nothing counted it, so the drain of an invalidate or BIST ended while the L1 still held it.
+     - high
+     - The fill path keeps a record of the IDs that the L1 holds, set from the arbiter's transfer and cleared by the fill that answers it, and passes a fill to its bank only for a held ID. Every other fill is dropped and counted at the spine, with its credit returned, so a bank's slot stays outstanding until the L1 has answered the request that it took.
+     - block unit bench ``lines`` (early fills for every ID of the bank 0 to 12 edges after the request, a second miss at several spacings, descriptor and sampler slots, an invalidate while the L1 holds a request), failing on the RTL of commit b855f23; spine unit bench ``early_fills`` and ``drop_timing``; sign-off of both grades

@@ -29,7 +29,7 @@ Spine (``rtl/spine``):
    * - ``dsu_miss_arbiter``
      - one buffered request per bank, round-robin, address formation, two-entry output queue whose head register drives the north ports, with ``miss_ready`` registered and one idle cycle after each request taken
    * - ``dsu_fill_path``
-     - fill registers at the spine centre, loaded in every cycle, broadcast, credit return
+     - fill registers at the spine centre, loaded in every cycle, record of the IDs that the L1 holds, broadcast of the fills that answer them, credit return
    * - ``dsu_axi_regs``
      - AXI4-Lite slave, bases, command, status, counters, read decode from a registered address
    * - ``dsu_traffic_ctrl``

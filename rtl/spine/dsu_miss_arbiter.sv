@@ -14,6 +14,8 @@ module dsu_miss_arbiter (
   input  logic            miss_ready,
   output logic [47:0]     miss_addr,
   output logic [4:0]      miss_id,
+  output logic            request_taken,
+  output logic [4:0]      request_taken_id,
   output logic            event_resource_miss,
   output logic            event_sampler_miss
 );
@@ -207,6 +209,10 @@ module dsu_miss_arbiter (
 
   assign miss_addr = head_address;
   assign miss_id = head_id;
+
+  // the request that the L1 took at the last edge, for the fill path's record of what the L1 holds
+  assign request_taken = sent;
+  assign request_taken_id = head_id;
 
   assign busy = held != 8'd0 || granted || head_valid;
 

@@ -97,6 +97,9 @@ module dsu_top (
   logic         order_pop;
   logic         gather_busy;
   logic         miss_busy;
+  logic         request_taken;
+  logic [4:0]   request_taken_id;
+  logic         event_unheld_drop;
   logic         fill_busy;
 
   // bank connections
@@ -270,6 +273,8 @@ module dsu_top (
     .miss_ready          (miss_ready),
     .miss_addr           (miss_addr),
     .miss_id             (miss_id),
+    .request_taken       (request_taken),
+    .request_taken_id    (request_taken_id),
     .event_resource_miss (event_resource_miss),
     .event_sampler_miss  (event_sampler_miss)
   );
@@ -282,11 +287,14 @@ module dsu_top (
     .fill_id         (fill_id),
     .fill_data       (fill_data),
     .fill_credit     (fill_credit),
+    .request_taken    (request_taken),
+    .request_taken_id (request_taken_id),
     .bank_fill_valid (bank_fill_valid),
     .bank_fill_index (bank_fill_index),
     .bank_fill_data  (bank_fill_data),
     .busy            (fill_busy),
-    .event_fill      (event_fill)
+    .event_fill      (event_fill),
+    .event_unheld_drop (event_unheld_drop)
   );
 
   assign spine_idle = !skid_valid && !peel_busy && !dispatch_busy && !order_head_valid && !gather_busy && !miss_busy && !fill_busy;
@@ -303,7 +311,7 @@ module dsu_top (
       event_halfwave <= hw_valid & hw_ready;
       event_partition <= partition_go;
       event_record <= rec_valid & rec_ready;
-      event_fill_drop <= bank_fill_dropped != 8'd0;
+      event_fill_drop <= bank_fill_dropped != 8'd0 || event_unheld_drop;
       event_stall <= hw_valid & !hw_ready;
     end
   end

@@ -115,8 +115,9 @@ done
 
 # the bench must fail on a fixed-priority miss arbiter, on a peel that ignores the sampler, on
 # fills judged by the live port enable instead of the one sampled with them, on a credit not
-# cut by rst_n, on a line request that the next one overwrites while it waits, and on a spare
-# entry lost when the head leaves
+# cut by rst_n, on a fill passed to its bank though the L1 holds no line request with its ID,
+# on a line request that the next one overwrites while it waits, and on a spare entry lost
+# when the head leaves
 if variant fixed_priority rtl/spine/dsu_miss_arbiter.sv -e "s/if (preferred != 8'd0) begin/if (1'b0) begin/"; then
   simulate fixed_priority "miss grant [0-9]+ after bank [0-9]+, expected bank|miss burst: bank [0-9]+ followed bank" "$work/fixed_priority/files.f" +seed=1
 else
@@ -137,6 +138,11 @@ if variant credit_ungated rtl/spine/dsu_fill_path.sv -e 's/assign fill_credit = 
   simulate credit_ungated "fill_credit 1 as rst_n falls" "$work/credit_ungated/files.f" +seed=1
 else
   record credit_ungated "edit matched nothing"
+fi
+if variant unheld_broadcast rtl/spine/dsu_fill_path.sv -e "s/ \&\& held\[{3'(bank), arrived_id\[1:0\]}\]//"; then
+  simulate unheld_broadcast "though the L1 holds no line request with its ID" "$work/unheld_broadcast/files.f" +seed=1
+else
+  record unheld_broadcast "edit matched nothing"
 fi
 if variant head_overwritten rtl/spine/dsu_miss_arbiter.sv -e 's/assign head_load = head_free \&\& (spare_valid || advance);/assign head_load = spare_valid || advance;/'; then
   simulate head_overwritten "dropped or changed while miss_ready was low" "$work/head_overwritten/files.f" +seed=1

@@ -1,7 +1,8 @@
 // throwaway bank for the spine's unit bench, with the bank's hit timing and credits.
 // a request with resource bit 19 set misses: it sends one line request (a sampler
 // line when bit 18 is set), blocks the bank until its fill, and carries
-// fill_data[63:0] in record bits [125:62].
+// fill_data[63:0] in record bits [125:62]. fill_dropped pulses at the second edge after
+// the fill, as the bank's does, and the bench sets refuse_fills to have every fill dropped.
 module dsu_bank (
   input  logic         clk, input logic rst_n, input logic test_mode, input logic scan_en,
   input  logic [1:0]   scan_in, output logic [1:0] scan_out,
@@ -39,6 +40,8 @@ module dsu_bank (
   int           in_flight;
   logic [2:0]   bank_number;
   logic         bank_known;
+  logic         drop_seen;
+  bit           refuse_fills = 1'b0;
 
   assign scan_out = 2'd0;
   assign bist_busy = 1'b0;
@@ -66,6 +69,7 @@ module dsu_bank (
     rec_announce <= 1'b0;
     miss_valid <= 1'b0;
     fill_dropped <= 1'b0;
+    drop_seen <= 1'b0;
     if (!rst_n) begin
       fifo.delete();
       queue.delete();
@@ -87,12 +91,13 @@ module dsu_bank (
       if (miss_credit) begin
         have_credit <= 1'b1;
       end
+      fill_dropped <= drop_seen;
       if (fill_valid) begin
-        if (requested && fill_index == slot && !got_fill) begin
+        if (requested && fill_index == slot && !got_fill && !refuse_fills) begin
           got_fill <= 1'b1;
           filled <= fill_data[63:0];
         end else begin
-          fill_dropped <= 1'b1;
+          drop_seen <= 1'b1;
         end
       end
 

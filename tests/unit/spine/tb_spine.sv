@@ -107,9 +107,9 @@ module tb;
 
   always @(posedge clk) cycle <= cycle + 1;
 
-  // an unknown ID must stay unknown until the fill reaches the bank, two edges
-  // on, so it is taken two slots ahead of the one that the stub uses next.
+  // the slot that each stub is on, and whether it has sent that slot's line request
   logic [1:0] stub_slot [8];
+  logic       stub_requested [8];
   assign stub_slot[0] = dut.u_bank0.slot;
   assign stub_slot[1] = dut.u_bank1.slot;
   assign stub_slot[2] = dut.u_bank2.slot;
@@ -118,6 +118,14 @@ module tb;
   assign stub_slot[5] = dut.u_bank5.slot;
   assign stub_slot[6] = dut.u_bank6.slot;
   assign stub_slot[7] = dut.u_bank7.slot;
+  assign stub_requested[0] = dut.u_bank0.requested;
+  assign stub_requested[1] = dut.u_bank1.requested;
+  assign stub_requested[2] = dut.u_bank2.requested;
+  assign stub_requested[3] = dut.u_bank3.requested;
+  assign stub_requested[4] = dut.u_bank4.requested;
+  assign stub_requested[5] = dut.u_bank5.requested;
+  assign stub_requested[6] = dut.u_bank6.requested;
+  assign stub_requested[7] = dut.u_bank7.requested;
 
   function automatic logic [63:0] line_word(logic [47:0] address);
     return {address, 16'hF00D};
@@ -276,7 +284,7 @@ module tb;
         line_requests++;
         outstanding[miss_id] = 1'b1;
         outstanding_addr[miss_id] = miss_addr;
-        fill_due[miss_id] = cycle + $urandom_range(40, 2);
+        fill_due[miss_id] = cycle + $urandom_range(40, 1);
       end
     end
     #1;
@@ -289,10 +297,19 @@ module tb;
         fill_id <= 5'($urandom);
       end else if (fill_credits > 0) begin
         if (bogus_fill_percent > 0 && $urandom_range(99) < bogus_fill_percent) begin
-          int bank;
           int id;
-          bank = $urandom_range(7);
-          id = {bank[2:0], 2'(stub_slot[bank] + 2'd2)};
+          // half of them aim at a line request that a bank has sent and the L1 does not hold
+          id = $urandom_range(31);
+          if ($urandom_range(1)) begin
+            for (int step = 0; step < 8; step++) begin
+              int bank;
+              bank = (id[4:2] + step) % 8;
+              if (stub_requested[bank] && !outstanding[{bank[2:0], stub_slot[bank]}]) begin
+                id = {bank[2:0], stub_slot[bank]};
+                break;
+              end
+            end
+          end
           if (!outstanding[id]) begin
             fill_valid <= 1'b1;
             fill_id <= 5'(id);
@@ -318,10 +335,18 @@ module tb;
     end
   end
 
-  // fill broadcast: the bank that the ID names, a cycle after a fill sampled with the port open
+  // The L1 holds a line request from the edge that takes it until a fill with its ID arrives at
+  // a later edge. A fill sampled with the port open goes a cycle later to the bank that its ID
+  // names if the L1 holds that ID, and to no bank otherwise.
+  bit         l1_holds [32];
   logic [4:0] fill_id_seen;
   bit         fill_seen;
+  bit         fill_unheld;
+  bit         bank_drops_allowed;
+  bit [3:0]   drop_due;
   always @(posedge clk) begin
+    bit arrived;
+    bit unheld;
     if (fill_seen && dut.bank_fill_valid != (8'd1 << fill_id_seen[4:2])) begin
       $error("fill %0d broadcast with bank valids %b", fill_id_seen, dut.bank_fill_valid);
       errors++;
@@ -330,12 +355,53 @@ module tb;
       $error("fill %0d broadcast with index %0d", fill_id_seen, dut.bank_fill_index);
       errors++;
     end
-    if (!fill_seen && dut.bank_fill_valid != 8'd0) begin
+    if (fill_unheld && dut.bank_fill_valid != 8'd0) begin
+      $error("fill %0d broadcast with bank valids %b, though the L1 holds no line request with its ID",
+             fill_id_seen, dut.bank_fill_valid);
+      errors++;
+    end
+    if (!fill_seen && !fill_unheld && dut.bank_fill_valid != 8'd0) begin
       $error("bank fill valid %b with no fill taken", dut.bank_fill_valid);
       errors++;
     end
-    fill_seen <= fill_valid && dut.ports_enable;
+
+    // drops: the stubs answer every fill that the L1 holds, unless one is told to refuse
+    if (dut.bank_fill_dropped != 8'd0 && !bank_drops_allowed) begin
+      $error("bank fill dropped %b, for a fill that answers a line request", dut.bank_fill_dropped);
+      errors++;
+    end
+    if (dut.core_rst_n === 1'b1 && dut.event_fill_drop !== drop_due[3]) begin
+      $error("event_fill_drop %b, expected %b", dut.event_fill_drop, drop_due[3]);
+      errors++;
+    end
+
+    arrived = fill_valid && dut.ports_enable;
+    unheld = arrived && !l1_holds[fill_id];
+    fill_seen <= arrived && !unheld;
+    fill_unheld <= unheld;
     fill_id_seen <= fill_id;
+
+    // A bank drops a fill at the second edge after its arrival, and a drop in the spine must
+    // reach event_fill_drop at the same edge, so that two drops never share one pulse.
+    if (dut.core_rst_n !== 1'b1) begin
+      drop_due <= 4'd0;
+    end else begin
+      drop_due <= {drop_due[2] || dut.bank_fill_dropped != 8'd0, drop_due[1:0], unheld};
+    end
+
+    // the L1's record, after the fill of this edge is judged
+    if (l1_reset) begin
+      for (int id = 0; id < 32; id++) begin
+        l1_holds[id] = 1'b0;
+      end
+    end else begin
+      if (arrived) begin
+        l1_holds[fill_id] = 1'b0;
+      end
+      if (miss_valid && miss_ready) begin
+        l1_holds[miss_id] = 1'b1;
+      end
+    end
   end
 
   // credits: one pulse two edges after each fill taken, cut while rst_n is low
@@ -609,11 +675,27 @@ module tb;
   endtask
 
   // Fills in every cycle from two edges before rst_n falls until the core has left reset.
-  // The credit due as rst_n falls is cut at once, no fill sampled from then until the core
-  // leaves reset is taken, and the first one sampled after it is.
+  // The credit due as rst_n falls is cut at once, and no fill sampled from then until the core
+  // leaves reset is taken. The first one sampled after it is taken and returns its credit, but
+  // the spine drops it, because the L1 holds no line request after a reset. The fills after
+  // rst_n rises carry the ID of a line request that the L1 took before the reset.
   task automatic fills_through_reset();
-    logic [4:0] last_id;
+    logic [4:0] stale_id;
     int         open_edge;
+    int         waited;
+    miss_ready_percent = 100;
+    source.push_back(uniform_halfwave(20'h80563, 12'h05C, 7'h63));
+    stale_id = {3'd3, stub_slot[3]};
+    waited = 0;
+    while (!outstanding[stale_id] && waited < 40) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    if (!outstanding[stale_id]) begin
+      $error("fills through reset: no line request %0d taken", stale_id);
+      errors++;
+    end
     @(posedge clk);
     for (int index = 0; index < 2; index++) begin
       #1;
@@ -655,19 +737,29 @@ module tb;
     open_edge = 0;
     for (int edge_number = 1; edge_number <= 8; edge_number++) begin
       @(posedge clk);
-      if (open_edge == 0 || edge_number != open_edge + 1) begin
-        if (dut.bank_fill_valid != 8'd0) begin
+      if (dut.bank_fill_valid != 8'd0) begin
+        if (open_edge != 0 && edge_number == open_edge + 1) begin
+          $error("fill %0d, the first after the core left reset, broadcast with bank valids %b, though the L1 holds nothing",
+                 stale_id, dut.bank_fill_valid);
+        end else begin
           $error("bank fill valid %b at edge %0d after rst_n rose, from a fill offered before the core left reset",
                  dut.bank_fill_valid, edge_number);
-          errors++;
         end
-      end else if (dut.bank_fill_valid != (8'd1 << last_id[4:2]) || dut.bank_fill_index != last_id[1:0]) begin
-        $error("fill %0d, the first after the core left reset, not taken: bank fill valid %b, index %0d",
-               last_id, dut.bank_fill_valid, dut.bank_fill_index);
         errors++;
       end
+
+      // a credit ahead of the one due for the first fill sampled with the port open can only
+      // answer a fill sampled while the port was closed
       if (fill_credit !== (open_edge != 0 && edge_number == open_edge + 2)) begin
-        $error("fill_credit %b at edge %0d after rst_n rose", fill_credit, edge_number);
+        if (fill_credit === 1'b1 && (open_edge == 0 || edge_number < open_edge + 2)) begin
+          $error("fill_credit 1 at edge %0d after rst_n rose, from a fill offered before the core left reset", edge_number);
+        end else begin
+          $error("fill_credit %b at edge %0d after rst_n rose", fill_credit, edge_number);
+        end
+        errors++;
+      end
+      if (dut.event_fill_drop !== (open_edge != 0 && edge_number == open_edge + 4)) begin
+        $error("event_fill_drop %b at edge %0d after rst_n rose", dut.event_fill_drop, edge_number);
         errors++;
       end
       // the first edge with the core out of reset samples the first fill that counts
@@ -679,8 +771,7 @@ module tb;
       end
       #1;
       if (open_edge == 0) begin
-        last_id = 5'($urandom);
-        offer_fill(last_id);
+        offer_fill(stale_id);
       end else begin
         fill_valid = 1'b0;
       end
@@ -689,6 +780,169 @@ module tb;
       $error("fills through reset: core out of reset at edge %0d after rst_n rose", open_edge);
       errors++;
     end
+  endtask
+
+  // fills of the directed phases: the answer to a line request that the L1 holds, and a fill
+  // with an ID that it does not hold
+  task automatic answer_fill(logic [4:0] id);
+    if (fill_credits <= 0) begin
+      $error("fill %0d offered with no fill credit", id);
+      errors++;
+    end
+    fill_valid = 1'b1;
+    fill_id = id;
+    fill_data = {192'd0, line_word(outstanding_addr[id])};
+    outstanding[id] = 1'b0;
+    fill_credits--;
+    fills++;
+  endtask
+
+  task automatic unheld_fill(logic [4:0] id);
+    if (fill_credits <= 0) begin
+      $error("fill %0d offered with no fill credit", id);
+      errors++;
+    end
+    offer_fill(id);
+    fill_credits--;
+    fills++;
+    drops++;
+  endtask
+
+  // Fills with the IDs of two line requests that wait with miss_ready low, then, for each, one
+  // in the edge that takes it, and for the second one in the edge before as well. The spine
+  // drops them all, and the bank waits on for the answer, which comes one edge after the take
+  // for the first request and four edges after it for the second.
+  task automatic early_fills();
+    logic [4:0] waiting [2];
+    logic [4:0] id;
+    int         waited;
+    reset_dut(3);
+    clear_tallies();
+    valid_percent = 100;
+    ready_percent = 100;
+    miss_ready_percent = 0;
+    bogus_fill_percent = 0;
+    fill_directed = 1'b1;
+    fill_valid = 1'b0;
+    source.push_back(uniform_halfwave(20'h80352, 12'h011, 7'h12));
+    source.push_back(uniform_halfwave(20'hC0125, 12'h0A7, 7'h15));
+    repeat (30) @(posedge clk);
+    #1;
+    waiting[0] = {3'd2, stub_slot[2]};
+    waiting[1] = {3'd5, stub_slot[5]};
+    if (!stub_requested[2] || !stub_requested[5] || !miss_valid || (miss_id != waiting[0] && miss_id != waiting[1])) begin
+      $error("early fills: line requests %0d and %0d not both waiting, miss_valid %b id %0d",
+             waiting[0], waiting[1], miss_valid, miss_id);
+      errors++;
+    end
+
+    // while both wait
+    for (int index = 0; index < 2; index++) begin
+      unheld_fill(waiting[index]);
+      @(posedge clk);
+      #1;
+    end
+    fill_valid = 1'b0;
+    repeat (3) @(posedge clk);
+    #1;
+
+    // in the edge of the take
+    for (int index = 0; index < 2; index++) begin
+      waited = 0;
+      while (!miss_valid && waited < 20) begin
+        @(posedge clk);
+        #1;
+        waited++;
+      end
+      id = miss_id;
+      if (index == 1) begin
+        unheld_fill(id);
+      end
+      @(posedge clk);
+      // the port process drives miss_ready for the next edge at #1
+      miss_ready_percent = 100;
+      #1;
+      unheld_fill(id);
+      @(posedge clk);
+      miss_ready_percent = 0;
+      if (miss_valid !== 1'b1 || miss_ready !== 1'b1 || miss_id !== id) begin
+        $error("early fills: line request %0d not taken in the edge of its fill, miss_valid %b miss_ready %b id %0d",
+               id, miss_valid, miss_ready, miss_id);
+        errors++;
+      end
+      #1;
+      if (index == 1) begin
+        fill_valid = 1'b0;
+        repeat (3) @(posedge clk);
+        #1;
+      end
+      answer_fill(id);
+      @(posedge clk);
+      #1;
+      fill_valid = 1'b0;
+    end
+    fill_directed = 1'b0;
+    miss_ready_percent = 100;
+    drain("early fills");
+    check_counters("early fills");
+    report("early fills");
+  endtask
+
+  // edges from the arrival of the fill offered now to its event_fill_drop pulse
+  task automatic time_drop(output int delay);
+    @(posedge clk);
+    #1;
+    fill_valid = 1'b0;
+    delay = 0;
+    do begin
+      @(posedge clk);
+      delay++;
+    end while (dut.event_fill_drop !== 1'b1 && delay < 8);
+    #1;
+  endtask
+
+  // A fill that a bank drops and one that the spine drops must pulse event_fill_drop the same
+  // number of edges after they arrive. The stub is told to drop the answer to its own line
+  // request, which then stays unanswered until the next reset.
+  task automatic drop_timing();
+    logic [4:0] id;
+    int         waited;
+    int         bank_delay;
+    int         spine_delay;
+    reset_dut(3);
+    clear_tallies();
+    miss_ready_percent = 100;
+    fill_directed = 1'b1;
+    fill_valid = 1'b0;
+    source.push_back(uniform_halfwave(20'h80736, 12'h033, 7'h36));
+    id = {3'd6, stub_slot[6]};
+    waited = 0;
+    while (!outstanding[id] && waited < 40) begin
+      @(posedge clk);
+      #1;
+      waited++;
+    end
+    if (!outstanding[id]) begin
+      $error("drop timing: no line request %0d taken", id);
+      errors++;
+    end
+    dut.u_bank6.refuse_fills = 1'b1;
+    bank_drops_allowed = 1'b1;
+    answer_fill(id);
+    drops++;
+    time_drop(bank_delay);
+    dut.u_bank6.refuse_fills = 1'b0;
+    bank_drops_allowed = 1'b0;
+    unheld_fill(id);
+    time_drop(spine_delay);
+    if (spine_delay != bank_delay) begin
+      $error("drop timing: event_fill_drop %0d edges after a fill that the spine drops, %0d after one that a bank drops",
+             spine_delay, bank_delay);
+      errors++;
+    end
+    fill_directed = 1'b0;
+    check_counters("drop timing");
+    report("drop timing");
   endtask
 
   // +seed=N seeds this process and, at their first edge, the two port processes
@@ -800,8 +1054,8 @@ module tb;
     check_counters("miss burst");
     report("miss burst");
 
-    // four fills back to back spend every credit, and the idle stubs drop them all. Each credit
-    // must come back two edges after its fill.
+    // Four fills back to back spend every credit. The L1 holds none of their IDs, so the spine
+    // drops them all, and each credit must still come back two edges after its fill.
     reset_dut(3);
     clear_tallies();
     fill_directed = 1'b1;
@@ -829,6 +1083,10 @@ module tb;
     drain("fills through reset");
     check_counters("fills through reset");
     report("fills through reset");
+
+    // fills that come before the L1 has taken their line requests, and drops in a bank and in the spine
+    early_fills();
+    drop_timing();
 
     // reset in mid-traffic, then a half-wave in the first cycle after it
     reset_dut(3);
