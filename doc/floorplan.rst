@@ -379,14 +379,14 @@ The clock is distributed by a trunk of fixed buffers that ``flow/scripts/top_clo
      - BUFx12f, RVT
      - centre of the spine registers nearest to the column
      - the tree that the tree builder builds
-   * - gate line (3 cells)
+   * - gate line (2 cells)
      - BUFx4, RVT
      - from the buffer of column 1 to the register-interface clock gate
      - the clock gate and the tree behind it
 
 The spine's registers go to the column whose bank clock pins are nearest in x. The trunk buffers are the same for every bank and register up to the column buffer, so their threshold voltage moves every arrival alike, and SLVT cells keep that common part short. The delay lines, the spine trees and the bank's own tree are RVT, so that they track one another from corner to corner. The trunk nets have a non-default rule of twice the width and twice the spacing and are routed on M6 and M7. On the final layout of run top-signoff-3 each of them, 54 to 172 um long, runs at least 97% of its length on those two layers, and the wire from the pin to the pin buffer is 0.8 um. The pin buffer needs a row in the middle channel, where there are no other rows (see Block outline). The floorplan script adds one row at the top of the channel, which spans the channel so that both supply straps there cross its rails, and the grid step fills it with the pin buffer and fixed decap cells, so that no other cell can be placed there.
 
-The plan aims at about 145 ps at the bank clock pins at SS, which puts the banks' registers, 241 to 259 ps behind their pins, at about 385 to 405 ps, and at the spine's and the register interface's registers in the same window, under the 420 ps that the register interface allows. The number of cells in the delay lines is set in ``flow/top/config.mk`` from the arrivals that the trunk gave without them: four cells a column put the spine's registers within 15 ps of the banks' mean, and three cells ahead of the clock gate put the register interface there too, since the gate and its own tree follow. The spare flops (see Spare cells) added a level to the spine's trees, which then put the spine's registers 30 ps after the block's mean at SS and 14 ps at FF, and flat timing of the block missed hold by 0.7 ps at FF. The lines were therefore cut to three cells a column, which brings the two means within 3.0 ps at SS and 0.3 ps at FF (flat timing check on the flow's extraction, working build of commit f827d7f).
+The plan aims at about 145 ps at the bank clock pins at SS, which puts the banks' registers, 241 to 259 ps behind their pins, at about 385 to 405 ps, and at the spine's and the register interface's registers in the same window, under the 420 ps that the register interface allows. The number of cells in the delay lines is set in ``flow/top/config.mk`` from the arrivals that the trunk gave without them: four cells a column put the spine's registers within 15 ps of the banks' mean, and three cells ahead of the clock gate put the register interface there too, since the gate and its own tree follow. The bank's own tree later grew to about 265 ps, which moved the whole window about 20 ps later, and the register interface, the latest of the spine's registers behind its gate and a tree of three levels, read 427.8 ps against its 420 ps on the flow's extraction of the 800 MHz block. The gate line was therefore cut to two cells at both grades, which puts the register interface about 20 ps before the rest of the spine. The spare flops (see Spare cells) added a level to the spine's trees, which then put the spine's registers 30 ps after the block's mean at SS and 14 ps at FF, and flat timing of the block missed hold by 0.7 ps at FF. The lines were therefore cut to three cells a column, which brings the two means within 3.0 ps at SS and 0.3 ps at FF (flat timing check on the flow's extraction, working build of commit f827d7f).
 
 The targets check measures on the final layout at SS, from the arrival at the ``clk`` port, with the parasitics that the sign-off command extracted:
 
@@ -587,9 +587,9 @@ Metal-only changes
 
 A change after the base layers are fixed is made on the routed database by ``flow/scripts/eco.tcl``. The patch names new nets, the pins to move onto a net (``connect INST PIN NET``) and the pins to take off their nets (``cut INST PIN``). The script starts incremental global routing from the routed layout, applies the patch (releasing the used spares and their tie nets from dont_touch), removes the wiring of every net whose pins changed, the spares' tie nets included, and routes them again globally and then in detail. Fill is placed again where gaps opened, and since a metal-only change opens none, the stage stops if any cell was added, moved, resized or removed.
 
-The flow applies such a patch as the last step of a level's final stage when ``flow/eco/LEVEL_final.patch`` exists (``flow/eco/LEVEL_GRADE_final.patch`` for a speed grade). The result is written over the final stage's fill database, and the final report and GDS merge run again, so that every later step reads the changed layout. A patch names cells of one layout, so it must be written again after any change of RTL or flow settings. The 800 MHz layouts of this checkout need none. The 1 GHz block has one (``flow/eco/top_1ghz_final.patch``): the gate that makes ``released_in_use`` takes the release register's output past two of the three repeaters of its net, because flat timing with the eight banks, whose registers bring the mean clock edge before the spine's own, read -1.4 ps on ``fill_credit`` at SS in ``func``, ``mbist`` and ``tap``.
+The flow applies such a patch as the last step of a level's final stage when ``flow/eco/LEVEL_final.patch`` exists (``flow/eco/LEVEL_GRADE_final.patch`` for a speed grade). The result is written over the final stage's fill database, and the final report and GDS merge run again, so that every later step reads the changed layout. A patch names cells of one layout, so it must be written again after any change of RTL or flow settings. The layouts of this checkout need none.
 
-The patches of earlier releases stay in ``flow/eco`` with the scripts that wrote them, outside the build and CI, and run only at the commits that the README names: ``top_release-1.2.patch`` (``flow/scripts/counter_patch.py``) and ``top_release-1.3.patch`` (``flow/scripts/relink_patch.py``) on release 1.1's block rebuilt from its commit, with ``variant_config.py``, ``layout_digest.py`` and ``relink_slack_table.py`` and their tests in ``flow/eco/tests``, and ``top_1ghz_release-2.0.patch``, which the 1 GHz flow of release 2.0 applied as ``top_1ghz_final.patch``. The release notes of 1.2, 1.3 and 2.0 describe each change.
+The patches of earlier releases stay in ``flow/eco`` with the scripts that wrote them, outside the build and CI, and run only at the commits that the README names: ``top_release-1.2.patch`` (``flow/scripts/counter_patch.py``) and ``top_release-1.3.patch`` (``flow/scripts/relink_patch.py``) on release 1.1's block rebuilt from its commit, with ``variant_config.py``, ``layout_digest.py`` and ``relink_slack_table.py`` and their tests in ``flow/eco/tests``, ``top_1ghz_release-2.0.patch``, which the 1 GHz flow of release 2.0 applied as ``top_1ghz_final.patch``, and ``top_1ghz_release-2.1.patch``, which the 1 GHz flow applied in the same way at commit b855f23. The release notes of 1.2, 1.3 and 2.0 and the run record release-2.1 describe each change.
 
 Flow steps
 ----------

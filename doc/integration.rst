@@ -146,7 +146,7 @@ Clocks
 
 The block has two clock pins, ``clk`` (1250 ps, 10000 ps in ``shift``) and ``tck`` (40000 ps, asynchronous to ``clk``). The register-interface clock ``axi_clk`` is made inside the block by the integrated clock gate ``u_axi_clk_gate``, whose enable is ``axi_phase``. It rises on every other ``clk`` edge, in the phase of the master's clock, and runs through reset. In ``shift`` and ``capture``, ``test_mode`` opens the gate and the register interface runs on ``clk``.
 
-Inside the block, ``clk`` runs from its pin through a buffer placed right under it, down the middle channel to a root buffer in the spine, and then through two branch buffers to one column buffer on each bank column. Each column buffer drives the clock pins of its north and south bank, and a delay line of three cells to the tree of the spine's registers nearest to that column. The register-interface clock gate hangs from the buffer of column 1 behind a line of three cells (floorplan manual, Clock distribution).
+Inside the block, ``clk`` runs from its pin through a buffer placed right under it, down the middle channel to a root buffer in the spine, and then through two branch buffers to one column buffer on each bank column. Each column buffer drives the clock pins of its north and south bank, and a delay line of three cells to the tree of the spine's registers nearest to that column. The register-interface clock gate hangs from the buffer of column 1 behind a line of two cells (floorplan manual, Clock distribution).
 
 The targets check measured these arrivals at SS from the ``clk`` pin, with the sign-off command's extraction of the final layouts and without derates:
 

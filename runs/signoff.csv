@@ -32,19 +32,19 @@ dsu_bank_1ghz,wire_length_um,137594
 dsu_top,bench_hit_latency_cycles,11
 dsu_top,bench_hit_stream_cycles,1034
 dsu_top,bench_peel_stream_cycles,1034
-dsu_top,cell_area_um2,4152.49
+dsu_top,cell_area_um2,4147.27
 dsu_top,core_area_um2,96745.9
 dsu_top,die_area_um2,96745.9
-dsu_top,excepted_endpoints,14917
+dsu_top,excepted_endpoints,15053
 dsu_top,exceptions,23
-dsu_top,hold_slack_ns,0.006548
+dsu_top,hold_slack_ns,0.013912
 dsu_top,max_delays_ns,19.9375
 dsu_top,period_ns,1.25
-dsu_top,power_mw,260.641
-dsu_top,setup_slack_ns,0.111736
-dsu_top,synth_cells,20673
-dsu_top,timed_endpoints,55643
-dsu_top,wire_length_um,573149
+dsu_top,power_mw,260.466
+dsu_top,setup_slack_ns,0.124897
+dsu_top,synth_cells,21634
+dsu_top,timed_endpoints,55983
+dsu_top,wire_length_um,571121
 dsu_top-release-1.2,bench_hit_latency_cycles,11
 dsu_top-release-1.2,bench_hit_stream_cycles,1034
 dsu_top-release-1.2,bench_peel_stream_cycles,1034
