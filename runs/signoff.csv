@@ -80,16 +80,16 @@ dsu_top-release-1.3,wire_length_um,563827
 dsu_top_1ghz,bench_hit_latency_cycles,11
 dsu_top_1ghz,bench_hit_stream_cycles,1034
 dsu_top_1ghz,bench_peel_stream_cycles,1034
-dsu_top_1ghz,cell_area_um2,4154.63
+dsu_top_1ghz,cell_area_um2,4208.39
 dsu_top_1ghz,core_area_um2,96745.9
 dsu_top_1ghz,die_area_um2,96745.9
-dsu_top_1ghz,excepted_endpoints,14917
+dsu_top_1ghz,excepted_endpoints,15053
 dsu_top_1ghz,exceptions,23
-dsu_top_1ghz,hold_slack_ns,0.004457
+dsu_top_1ghz,hold_slack_ns,0.011274
 dsu_top_1ghz,max_delays_ns,18.85
 dsu_top_1ghz,period_ns,1
-dsu_top_1ghz,power_mw,323.999
-dsu_top_1ghz,setup_slack_ns,0.011207
-dsu_top_1ghz,synth_cells,21333
-dsu_top_1ghz,timed_endpoints,55638
-dsu_top_1ghz,wire_length_um,566789
+dsu_top_1ghz,power_mw,324.163
+dsu_top_1ghz,setup_slack_ns,0.002933
+dsu_top_1ghz,synth_cells,21064
+dsu_top_1ghz,timed_endpoints,55983
+dsu_top_1ghz,wire_length_um,565612
