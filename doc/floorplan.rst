@@ -589,7 +589,7 @@ A change after the base layers are fixed is made on the routed database by ``flo
 
 The flow applies such a patch as the last step of a level's final stage when ``flow/eco/LEVEL_final.patch`` exists (``flow/eco/LEVEL_GRADE_final.patch`` for a speed grade). The result is written over the final stage's fill database, and the final report and GDS merge run again, so that every later step reads the changed layout. A patch names cells of one layout, so it must be written again after any change of RTL or flow settings. The layouts of this checkout need none.
 
-The patches of earlier releases stay in ``flow/eco`` with the scripts that wrote them, outside the build and CI, and run only at the commits that the README names: ``top_release-1.2.patch`` (``flow/scripts/counter_patch.py``) and ``top_release-1.3.patch`` (``flow/scripts/relink_patch.py``) on release 1.1's block rebuilt from its commit, with ``variant_config.py``, ``layout_digest.py`` and ``relink_slack_table.py`` and their tests in ``flow/eco/tests``, ``top_1ghz_release-2.0.patch``, which the 1 GHz flow of release 2.0 applied as ``top_1ghz_final.patch``, and ``top_1ghz_release-2.1.patch``, which the 1 GHz flow applied in the same way at commit b855f23. The release notes of 1.2, 1.3 and 2.0 and the run record release-2.1 describe each change.
+The patches of earlier releases stay in ``flow/eco`` with the scripts that wrote them, outside the build and CI, and run only at the commits that the README names: ``top_release-1.2.patch`` (``flow/scripts/counter_patch.py``) and ``top_release-1.3.patch`` (``flow/scripts/relink_patch.py``) on release 1.1's block rebuilt from its commit, with ``variant_config.py``, ``layout_digest.py`` and ``relink_slack_table.py`` and their tests in ``flow/eco/tests``, ``top_1ghz_release-2.0.patch``, which the 1 GHz flow of release 2.0 applied as ``top_1ghz_final.patch``, and ``top_1ghz_release-2.1.patch``, which the 1 GHz flow applied in the same way at commit b855f23. The release notes of 1.2, 1.3 and 2.0 and the run record mended-rtl describe each change.
 
 Flow steps
 ----------

@@ -1,9 +1,9 @@
 Integration manual
 ==================
 
-The DSU is placed once in each compute unit, 96 times per GPU, as the hard block ``dsu_top``. It is a square of 311.04 x 311.04 um in ASAP7 that holds a spine running west to east and eight copies of the hardened bank ``dsu_bank``, four north and four south of it. Half-waves arrive on the west edge from the shader's issue stage, which abuts the block. Records leave on the east edge for the texture addresser. Every other port stands on the north edge, which faces the L1 across the compute unit and carries the clock, resets, register interface and test ports. The south edge has no pins. The block runs at 800 MHz on ``clk`` and was signed off at SS (0.63 V, 100 C) for setup and at FF for hold, in the modes ``func``, ``capture``, ``shift``, ``mbist`` and ``tap``.
+The DSU is placed once in each compute unit, 96 times per GPU, as the hard block ``dsu_top``. It is a square of 311.04 x 311.04 um in ASAP7 that holds a spine running west to east and eight copies of the hardened bank ``dsu_bank``, four north and four south of it. Half-waves arrive on the west edge from the shader's issue stage, which abuts the block. Records leave on the east edge for the texture addresser. Every other port stands on the north edge, which faces the L1 across the compute unit and carries the clock, resets, register interface and test ports. The south edge has no pins. The block runs at 800 MHz on ``clk`` and was signed off at SS (0.63 V, 100 C) for setup and at FF for hold, in the modes ``func``, ``capture``, ``shift``, ``mbist`` and ``tap``. The 1 GHz grade has the same ports, outline, memories and test access at a 1.0 ns clock, with the budgets of the constraints manual (Speed grade: 1 GHz). Where its figures differ, the tables give both grades.
 
-Port behaviour, record formats and register bits are defined in the interface specification and are not repeated here. Release 1.1 changed both layouts (spare cells, shorter delay lines ahead of the spine's trees). The clock figures, the budget references and the model margins below come from its release run (release-1.1), which ended in SIGNOFF PASS at both levels; figures that name runs top-signoff-3 or bank-signoff-5 were measured on the layouts of release 1.0 and are given where no 1.1 figure was taken.
+Port behaviour, record formats and register bits are defined in the interface specification and are not repeated here. The clock figures, the budget references and the model margins below come from the working build of commit 14dc1f3 (run release-2.1), in which both levels of both grades ended in SIGNOFF PASS with the release bars. Figures that name an earlier run were measured on an earlier layout and are given where release 2.1 took none.
 
 Outline and views
 -----------------
@@ -16,43 +16,72 @@ The Liberty models were written one corner at a time with the block's constraint
 
 The clock insertion is stated as ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on ``clk`` and ``tck``, which the timing engine does not add to the arrival at the pin. Chip timing with the models needs nothing more: every input's setup and hold arcs hold the clock path from the pin to the capturing register itself, early and late. For ``hw_valid`` the hold arc of the block's model equals the flat path's late capture clock plus the register's hold time less the early data path, to the picosecond (checks manual, Hand-off views).
 
-Where the block is timed against its port budgets rather than against its neighbours, each budget counts from the register that the block's own sign-off counted from, the one nearest the mean clock arrival: its early arrival for input minimum and output maximum delays, its late arrival for input maximum and output minimum delays. The table gives them from the clock's edge at the port, with the specification's driver model (``BUFx2_ASAP7_75t_R``) at the clock pin, as the Liberty ports check measured them on the final layout (run release-1.1). The budget reference that release 1.0 gave, the pin's arrival plus the derated mean of the two insertion arcs, lay up to 15 ps after the early arrival and is withdrawn.
+Where the block is timed against its port budgets rather than against its neighbours, each budget counts from the register that the block's own sign-off counted from, the one nearest the mean clock arrival: its early arrival for input minimum and output maximum delays, its late arrival for input maximum and output minimum delays. The table gives them from the clock's edge at the port, with the specification's driver model (``BUFx2_ASAP7_75t_R``) at the clock pin, as the Liberty ports check measured them on the final layouts (run release-2.1).
 
 .. list-table:: Budget reference of the block (ps from the clock's edge at the port)
    :header-rows: 1
-   :widths: 12 12 14 14 48
+   :widths: 8 8 10 10 10 54
 
    * - clock
      - corner
+     - grade
      - early
      - late
      - register
    * - ``clk``
      - SS
-     - 342.8
-     - 403.5
-     - ``u_bank7/u_decoder/stage1_lower[94]``
+     - 800 MHz
+     - 357.2
+     - 419.7
+     - ``u_bank2/u_out_queue/g_entry[0].stored[109]``
+   * - ``clk``
+     - SS
+     - 1 GHz
+     - 355.6
+     - 415.6
+     - ``u_bank3/u_out_queue/g_entry[4].stored[114]``
    * - ``clk``
      - FF
-     - 216.4
-     - 251.7
-     - ``u_bank7/u_bist_seq/running``
+     - 800 MHz
+     - 219.6
+     - 254.3
+     - ``u_bank1/u_decoder/out_record[69]``
+   * - ``clk``
+     - FF
+     - 1 GHz
+     - 216.7
+     - 250.6
+     - ``u_bank2/u_out_queue/g_entry[4].stored[54]``
    * - ``tck``
      - SS
-     - 150.8
-     - 171.4
-     - ``u_control.u_tap.data_shift[33]``
+     - 800 MHz
+     - 207.5
+     - 235.8
+     - ``u_control.u_tap.data_shift[19]``
+   * - ``tck``
+     - SS
+     - 1 GHz
+     - 202.7
+     - 230.6
+     - ``u_control.u_tap.data_shift[14]``
    * - ``tck``
      - FF
-     - 82.4
-     - 93.3
-     - ``u_control.u_tap.instruction_shift[2]``
+     - 800 MHz
+     - 103.9
+     - 117.9
+     - ``u_control.u_tap.instruction_shift[3]``
+   * - ``tck``
+     - FF
+     - 1 GHz
+     - 101.5
+     - 115.3
+     - ``u_control.u_tap.data_shift[8]``
 
-Every north input (all inputs but ``hw_*`` and ``rec_*``) reaches its first cell through about 140 um of M7, and some of the bank's inputs run far inside the bank. A Liberty pin holds such a wire as one lumped capacitance, so the timer gives the driver outside a later output than the extracted wire does, and the model more hold slack than the layout. Each model carries that difference as stated margin: for every input the specification's port driver was timed into the pin's extracted network and into the model's pin, and the lumped arrival's excess was added to the pin's hold constraints, rising and falling data apart, at each corner. The largest margins are 14.6 ps at SS and 12.1 ps at FF on the block's north inputs, 11.5 ps at SS on its west input ``hw_resource[91]``, and 8.1 ps at SS on the bank's ``fill_index`` (run release-1.1). The tables ship beside the models as ``dsu_LEVEL_CORNER_margin.txt``. An integrator adds nothing by hand, and the 20 ps of hold margin that release 1.0 asked for on the north inputs is withdrawn. The margins hold for the specification's driver; a neighbour that drives an input with a weaker cell sees a larger difference and must allow for it.
+Every north input (all inputs but ``hw_*`` and ``rec_*``) reaches its first cell through about 140 um of M7, and some of the bank's inputs run far inside the bank. A Liberty pin holds such a wire as one lumped capacitance, so the timer gives the driver outside a later output than the extracted wire does, and the model more hold slack than the layout. Each model carries that difference as stated margin: for every input the specification's port driver was timed into the pin's extracted network and into the model's pin, and the lumped arrival's excess was added to the pin's hold constraints, rising and falling data apart, at each corner. The largest margins are 16.9 ps at SS and 13.1 ps at FF on the block's north inputs (``tdi``), 12.0 ps at SS on its west input ``hw_resource[261]``, and 5.5 ps at SS on the bank's ``fill_index[1]`` at 800 MHz, and 15.2 ps, 13.0 ps (``fill_data[248]``), 11.8 ps (``hw_resource[244]``) and 6.4 ps (``inv_clear``) at 1 GHz (run release-2.1). The tables ship beside the models as ``dsu_LEVEL_CORNER_margin.txt``. An integrator adds nothing by hand. The margins hold for the specification's driver; a neighbour that drives an input with a weaker cell sees a larger difference and must allow for it.
 
-The models do not serve bounds that ignore clock latency. A setup arc counts the clock insertion inside the block up to the capturing register into its value, so a ``set_max_delay -ignore_clock_latency`` on a pin reads up to that insertion too much slack through the model: 281.9 ps on ``test_mode``, 268.4 ps on ``scan_en`` and 88.2 ps on ``trst_n`` at SS (all port bits compared with the flat block, ``make check-liberty-ports-all`` on the layout of release-1.1). ``test_mode`` is static and ``scan_en`` switches only in ``shift`` at 10 ns, where the block's modes time it against its budget; ``rst_n`` and ``trst_n`` are asynchronous. A chip that bounds ``trst_n``, ``test_mode`` or ``scan_en`` this way must time the bound on the block's netlist and extraction, or take the ``max_clock_tree_path`` of the pin's clock off the bound. ``rst_n`` reads within the flat block's figure, on the pessimistic side.
+The models do not serve bounds that ignore clock latency. A setup arc counts the clock insertion inside the block up to the capturing register into its value, so a ``set_max_delay -ignore_clock_latency`` on a pin reads up to that insertion too much slack through the model: 279.2 ps on ``test_mode``, 271.7 ps on ``scan_en`` and 157.4 ps on ``trst_n`` at SS (all port bits compared with the flat block, ``make check-liberty-ports-all`` on the 800 MHz layouts of run release-2.1). ``test_mode`` is static and ``scan_en`` switches only in ``shift`` at 10 ns, where the block's modes time it against its budget; ``rst_n`` and ``trst_n`` are asynchronous. A chip that bounds ``trst_n``, ``test_mode`` or ``scan_en`` this way must time the bound on the block's netlist and extraction, or take the ``max_clock_tree_path`` of the pin's clock off the bound. ``rst_n`` reads within the flat block's figure, on the pessimistic side.
 
-The bank's models are compared with flat timing of the bank in the same way, at 25 ports, two to five of each interface (``req_*``, ``rec_*``, ``miss_*``, ``fill_*``, ``inv_*``, ``bist_*`` and ``scan_*``) in both directions. The block's own synthesis, layout and sign-off time the banks through the bank's views, which the flow writes the same way with the same margin from its own extraction; against the flat bank they are at most 3.9 ps more optimistic, on the setup of ``scan_in[0]`` at SS (``make check-liberty-ports-bank-views`` on the layout of release-1.1).
+The bank's models are compared with flat timing of the bank in the same way, at 25 ports, two to five of each interface (``req_*``, ``rec_*``, ``miss_*``, ``fill_*``, ``inv_*``, ``bist_*`` and ``scan_*``) in both directions. The block's own synthesis, layout and sign-off time the banks through the bank's views, which the flow writes the same way with the same margin from its own extraction; against the flat bank they are at most 2.1 ps more optimistic, on the hold of ``fill_valid`` at SS (``make check-liberty-ports-bank-views`` on the 800 MHz layouts of run release-2.1).
 
 Ports
 -----
@@ -150,92 +179,118 @@ Inside the block, ``clk`` runs from its pin through a buffer placed right under 
 
 The targets check measured these arrivals at SS from the ``clk`` pin, with the sign-off command's extraction of the final layouts and without derates:
 
-.. list-table:: Clock arrivals at SS (targets check, release-1.1)
+.. list-table:: Clock arrivals at SS (targets check, release-2.1)
    :header-rows: 1
-   :widths: 52 28 20
+   :widths: 40 22 22 16
 
    * - point
-     - measured (ps)
+     - 800 MHz (ps)
+     - 1 GHz (ps)
      - limit (ps)
    * - bank clock pins, all eight
-     - 150.7 to 156.2
+     - 147.4 to 152.5
+     - 146.3 to 151.1
      - 245, plan budget
    * - bank registers from the bank's own clock pin
-     - 257.2 at most, 25.4 skew
+     - 261.4 at most, 18.7 skew
+     - 260.7 at most, 16.5 skew
      - 350, 80
-   * - the top's own registers (4,106)
-     - 369.5 to 400.2
+   * - the top's own registers (4,153)
+     - 373.6 to 425.2
+     - 369.4 to 419.0
      - 
-   * - register-interface registers (174)
-     - 369.5 to 371.3
+   * - register-interface registers (185)
+     - 389.5 to 392.1
+     - 385.6 to 388.1
      - 420
-   * - any register of the block, the banks' included (41,682)
-     - 404.4 at most
+   * - any register of the block, the banks' included (41,761)
+     - 425.2 at most
+     - 419.0 at most
      - 595
    * - skew across the block
-     - 34.8
+     - 51.5
+     - 49.7
      - 100
 
 The chip's tree should bring the neighbours' registers to the mean arrival of the block's registers as a whole, the banks' included, because that is the edge against which the neighbours launch and capture. The port budgets of the flow and of the sign-off command count from the mean of the top's own registers, because they see the banks only as timing views. The flat timing check links every register and prints both means:
 
-.. list-table:: Mean clock arrival from the ``clk`` pin (ps)
+.. list-table:: Mean clock arrival from the ``clk`` pin (ps, run release-2.1)
    :header-rows: 1
-   :widths: 46 12 12 30
+   :widths: 40 15 15 15 15
 
    * - registers
-     - SS
-     - FF
-     - source
-   * - the top's own, as the sign-off command counts them
-     - 378.2
-     - 235.1
-     - release-1.1, figure ``clock_arrival_clk_func``
+     - 800 MHz, SS
+     - 800 MHz, FF
+     - 1 GHz, SS
+     - 1 GHz, FF
+   * - the top's own, as the sign-off command counts them (figure ``clock_arrival_clk_func``)
+     - 401.6
+     - 241.8
+     - 384.9
+     - 231.3
    * - the top's own, flat timing check
-     - 404.4
-     - 250.7
-     - flat timing check, release-1.1
+     - 430.4
+     - 258.2
+     - 413.5
+     - 247.6
    * - every register of the block, flat timing check
-     - 403.5
-     - 252.0
-     - flat timing check, release-1.1
-   * - a bank's registers from the bank's clock pin
-     - 239
-     - 
-     - bank-signoff-5
+     - 419.0
+     - 254.5
+     - 416.9
+     - 251.3
+   * - a bank's registers from the bank's clock pin, sign-off of the bank
+     - 243.0
+     - 131.2
+     - 242.8
+     - 129.7
 
-The flat timing check times the block with its full constraints and reads later means than the sign-off command, so figures from the two sources must not be mixed. Within one source, the block's mean lies 0.9 ps before the top's own at SS and 1.3 ps after it at FF (10.5 and 5.1 ps after it on release 1.0, whose delay lines had four cells). That is inside the 20 ps of hold margin to which the flow repairs, and flat timing of the whole block passes in every mode with setup +63.4 ps at SS and hold +9.4 ps at FF (release-1.1).
+The flat timing check times the block with its full constraints and reads later means than the sign-off command, so figures from the two sources must not be mixed. Within one source, the block's mean lies 11.4 ps before the top's own at SS and 3.7 ps before it at FF at 800 MHz, and 3.4 and 3.7 ps after it at 1 GHz. That is inside the 20 ps of hold margin to which the flow repairs, and flat timing of the whole block passes in every mode with setup +54.4 ps at SS and hold +9.3 ps at FF at 800 MHz, and +2.2 ps and +9.5 ps at 1 GHz (run release-2.1).
 
-The register-interface master's clock should be balanced to the register-interface registers, which the clock reaches 369.5 to 371.3 ps after the ``clk`` pin at SS (targets check, release-1.1), through the clock gate and the tree behind it. Its ports are timed from the mean arrival of those registers. The ``tms``, ``tdi`` and ``tdo`` budgets count from the mean arrival of the ``tck`` registers.
+The register-interface master's clock should be balanced to the register-interface registers, which the clock reaches 389.5 to 392.1 ps (800 MHz) or 385.6 to 388.1 ps (1 GHz) after the ``clk`` pin at SS (targets check, release-2.1), through the clock gate and the tree behind it. Its ports are timed from the mean arrival of those registers. The ``tms``, ``tdi`` and ``tdo`` budgets count from the mean arrival of the ``tck`` registers.
 
-The ``tck`` tree reaches 58 registers, 5 of which take the falling edge. The targets check measured it on the layout of release 1.1 at SS and FF, with the sign-off command's extraction and without derates. Its insertion counts from the ``tck`` pin, so the delay of the constraints' driver model at the port (55.1 ps at SS, 19.9 ps at FF) is left out. The same run read the arcs of the hand-off models at the pin's transition, which is 149.6 ps at SS and 63.7 ps at FF:
+The ``tck`` tree reaches 58 registers, 5 of which take the falling edge. The targets check measured it on the final layouts at SS and FF, with the sign-off command's extraction and without derates. Its insertion counts from the ``tck`` pin, so the delay of the constraints' driver model at the port (47.9 ps at SS and 17.1 ps at FF at 800 MHz, 52.7 and 19.3 ps at 1 GHz) is left out. The same run read the arcs of the hand-off models at the pin's transition (131.2 and 55.9 ps at 800 MHz, 141.2 and 60.2 ps at 1 GHz):
 
-.. list-table:: Insertion of the ``tck`` tree from the ``tck`` pin (targets check, release-1.1)
+.. list-table:: Insertion of the ``tck`` tree from the ``tck`` pin (ps, targets check, release-2.1)
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 15 15 15 15
 
    * - figure
-     - SS (ps)
-     - FF (ps)
+     - 800 MHz, SS
+     - 800 MHz, FF
+     - 1 GHz, SS
+     - 1 GHz, FF
    * - earliest register
-     - 107.4
-     - 68.1
+     - 175.2
+     - 94.0
+     - 165.5
+     - 88.8
    * - latest register
-     - 112.7
-     - 70.1
+     - 181.6
+     - 97.7
+     - 173.8
+     - 92.8
    * - mean
-     - 108.5
-     - 69.1
+     - 177.2
+     - 95.4
+     - 167.4
+     - 90.6
    * - skew
-     - 5.3
-     - 2.0
+     - 6.4
+     - 3.7
+     - 8.3
+     - 4.0
    * - ``min_clock_tree_path`` stated by the model
-     - 99.4
-     - 63.2
+     - 171.2
+     - 91.2
+     - 160.7
+     - 85.4
    * - ``max_clock_tree_path`` stated by the model
-     - 108.7
-     - 67.1
+     - 182.8
+     - 97.5
+     - 174.3
+     - 92.1
 
-The models state 4.0 to 8.0 ps less insertion than the layout gives at SS, and 3.0 to 4.9 ps less at FF.
+The models' arcs lie within 4.8 ps of the layout's earliest and latest registers at SS and within 3.4 ps at FF.
 
 Register-interface phase
 ------------------------
@@ -348,41 +403,48 @@ Test access
 
 The test access port follows IEEE 1149.1, with the departures stated in the interface specification (section Test access port), with a 4-bit instruction register and the instructions ``IDCODE`` (0001, captures 0x1D5B0001), ``RUN_BIST`` (0010), ``BIST_RESULT`` (0011) and ``BYPASS``. ``tdo`` is driven low outside Shift-DR and Shift-IR, because the block has no three-state port. A chip-level scan of several TAPs must take that into account.
 
-BIST runs March C- on all 40 memories at once at 800 MHz, 641 cycles for the 64-word memories (design plan, Test). The block closes ``hw_ready`` and drains its traffic before it starts, and opens again at the end. Scan has 16 chains of 2,571 to 2,573 flops, shifted at 100 MHz with ``test_mode`` and ``scan_en`` high (scan shift check on the layout of top-signoff-3). In functional use both are held at 0.
+BIST runs March C- on all 40 memories at once at 800 MHz, 641 cycles for the 64-word memories (design plan, Test). The block closes ``hw_ready`` and drains its traffic before it starts, and opens again at the end. Scan has 16 chains of 2,576 to 2,578 flops at both grades, shifted at 100 MHz with ``test_mode`` and ``scan_en`` high (scan shift check, run release-2.1). In functional use both are held at 0.
 
 Power
 -----
 
-The block is supplied at 0.7 V from bumps at 50 um pitch over its whole area, VDD and VSS alternating in a checkerboard: 7 by 7 bumps from 5.52 um in the 311.04 um square, 25 for VDD and 24 for VSS, each with a 16 um pad. A pad in the outer row or column reaches 2.48 um past the block edge. In the abstract, VDD and VSS are pins on the M9 straps, which are 1.44 um wide and run north to south, the two nets alternating every 2.5 um at 1.25 um either side of each bump column. The drop analysis feeds each bump at the M9 straps of its own net under its pad, at 213 points for VDD and 198 for VSS, with ideal supplies (floorplan manual, Power grid).
+The block is supplied at 0.7 V from bumps at 50 um pitch over its whole area, VDD and VSS alternating in a checkerboard: 7 by 7 bumps from 5.52 um in the 311.04 um square, 25 for VDD and 24 for VSS, each with a 16 um pad. A pad in the outer row or column reaches 2.48 um past the block edge. In the abstract, VDD and VSS are pins on the M9 straps, which are 2.0 um wide and run north to south, eight periods of 6.25 um to each bump pitch, so that every bump has straps of its own net under its pad. The drop analysis feeds each bump at the M9 straps of its own net under its pad, at 201 points for VDD and 198 for VSS, with ideal supplies (floorplan manual, Power grid).
 
-The static drop limit is 3% from the bumps to any cell, at 1.25 times the peak. The peak is every bank in BIST at once, with each memory at its budget (design plan, Power). The limit is split into 2.0% in the block grid and 1.0% in the bank grid. The analysis counts each memory at 1.25 times its budget (3.0, 1.25 and 0.625 mW) and the logic at the activity of the uniform workload. At the top, each bank is a load of 30.35 mW, the power of its own run (bank-signoff-5). Drop at the chip level above the bumps is not included.
+The static drop limit is 3% from the bumps to any cell, at 1.25 times the peak. The peak is every bank in BIST at once, with each memory at its budget (design plan, Power). The limit is split into 2.0% in the block grid and 1.0% in the bank grid at 800 MHz, and 1.9% and 1.1% at 1 GHz. The analysis counts each memory at 1.25 times its budget (3.0, 1.25 and 0.625 mW) and the logic at the activity of the uniform workload. At the top, each bank is a load of 31.0 mW at 800 MHz and 38.5 mW at 1 GHz, the power of its own sign-off (run release-2.1). Drop at the chip level above the bumps is not included.
 
-.. list-table:: Static drop (estimate, memories by budget)
+.. list-table:: Static drop (estimate, memories by budget, run release-2.1)
    :header-rows: 1
-   :widths: 40 18 18 24
+   :widths: 40 15 15 15 15
 
    * - part
-     - VDD
-     - VSS
-     - run
-   * - block grid, worst anywhere (spine ends), limit 2%
-     - 1.70%
-     - 1.70%
-     - top-signoff-3
-   * - block grid, at the supply pins of the worst bank
-     - 0.95% (``u_bank7``)
-     - 0.90% (``u_bank6``)
-     - top-signoff-3
-   * - bank grid, limit 1%
+     - 800 MHz, VDD
+     - 800 MHz, VSS
+     - 1 GHz, VDD
+     - 1 GHz, VSS
+   * - block grid, worst anywhere (rows below the north banks), sign-off ``ir``
+     - 1.39%
+     - 1.22%
+     - 1.73%
+     - 1.56%
+   * - block grid, at the supply pins of the worst bank, targets check
+     - 0.80% (``u_bank3``)
+     - 0.75% (``u_bank6``)
+     - 1.00% (``u_bank3``)
+     - 0.94% (``u_bank6``)
+   * - bank grid, sign-off ``ir``
      - 0.81% (5.65 mV)
      - 0.61% (4.24 mV)
-     - bank-signoff-5
-   * - bumps to a bank cell, limit 3%
-     - 1.75%
-     - 1.50%
-     - targets check on the layouts of top-signoff-3 and bank-signoff-5
+     - 1.00% (7.03 mV)
+     - 0.75% (5.28 mV)
+   * - bumps to a bank cell, limit 3%, targets check
+     - 1.61%
+     - 1.36%
+     - 2.00%
+     - 1.69%
 
 Power was measured at TT with the sign-off command's power check, which takes its activity from a bench run on the final netlist and its parasitics from extraction. A block run counts each bank at the fixed figure of the bank's own run, so each block figure in another mode is the spine of a block run plus eight times a bank run in the same mode and window (``make power-modes``, run power-modes). Every bank runs the same March C- and sees the same idle traffic, so the eight banks are taken as equal. The figures are estimates, because the memories have a single typical Liberty and the activity comes from a simulation without cell delays, which leaves out glitch power.
+
+The table below was measured on the 800 MHz layouts of release 1.0 (runs release-1.0 and power-modes) and was not measured again on the layouts of release 2.1, whose sign-off reads 260.5 mW for the block in ``func`` at 800 MHz and 324.2 mW at 1 GHz, with 31.0 and 38.5 mW a bank (run release-2.1).
 
 The memory Liberty charges a fixed energy on every clock edge, whether the memory is accessed or not, and each bank run adds the memory budgets at 1.25 times (3.0, 1.25 and 0.625 mW, 6.75 mW a bank). The memory power is therefore nearly the same in every mode that runs ``clk`` at 800 MHz, and the modes differ only in their logic. The bank has no ``tap`` mode, so its idle figure was taken in mode ``func``, which has the same clocks.
 

@@ -437,7 +437,7 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 28
      - 0
      - 4,170.1
-   * - `release-2.1 <release-2.1.rst>`_ (800 MHz block, mended RTL)
+   * - `mended-rtl <mended-rtl.rst>`_ (800 MHz block, first layout of the mended RTL at b855f23)
      - 12-22
      - top
      - every check passed but ``record`` before the runs table was renewed; static drop 1.37% on the grid of the 1 GHz grade; flat timing +44.6 and +4.1 ps

@@ -1,5 +1,5 @@
-Both grades on the mended RTL
-=============================
+Both grades on the mended RTL, first layouts
+============================================
 
 The RTL of release 2.0 had two faults, both mended here. The register interface opened before its registers were reset after an ``rst_n`` of three or four edges (control unit bench ``short_reset``, 61 errors on the old RTL), and a fill in the cycle after its slot's allocation hung a bank (bank unit bench ``early_fill``). The ``test_mode`` reset bypass was rebuilt from kept gates, so that the raw-reset crossing waiver could name only the registers behind the port gates (design review, F1 to F4). Both levels of both grades were implemented again from this RTL in the working build, on 15 cores, with the thread counts pinned as below. No clean clone was built.
 
