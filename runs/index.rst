@@ -447,3 +447,43 @@ One row for each run that decided something. WNS, TNS and hold are at the slow c
      - 17
      - 0
      - 4,166.4
+   * - `release-2.1 <release-2.1.rst>`_ (800 MHz bank)
+     - 12-22
+     - bank
+     - SIGNOFF PASS, release bars, clean clone of 14dc1f3; every project check passes
+     - +54.2
+     - 0
+     - +9.2
+     - 58
+     - 0
+     - 3,043.3
+   * - `release-2.1 <release-2.1.rst>`_ (800 MHz block)
+     - 12-22
+     - top
+     - SIGNOFF PASS, release bars, clean clone of 14dc1f3; every project check passes
+     - +124.9
+     - 0
+     - +13.9
+     - 25
+     - 0
+     - 4,147.3
+   * - `release-2.1 <release-2.1.rst>`_ (1 GHz bank)
+     - 12-22
+     - bank
+     - SIGNOFF PASS, release bars, clean clone of 14dc1f3; every project check passes
+     - +31.2
+     - 0
+     - +9.4
+     - 51
+     - 0
+     - 3,015.8
+   * - `release-2.1 <release-2.1.rst>`_ (1 GHz block)
+     - 12-22
+     - top
+     - SIGNOFF PASS, release bars, clean clone of 14dc1f3; every project check passes
+     - +2.9
+     - 0
+     - +11.3
+     - 23
+     - 0
+     - 4,208.4
